@@ -31,7 +31,7 @@ Reset of the core domain alone
    Every lane, ring, queue, output buffer and the status queue is emptied, the
    control and ring registers return to their reset values, and staged PDUs
    are lost. The memories keep their contents, but the bucket state is cleared
-   row by row after the reset ends (256 rows, about 520 core cycles).
+   row by row after the reset ends, one row per core cycle (256 cycles).
    ``grant_ready`` stays low until the clear has ended. ``rlc_tready``,
    ``rlc_sts_valid`` and every ``encN_tvalid`` are low during the reset.
    A register request that is pending on the register port is held (no

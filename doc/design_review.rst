@@ -1,0 +1,137 @@
+Orrisroot-TBM design review
+===========================
+
+The plan was reviewed before design work against the requirements, and a
+second pass worked four more cases through it. Each row gives the failing case,
+its severity, the fix or the reason for none, and the test or run that covers
+it. The ``tbm_tb`` runs are those of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ring shared by two UEs: a grant smaller than UE 5's staged data leaves
+       UE 5's PDUs at the head, and UE 9's next grant on the lane sends them
+       or blocks behind them.
+     - critical
+     - Each descriptor carries its UE. A head of another UE ends the channel. At
+       block close the lane sweeps the granted UE's PDUs from the heads of its
+       rings and reports them as ``RETURNED``.
+     - ``tbm_tb`` run with interleaved UEs in one ring
+   * - R2
+     - A 300-byte AM PDU split at 200 bytes keeps SI = 00, and the rest goes out
+       without an RLC header.
+     - critical
+     - ``rlc_tuser`` carries the RLC header kind. TM PDUs are never split. On a
+       split the lane sets the low bit of SI in the first piece and returns the
+       rest for the RLC to stage again. A piece holds at least 8 bytes, which
+       covers the longest RLC header and one data byte.
+     - ``tbm_tb`` split run (TM, UM, AM)
+   * - R3
+     - Output buffer banks used as even and odd words: after a two-cycle encoder
+       stall a read and a write need the same bank every cycle, and a word is
+       lost.
+     - high
+     - The two banks form one 64 x 512 memory, with pair writes alternating with
+       pair reads.
+     - ``tbm_tb`` encoder stall run, stalls of 1 to 8 cycles and random
+   * - R4
+     - Words striped over all 16 banks: two lanes that change rings in the same
+       cycle collide, and the worst lane reaches 985 permille.
+     - high
+     - Words are striped over a group of four banks, and the reset layout gives
+       each lane its own group. The crossbar still reads any bank.
+     - ``small_lane_permille`` in the workload run, and a shared-group layout run
+   * - R5
+     - Ingress and a lane share the lane's descriptor bank, so a lane fed by
+       ingress loses up to a quarter of its cycles.
+     - high
+     - The per-lane rate is measured on staged data with ingress idle, splits
+       write no descriptor back, and the specification states the rate with
+       ingress running.
+     - workload run, and the run that measures a lane fed by ingress
+   * - R6
+     - The large-PDU figure counted accepted beats, so it read 1000 while half
+       of the PDUs were dropped.
+     - high
+     - The figure counts beats of packed PDUs in a window after the store has
+       filled, and any drop in the window fails the run.
+     - workload run, and the ``stall_lane`` fault in the sign-off configuration
+   * - R7
+     - The bucket clear after reset zeroes row 200 after a register write to it
+       was acknowledged.
+     - high
+     - The clear runs through the bucket pipeline, and register accesses to the
+       bucket and configuration memories are acknowledged only after it ends.
+       ``STATUS`` bit 0 shows the end.
+     - ``tbm_tb`` reset runs, with an access in the first cycle after each reset
+   * - R8
+     - 1-byte PDUs need eleven loop steps for the first word, so it appears at
+       cycle 21.
+     - high
+     - Two short PDUs of one ring and UE share a store word and a descriptor and
+       close in one step, and the first head word is requested when the plan
+       arrives.
+     - ``grant_latency_cycles`` in the workload run
+   * - R9
+     - Below a hand-built trunk the tree builder does not balance gated against
+       ungated branches (84 ps against 25 ps).
+     - medium
+     - Every leaf tree has exactly one clock-gate level below its tap.
+     - the project's skew and insertion script on the clock tree
+   * - R10
+     - The cell estimate (82,000 plus buffering) is above the 78,000 placed
+       target at four lanes.
+     - medium
+     - ``LANES`` is set at the first synthesis to come nearest 78,000 placed
+       cells, and the estimate is corrected. No logic is trimmed or added.
+     - first synthesis and placement, counts in ``runs/``
+   * - R11
+     - Floorplan coordinates did not fit the macros, and a 12 um channel kept
+       rows without taps.
+     - medium
+     - Coordinates follow the LEF sizes, macros sit flush with the core edges,
+       every channel with rows is at least 14 um wide, and narrower gaps are
+       blocked.
+     - ``signoff run --early`` (tap rule) and the floorplan check
+   * - R12
+     - ``cells = 156000`` lets the size check pass far beyond this machine's
+       capacity.
+     - low
+     - None. The limit is a ceiling at twice the planned size; the planned size
+       is held by the sizing rule and the recorded count.
+     - first synthesis count in ``runs/``
+   * - S1
+     - A complete UM PDU (SI = 00) has no sequence number, so a first segment
+       made from it is unreadable at the UE.
+     - critical
+     - A complete UM PDU is never split. It ends its channel when it does not
+       fit, and stays in its ring or is returned by the sweep.
+     - ``tbm_tb`` split run
+   * - S2
+     - An AM STATUS PDU marked AM is split, and its control PDU type becomes a
+       reserved value.
+     - critical
+     - Header kind 3 marks AM control PDUs, which are never split.
+     - ``tbm_tb`` split run
+   * - S3
+     - A PDU larger than its quota has no defined service, and a debit made at
+       grant time can only be refunded.
+     - high
+     - A PDU started with quota left is sent whole if it fits the grant. At close
+       each bucket is corrected by its quota minus the bytes sent, and buckets may
+       go negative.
+     - ``tbm_tb`` quota run
+   * - S4
+     - One 1-byte PDU on each of seven channels and four on the eighth need nine
+       loop steps, so the first word is out after 16 cycles.
+     - high
+     - The latency test includes this case. The result and any remaining miss
+       stand in the README and ``signoff/pending``.
+     - ``grant_latency_cycles`` in the workload run

@@ -1,0 +1,270 @@
+Orrisroot-TBM specification
+===========================
+
+Orrisroot-TBM is the downlink MAC transport-block multiplexer of the 5G NR
+base-station baseband SoC. It takes one grant per transport block from the
+downlink scheduler, serves the granted UE's logical channels in priority order
+from RLC PDUs that the RLC has staged in the block, and packs MAC control
+elements, subheaders, PDU bytes and padding into 256-bit words for the CRC and
+LDPC encoder chain. The SoC carries two instances, one per cell group. The block
+is implemented flat on ASAP7 as one level, ``orrisroot_tbm``, at 1,105.92 MHz,
+nine times the 122.88 MHz carrier sample clock.
+
+What the block does at its ports and registers is given in :doc:`interface`. This
+page gives how it is built: the units, the memories, the pipeline, the sizes and
+margins, the floorplan, the clock tree and the power grid.
+
+Clocks and modes
+----------------
+
+============= ========== ================= =============================================
+Clock         Period     Uncertainty       Notes
+============= ========== ================= =============================================
+``clk_core``  904.224 ps setup 27, hold 8  enters at the southwest corner
+``clk_reg``   8 ns       setup 240, hold 8 register port, asynchronous to the core
+============= ========== ================= =============================================
+
+Setup is met at SS (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip
+variation on cells and nets and 10% on the SRAM macros, which have only a
+typical timing view.
+
+============ ======================== ===================================================
+Mode         Case analysis            Clocks
+============ ======================== ===================================================
+``func``     scan_en 0, test_mode 0   both clocks at their own periods
+``shift``    scan_en 1, test_mode 1   both clocks at 10 ns from one tester edge
+============ ======================== ===================================================
+
+Every flip-flop outside the two reset synchronizers has a synchronous reset or
+none, so that every one maps to an ASAP7 scan flop (the kit has no scan flop
+with an asynchronous reset). Only control state is reset. The memories are not
+cleared by reset. In shift mode ``test_mode`` takes the reset synchronizers out of
+the path and every clock gate passes the clock through its test enable.
+
+Units
+-----
+
+=========================== ====================================== ===============================================
+Unit                        Memories                               Job
+=========================== ====================================== ===============================================
+``tbm_prioritization``      bucket state 2 x 256x128,              reads the UE's buckets and configurations,
+                            channel configuration 2 x 256x128      sorts the channels, hands the lane its round-1
+                                                                   quotas and debits the buckets, applies the
+                                                                   corrections at close, refills every slot
+``tbm_ingress``             none                                   receives RLC PDUs, pairs short ones, keeps
+                                                                   the ring tails and free counts, drops
+``tbm_descriptor_queues``   descriptors 4 x 256x64                 one ring per lane and channel, head prefetch
+``tbm_segment_store``       16 x 64x256                            staged PDU words, bank arbitration, the
+                                                                   bank-to-lane read crossbar
+``tbm_packer_lane`` (x4)    none                                   the LCP rounds, the remaining-grant loop, the
+                                                                   byte barrel shifter, the closing sweep
+``tbm_output_buffer`` (x4)  2 x 64x256 each                        absorbs encoder backpressure
+``tbm_status``              none                                   merges status records toward the RLC
+``tbm_register_port``       none                                   the register clock domain, control and ring
+                                                                   registers, indirect memory access
+=========================== ====================================== ===============================================
+
+SRAMs, clock gates and synchronizers stand behind the wrappers
+``tbm_sram_64x256``, ``tbm_sram_256x128``, ``tbm_sram_256x64``, ``tbm_clock_gate``,
+``tbm_sync`` and ``tbm_reset_sync``. The kit's macros are ``fakeram7_64x256``,
+``fakeram_256x128`` and ``fakeram_256x64``. The kit ships only an empty stub for
+``fakeram7_64x256``, and its models of the other two combine a write with the old
+word, so the project has its own simulation models of all three.
+
+Memories
+--------
+
+======================= ========================= ===== ==========================================
+Memory                  Macro                     Count Organization
+======================= ========================= ===== ==========================================
+segment store           ``fakeram7_64x256``       16    1,024 words of 32 bytes, 32 KB
+bucket state            ``fakeram_256x128``       2     256 UEs x 8 channels x 32 bits
+channel configuration   ``fakeram_256x128``       2     256 UEs x 8 channels x 32 bits
+segment descriptors     ``fakeram_256x64``        4     one bank of 256 entries per lane
+output buffers          ``fakeram7_64x256``       8     two per lane, 128 words per lane
+======================= ========================= ===== ==========================================
+
+Store words are striped over groups of four banks. Word w lies in bank
+4 (w / 256) + (w mod 4), so a lane that streams a PDU visits the four banks of
+its group in turn and each bank is read at most every fourth cycle. The reset
+ring layout gives each lane its own group, so lanes never contend for a bank.
+The crossbar still lets any lane read any bank, for other layouts.
+
+Each output buffer is used as one 64 x 512 memory. A gather register pairs the
+incoming words, and pair writes alternate with pair reads, so that one word per
+cycle moves each way on single-port banks. A block's odd last word is written
+alone. A bypass register serves an empty buffer. Using the two banks as even and
+odd words instead loses a word on a two-cycle encoder stall (design review R3).
+
+Pipeline and latency
+--------------------
+
+The numbers are cycles after the grant is accepted, when nothing contends.
+
+===== ===============================================================================
+Cycle Step
+===== ===============================================================================
+0     grant accepted into the input register
+1     bucket and configuration rows read
+2     channels sorted by priority, round-1 quotas, buckets debited
+3     plan at the lane, first head word requested
+4     remaining-grant loop picks the first segment or pair, bank control registered
+5     SRAM read
+6     crossbar into the lane's input register
+7     byte rotation
+8     merge with the CE subPDUs and the subheader
+9     word into the output buffer's bypass register, ``encN_tvalid`` high
+===== ===============================================================================
+
+A first word that one segment fills is therefore out in about 9 cycles. The worst
+case is a word of 1-byte PDUs, whose 3-byte subPDUs need 11 to fill 32 bytes.
+Pairs of short PDUs for one ring and UE share a store word and a descriptor and
+close in one loop step, so one channel of 1-byte PDUs fills the word in 6 steps
+and the word is out in about 14 cycles. PDUs of 1 byte spread one over each of
+seven channels and four on the eighth need nine steps, which the lane must
+shorten by taking prefetched short heads two at a time (design review, second
+pass, case 4). The measured figures stand in the README.
+
+Remaining-grant loop
+--------------------
+
+The loop closes in one cycle. It subtracts the next segment's length plus its
+2- or 3-byte subheader (both PDUs for a pair) from the 18-bit remainder, decides
+whether the segment fits or must be split, and adds the consumed bytes to the
+5-bit alignment. The stage before it precomputes each head's length with its
+subheader and the L-field format, so the loop holds one subtract, one compare and
+the selection of the next channel. Its budget is 60% of the period after
+placement.
+
+Throughput
+----------
+
+With PDUs of 32 bytes or more the block packs one 32-byte ingress word per cycle
+(``large_ingress_permille``, goal 1000). Ingress writes one store word per cycle,
+and each lane streams one word per cycle from its own bank group.
+
+With PDUs of 1 to 30 bytes each lane closes one MAC SDU subPDU per cycle
+(``small_lane_permille``, goal 1000), on data staged before the grants. Four lanes
+at one subPDU per cycle need four PDUs per cycle, and ingress delivers at most
+one, so the rate is measured with ingress idle. While ingress runs, a lane loses
+each cycle in which ingress writes its descriptor bank or its bank group. With
+ingress spread evenly over four lanes, that costs each lane one cycle in four at
+most. A 31-byte PDU makes a 33-byte subPDU, which a 256-bit lane cannot close in
+one cycle.
+
+Sizing
+------
+
+``LANES`` on ``orrisroot_tbm`` sets the size, within 2 to 5, planned at 4. Each lane
+brings a packer lane, an output buffer with its two SRAMs, a descriptor bank and
+an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
+78,000 placed cells, and the memories, streams and floorplan follow it. The count
+by unit and the choice stand in ``runs/``.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long edges east and west, at 62% starting
+utilization (cells and macros over the core). The macros take 45,773 um2
+(24 x 1,556 + 4 x 1,404 + 4 x 702). With A the synthesized cell area, the core
+is W = sqrt((A + 45,773) / 0.62 / 2) wide and 2W tall. At A = 14,000 um2 that
+gives 220 x 440 um.
+
+The data flows from west to east: RLC ingress enters on the west edge, crosses
+the west store column into the store channel, the lanes read the store through
+the crossbar, and each lane's stream leaves over its output buffers on the east
+edge. Lane N sits level with its bank group (rows 2N and 2N + 1 of both store
+columns) and its output buffers, so its common read path runs straight east.
+
+===================== =============================== ==============================================
+Region                x (um, at the 220 um core)      Content
+===================== =============================== ==============================================
+south band            0 to 220, y 0 to 14             clock root and trunk, reset and scan ports
+ingress               0 to 31, y 14 to 104            RLC ingress and status registers
+prioritization column 0 to 16.72, y 104 to top        bucket and configuration SRAMs, pins east
+prioritization channel 16.72 to 31                    prioritization logic
+store column west     31 to 64.25                     eight store banks, pins east
+store channel         64.25 to 92                     write bus, bank control, crossbar
+store column east     92 to 125.25                    eight store banks, pins west
+lane strip            125.25 to 186.75                lanes 0 (south) to 3 (north), descriptor banks
+output buffer column  186.75 to 220                   output buffer banks, pins west
+north band            y 388.4 to 440                  grant input, prioritization pipeline, registers
+===================== =============================== ==============================================
+
+Every channel that holds rows is at least 14 um wide, because narrower rows get
+no tap cells, and any narrower gap is blocked. The macros block M1 to M4 only, so
+M5 to M7 route over them. The store channel carries four 256-bit read buses and
+the write bus, and is the routing hot spot. Its width is checked on the first
+placement's congestion map.
+
+============ ================================================================
+Edge         Pins
+============ ================================================================
+north        grant, register port with ``clk_reg`` and ``rst_reg_n``
+west         RLC ingress and status, y 16 to 100 um
+east         each lane's encoder stream within its lane band
+south        ``clk_core`` at x = 2 um, ``rst_core_n``, scan and test ports
+============ ================================================================
+
+Clock tree
+----------
+
+The clock arrives at the southwest corner, while the lanes and output buffers,
+which hold most of the flip-flops, sit against the far east edge. A hand-placed
+trunk at double width and spacing runs east along the south band on M6 from a
+root buffer at the pin, and feeds three spines on M7: up the prioritization
+channel, the store channel and the lane strip. Tap buffers at each spine's load
+centres drive leaf trees that the tree builder balances to the latest tap. Every
+leaf tree has exactly one clock-gate level below its tap (a functional gate, or
+an always-enabled gate of the same cell at the head of an ungated tree), because
+the tree builder does not balance gated against ungated branches below a
+hand-built trunk (design review R9).
+
+============================== ========
+Budget at SS                   ps
+============================== ========
+pin to taps                    200
+taps to registers              140
+margin                         40
+insertion limit                380
+skew over all registers        60
+============================== ========
+
+The SRAM clock pins hang one level above the register leaves, so that they lead
+by about 40 ps at SS and 20 ps at FF. That takes most of the SRAMs' 50 ps hold
+requirement off their input pins and gives the read paths the same time.
+``clk_reg`` gets a small tree in the north band with the same limits.
+
+Power grid
+----------
+
+The cells' rails are on M1 and M2. M5 straps run over the whole core and land on
+the macros' M4 rails. M6 and M7 straps are sparse, at most a tenth of their
+tracks, because M7 is the top signal layer. M8 and M9 carry a mesh whose M9
+straps are the block's VDD and VSS pins. Static IR drop is at most 3% per rail at
+the workload's power, with 1.8 mW per 64x256, 1.6 mW per 256x128 and 1.0 mW per
+256x64 macro (53.6 mW for the 32 macros).
+
+Scan and clock gating
+---------------------
+
+There are 24 scan chains, balanced to within one flop and stitched by location
+after global placement. ASAP7's SDFH scan flops have only QN, so the chains
+invert, and the scan shift test accounts for it. A chain that passes between the
+two clock domains gets a lockup latch. No chain ends on a synchronizer's first
+stage, and the asynchronous flops of the reset synchronizers stay off the chains.
+Clock gates are ASAP7 ICG cells behind ``tbm_clock_gate``, with the test enable on
+``scan_en``. Every lane, every output buffer, the store write path, the refill
+engine and the register file have their own gates.
+
+Late kit update
+---------------
+
+After first sign-off the kit update bans the fractional-drive inverters and
+buffers, the full-adder and majority cells and the SLVT XOR and XNOR gates, and
+raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7. It is a make step
+that writes an updated copy of the kit's views under ``build/``. The frozen design
+is closed on the kit as installed, with a setup margin of 3% of the period at SS
+and a local cell density of at most 70% everywhere, to leave room for the ECO,
+which swaps each banned instance, repairs by sizing and buffering, and routes
+incrementally with macros, pins and outline unchanged.
