@@ -1,0 +1,835 @@
+// Test sequences, one per run
+class tbm_tests;
+  tbm_env     env;
+  tbm_traffic traffic;
+  tbm_context ctx;
+  bit         window_open;
+  bit         window_done;
+  int         window_beats;
+  int         window_drops;
+
+  function new(tbm_env env);
+    this.env = env;
+    this.ctx = env.ctx;
+    traffic = new(env);
+  endfunction
+
+  // reset, stop refill, and configure the UEs in use with random priorities
+  task bring_up(int first_ue, int count);
+    env.power_on_reset();
+    env.wait_clear_done();
+    env.regs.read_expect(16'h0000, tbm_model_pkg::ID_VALUE);
+    env.regs.write(16'h0003, 0);
+    for (int u = first_ue; u < first_ue + count; u++) begin
+      env.configure_ue_random(u);
+      traffic.ues.push_back(u);
+    end
+  endtask
+
+  function int subpdu(int length);
+    return length + (length > 255 ? 3 : 2);
+  endfunction
+
+  // sustained workload and the three sign-off figures
+  task workload();
+    int prio_up[8];
+    int prio_down[8];
+    int sizes[$];
+    int large_sizes[$];
+    int lane;
+    int ue;
+    int total;
+    int count;
+    int rate[4];
+    int least;
+    int with_ingress;
+
+    env.power_on_reset();
+    env.wait_clear_done();
+    env.regs.write(16'h0003, 0);
+    for (int c = 0; c < 8; c++) begin
+      prio_up[c] = c;
+      prio_down[c] = 7 - c;
+    end
+    for (int u = 1; u <= 4; u++) begin
+      env.configure_ue(u, prio_up);
+    end
+    env.configure_ue(5, prio_down);
+
+    // latency over every small size and a spread of large ones
+    ctx.note("workload: latency sweep");
+    for (int size = 1; size <= 80; size++) begin
+      sizes.push_back(size);
+    end
+    large_sizes = '{100, 127, 128, 200, 253, 254, 255, 256, 257, 258, 300, 511, 512, 700, 1000, 1021, 1022, 1023, 1024};
+    foreach (large_sizes[i]) begin
+      sizes.push_back(large_sizes[i]);
+    end
+    foreach (sizes[i]) begin
+      lane = i % 4;
+      ue = 1 + lane;
+      count = (40 + subpdu(sizes[i]) - 1) / subpdu(sizes[i]);
+      if (count * ((sizes[i] + 31) / 32) > 32) begin
+        count = 32 / ((sizes[i] + 31) / 32);
+      end
+      total = 4;
+      for (int k = 0; k < count; k++) begin
+        void'(env.stage_random(ue, lane, $urandom_range(0, 7), sizes[i]));
+        total += subpdu(sizes[i]);
+      end
+      env.settle_ingress();
+      env.sb.last_latency = -1;
+      env.grant(ue, lane, total, 0, 1);
+      env.wait_quiet(20000);
+      if (env.sb.last_latency > 16 || env.sb.last_latency < 0) begin
+        ctx.note($sformatf("latency %0d cycles with %0d PDUs of %0d bytes on lane %0d", env.sb.last_latency, count, sizes[i], lane));
+      end
+    end
+
+    // seven 1-byte PDUs on seven channels and four on the eighth
+    for (int order = 0; order < 2; order++) begin
+      ue = order == 0 ? 1 : 5;
+      for (int c = 0; c < 7; c++) begin
+        void'(env.stage(ue, 0, c, tbm_pdu_factory::FORMAT_TM, 1));
+      end
+      repeat (4) begin
+        void'(env.stage(ue, 0, 7, tbm_pdu_factory::FORMAT_TM, 1));
+      end
+      env.settle_ingress();
+      env.sb.last_latency = -1;
+      env.grant(ue, 0, 11 * 3 + 5, 0, 1);
+      env.wait_quiet(20000);
+      ctx.note($sformatf("latency %0d cycles with eleven 1-byte PDUs on eight channels", env.sb.last_latency));
+    end
+    ctx.check(env.sb.timed_grants == sizes.size() + 2, $sformatf("latency seen on %0d of %0d grants",
+              env.sb.timed_grants, sizes.size() + 2));
+
+    // small PDUs staged on every lane, then one grant per lane
+    ctx.note("workload: small-PDU rate");
+    for (lane = 0; lane < 4; lane++) begin
+      env.configure_ue_random(8 + lane);
+    end
+    for (lane = 0; lane < 4; lane++) begin
+      total = 8;
+      for (int c = 0; c < 8; c++) begin
+        repeat (28) begin
+          count = $urandom_range(1, 30);
+          void'(env.stage_random(8 + lane, lane, c, count));
+          total += subpdu(count);
+        end
+      end
+      rate[lane] = total;
+    end
+    env.settle_ingress();
+    for (lane = 0; lane < 4; lane++) begin
+      env.grant(8 + lane, lane, rate[lane]);
+    end
+    probe_rates(rate);
+    least = rate[0];
+    for (lane = 1; lane < 4; lane++) begin
+      least = rate[lane] < least ? rate[lane] : least;
+    end
+    for (lane = 0; lane < 4; lane++) begin
+      ctx.note($sformatf("lane %0d closed %0d permille of a subPDU per cycle", lane, rate[lane]));
+    end
+
+    // large PDUs with ingress never idle
+    ctx.note("workload: large-PDU ingress");
+    large_ingress();
+
+    // one lane's small-PDU rate while ingress writes to every lane
+    ctx.note("workload: lane rate under ingress");
+    rate_under_ingress(with_ingress);
+
+    $display("FIGURE small_lane_permille %0d", least);
+    $display("FIGURE grant_latency_cycles %0d", env.sb.max_latency);
+    $display("FIGURE small_lane_with_ingress_permille %0d", with_ingress);
+
+    // the rates and the latency that the specification states
+    ctx.check(least >= 1000, $sformatf("small-PDU rate %0d permille, below one subPDU per cycle", least));
+    ctx.check(env.sb.max_latency <= 16 && env.sb.max_latency > 0,
+              $sformatf("grant latency %0d cycles, above 16", env.sb.max_latency));
+  endtask
+
+  // wait for the four probe blocks and measure each
+  task probe_rates(inout int rate[4]);
+    tbm_model_pkg::tbm_block blocks[4];
+    int waited = 0;
+    while (env.grants.queue.size() != 0 || env.grants.busy) begin
+      ctx.core_cycle();
+    end
+    ctx.core_cycle();
+    for (int lane = 0; lane < 4; lane++) begin
+      blocks[lane] = env.sb.closing[lane][env.sb.closing[lane].size() - 1];
+    end
+    env.wait_quiet(20000);
+    for (int lane = 0; lane < 4; lane++) begin
+      rate[lane] = env.sb.block_rate(blocks[lane]);
+      ctx.check(blocks[lane].sdu_count >= 200, $sformatf("lane %0d probe block has %0d subPDUs", lane, blocks[lane].sdu_count));
+    end
+  endtask
+
+  // batches of large PDUs per lane, granted as each completes
+  task large_ingress();
+    int pool[4][$];
+    int batch_ue[4];
+    int batch_left[4];
+    int batch_bytes[4];
+    int batch_last[4];
+    int pending_ue[$];
+    int pending_lane[$];
+    int pending_bytes[$];
+    int pending_packet[$];
+    longint pending_done[$];
+    int pushed;
+    int lane = 0;
+    longint window;
+    int length;
+    int ue;
+
+    int beats;
+    int permille;
+
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 3; k++) begin
+        pool[l].push_back(20 + 3 * l + k);
+        env.configure_ue_random(20 + 3 * l + k);
+      end
+      batch_ue[l] = -1;
+    end
+
+    pushed = env.ingress.packets_done + env.ingress.queue.size() + env.ingress.busy;
+    window_open = 0;
+    window_done = 0;
+    fork
+      begin
+        ctx.core_cycles(1500);
+        window_beats = env.monitor.ingress_beats;
+        window_drops = env.sb.drops_seen;
+        window_open = 1;
+        ctx.core_cycles(4200);
+        window_beats = env.monitor.ingress_beats - window_beats;
+        window_drops = env.sb.drops_seen - window_drops;
+        window_done = 1;
+      end
+    join_none
+    while (!window_done) begin
+      // keep a few packets queued so tvalid never drops
+      while (env.ingress.queue.size() < 3) begin
+        if (batch_ue[lane] < 0) begin
+          ue = -1;
+          if (env.sb.ue_settled(pool[lane][0]) && !(pool[lane][0] inside {pending_ue})) begin
+            ue = pool[lane].pop_front();
+            pool[lane].push_back(ue);
+            batch_ue[lane] = ue;
+            batch_left[lane] = 6;
+            batch_bytes[lane] = 4;
+          end
+        end
+        if (batch_ue[lane] >= 0) begin
+          length = $urandom_range(32, 160);
+          void'(env.stage_random(batch_ue[lane], lane, $urandom_range(0, 7), length));
+          pushed++;
+          batch_bytes[lane] += subpdu(length);
+          batch_left[lane]--;
+          if (batch_left[lane] == 0) begin
+            pending_ue.push_back(batch_ue[lane]);
+            pending_lane.push_back(lane);
+            pending_bytes.push_back(batch_bytes[lane]);
+            pending_packet.push_back(pushed);
+            pending_done.push_back(-1);
+            batch_ue[lane] = -1;
+          end
+        end
+        lane = (lane + 1) % 4;
+      end
+
+      // grant each batch once its last PDU is in
+      foreach (pending_done[i]) begin
+        if (pending_done[i] < 0 && env.ingress.packets_done >= pending_packet[i]) begin
+          pending_done[i] = ctx.cycle;
+        end
+      end
+      while (pending_done.size() > 0 && pending_done[0] >= 0 && ctx.cycle >= pending_done[0] + 20) begin
+        env.grant(pending_ue[0], pending_lane[0], pending_bytes[0]);
+        void'(pending_ue.pop_front());
+        void'(pending_lane.pop_front());
+        void'(pending_bytes.pop_front());
+        void'(pending_packet.pop_front());
+        void'(pending_done.pop_front());
+      end
+
+      ctx.core_cycle();
+    end
+    beats = window_beats;
+    window = 4200;
+    permille = int'((1000 * longint'(beats) + window / 2) / window);
+    ctx.check(window_drops == 0, $sformatf("%0d drops in the large-PDU window", window_drops));
+    ctx.note($sformatf("large-PDU window: %0d beats in %0d cycles, %0d credit waits, %0d driver beats", beats,
+             window, env.ingress.credit_waits, env.ingress.beats_sent));
+
+    // grant the batches still open, then drain
+    while (env.ingress.queue.size() > 0 || env.ingress.busy) begin
+      ctx.core_cycle();
+    end
+    for (int l = 0; l < 4; l++) begin
+      if (batch_ue[l] >= 0) begin
+        pending_ue.push_back(batch_ue[l]);
+        pending_lane.push_back(l);
+        pending_bytes.push_back(batch_bytes[l]);
+        pending_packet.push_back(pushed);
+        pending_done.push_back(ctx.cycle);
+      end
+    end
+    ctx.core_cycles(24);
+    while (pending_ue.size() > 0) begin
+      env.grant(pending_ue[0], pending_lane[0], pending_bytes[0]);
+      void'(pending_ue.pop_front());
+      void'(pending_lane.pop_front());
+      void'(pending_bytes.pop_front());
+    end
+    env.wait_quiet(20000);
+    for (int r = 0; r < 32; r++) begin
+      ctx.check(env.model.rings[r].pdus.size() == 0, $sformatf("ring %0d kept PDUs after the large-PDU run", r));
+    end
+    $display("FIGURE large_ingress_permille %0d", permille);
+    ctx.check(permille >= 1000, $sformatf("large-PDU ingress %0d permille, below one word per cycle", permille));
+  endtask
+
+  // lane 0 closes staged small PDUs while ingress feeds every lane
+  function int staged_small(int ue, int lane, int count);
+    int total = 8;
+    int length;
+    for (int i = 0; i < count; i++) begin
+      length = $urandom_range(1, 30);
+      void'(env.stage_random(ue, lane, i * 8 / count, length));
+      total += subpdu(length);
+    end
+    return total;
+  endfunction
+
+  task rate_under_ingress(output int rate);
+    tbm_model_pkg::tbm_block blk;
+    int total;
+    env.configure_ue_random(40);
+    env.configure_ue_random(41);
+    total = staged_small(40, 0, 176);
+    env.settle_ingress();
+    env.grant(40, 0, total);
+    while (!env.grants.idle()) begin
+      ctx.core_cycle();
+    end
+    ctx.core_cycle();
+    blk = env.sb.closing[0][env.sb.closing[0].size() - 1];
+
+    // one short PDU per cycle, round robin over the lanes
+    for (int i = 0; i < 160; i++) begin
+      void'(env.stage_random(41, i % 4, (i / 4) % 8, $urandom_range(15, 30)));
+    end
+    env.wait_quiet(20000);
+    rate = env.sb.block_rate(blk);
+    for (int lane = 0; lane < 4; lane++) begin
+      env.wait_ue_settled(41);
+      env.grant(41, lane, 2000);
+      env.wait_quiet(20000);
+    end
+  endtask
+
+  // each reset alone in mid-traffic, with accesses in the first cycle after
+  task core_reset_test();
+    int value;
+    bring_up(60, 6);
+    env.configure_ue_random(75);
+    env.set_bucket(72, 0, 55);
+    for (int u = 60; u < 66; u++) begin
+      env.set_bucket(u, u % 8, 200 * (u - 60));
+    end
+    for (int round = 0; round < 3; round++) begin
+      ctx.note($sformatf("core reset round %0d", round));
+      fork
+        traffic.run(1000);
+        begin
+          ctx.core_cycles($urandom_range(800, 1200));
+          traffic.stop = 1;
+          env.core_reset(round == 0 ? 8 : $urandom_range(8, 60));
+          first_cycle_accesses(75, round);
+        end
+      join
+      traffic.run(15);
+      traffic.drain();
+    end
+  endtask
+
+  // a grant, a PDU and bucket and configuration accesses right after a core reset
+  task first_cycle_accesses(int ue, int round);
+    int value;
+    tbm_pkg::chan_cfg_t cfg;
+    void'(env.stage(ue, round % 4, 3, tbm_pdu_factory::FORMAT_AMD12, 40));
+    env.grant(ue, round % 4, 60);
+    fork
+      begin
+        env.set_bucket(71, 5, 777 + round);
+        env.regs.read(16'h2000 + 8 * 71 + 5, value);
+        ctx.check(value == 777 + round, $sformatf("bucket write after core reset read back as %0d", value));
+        cfg = $urandom;
+        env.regs.write(16'h1000 + 8 * 70 + round, cfg);
+        env.regs.read(16'h1000 + 8 * 70 + round, value);
+        env.regs.read(16'h2000 + 8 * 72 + round, value);
+        ctx.check(value == 0, "bucket row not cleared by the core reset");
+      end
+    join
+    env.regs.write(16'h0003, 0);
+    env.wait_quiet();
+  endtask
+
+  // register reset in mid-access and mid-traffic
+  task reg_reset_test();
+    int value;
+    int rdata;
+    bit acked;
+    tbm_pkg::chan_cfg_t old_cfg;
+    tbm_pkg::chan_cfg_t new_cfg;
+    bring_up(60, 6);
+    for (int c = 0; c < 8; c++) begin
+      env.regs.write(16'h1000 + 8 * 80 + c, 0);
+    end
+    fork
+      traffic.run(40);
+      begin
+        for (int k = 0; k < 12; k++) begin
+          old_cfg = env.model.lcp.channel_config[80][k % 8];
+          new_cfg = $urandom;
+          fork
+            env.regs.access(1, 16'h1000 + 8 * 80 + k % 8, new_cfg, rdata, acked);
+            begin
+              repeat (k) begin
+                @(posedge env.ctx.vif.clk_reg);
+              end
+              env.reg_reset(4);
+            end
+          join
+          env.regs.read_expect(16'h0000, tbm_model_pkg::ID_VALUE);
+          env.regs.read_expect_any(16'h1000 + 8 * 80 + k % 8, value);
+          ctx.check(!env.model.lcp.channel_known[80][k % 8] || value == new_cfg || value == old_cfg,
+                    $sformatf("configuration after a register reset is 0x%08h, neither 0x%08h nor 0x%08h", value, old_cfg, new_cfg));
+          env.model.register_written(16'h1000 + 8 * 80 + k % 8, value);
+        end
+        traffic.stop = 1;
+      end
+    join
+    traffic.drain();
+    env.regs.read(16'h0003, value);
+  endtask
+
+  // minimum-length resets alone and together in each cycle of a register transfer
+  task reset_length_test();
+    int value;
+    int rdata;
+    bit acked;
+    int which;
+    int addr;
+    tbm_pkg::chan_cfg_t old_cfg;
+    tbm_pkg::chan_cfg_t new_cfg;
+    bring_up(60, 4);
+    for (int c = 0; c < 8; c++) begin
+      env.regs.write(16'h1000 + 8 * 90 + c, 0);
+    end
+    for (int k = 0; k < 30; k++) begin
+      which = k % 3;
+      addr = 16'h1000 + 8 * 90 + k % 8;
+      old_cfg = env.model.lcp.channel_config[90][k % 8];
+      new_cfg = $urandom;
+      ctx.note($sformatf("reset %s in cycle %0d of a transfer", which == 0 ? "register" : which == 1 ? "core" : "both", k / 3));
+      fork
+        env.regs.access(1, addr, new_cfg, rdata, acked);
+        begin
+          repeat (k / 3) begin
+            @(posedge env.ctx.vif.clk_reg);
+          end
+          if (which == 0) begin
+            env.reg_reset(4);
+          end else if (which == 1) begin
+            env.core_reset(8);
+          end else begin
+            fork
+              env.reg_reset(4);
+              env.core_reset(8);
+            join
+          end
+        end
+      join
+      env.regs.read_expect(16'h0000, tbm_model_pkg::ID_VALUE);
+      env.regs.read_expect_any(addr, value);
+      if (which == 1) begin
+        ctx.check(acked && value == new_cfg, $sformatf("write held over a core reset left 0x%08h, expected 0x%08h", value, new_cfg));
+      end else begin
+        ctx.check(value == new_cfg || value == old_cfg,
+                  $sformatf("configuration after a reset is 0x%08h, neither 0x%08h nor 0x%08h", value, old_cfg, new_cfg));
+      end
+      env.model.register_written(addr, value);
+      if (which != 0) begin
+        env.regs.write(16'h0003, 0);
+      end
+
+      // the block still works
+      void'(env.stage(60 + k % 4, k % 4, k % 8, tbm_pdu_factory::FORMAT_UM12, 20 + k, 1));
+      env.settle_ingress();
+      env.grant(60 + k % 4, k % 4, 30 + k);
+      env.wait_quiet();
+    end
+  endtask
+
+  // encoder stalls of 1 to 8 cycles, random stalls, a full output buffer and status backpressure
+  task backpressure_test();
+    int total;
+    int length;
+    bring_up(60, 8);
+    for (int round = 0; round < 4; round++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        env.ready.set(lane, tbm_ready_driver::READY_PERIODIC, 1 + (round % 2) * 4 + lane);
+        total = 0;
+        while (total < 32 * (40 + round / 2) - 300) begin
+          length = $urandom_range(100, 250);
+          void'(env.stage_random(60 + lane, lane, $urandom_range(0, 7), length));
+          total += length + 2;
+        end
+      end
+      env.settle_ingress();
+      for (int lane = 0; lane < 4; lane++) begin
+        env.wait_ue_settled(60 + lane);
+        env.grant(60 + lane, lane, 32 * (40 + round / 2) - $urandom_range(1, 31) * (round / 2));
+      end
+      env.wait_quiet();
+      traffic.drain();
+    end
+
+    // a block longer than the output buffer behind a long stall
+    env.ready.set(2, tbm_ready_driver::READY_HOLD_LOW);
+    for (int c = 0; c < 8; c++) begin
+      repeat (3) begin
+        void'(env.stage(62, 2, c, tbm_pdu_factory::FORMAT_TM, 320));
+      end
+    end
+    env.settle_ingress();
+    env.grant(62, 2, 24 * 323 + 8);
+    ctx.core_cycles(600);
+    env.ready.set(2, tbm_ready_driver::READY_ALWAYS);
+    env.wait_quiet();
+
+    // random stalls on every port, status included
+    env.ready.set_all(tbm_ready_driver::READY_RANDOM, 60);
+    env.ready.set(4, tbm_ready_driver::READY_RANDOM, 30);
+    traffic.run(40);
+    env.ready.set(4, tbm_ready_driver::READY_HOLD_LOW);
+    traffic.run(10);
+    env.ready.set(4, tbm_ready_driver::READY_RANDOM, 50);
+    traffic.drain();
+    env.ready.set_all(tbm_ready_driver::READY_ALWAYS);
+  endtask
+
+  // every drop reason and full rings
+  task drops_test();
+    int value;
+    bring_up(60, 6);
+
+    // lane out of range and a disabled lane
+    env.ingress.push(env.factory.make(60, 5, 2, tbm_pdu_factory::FORMAT_TM, 40), 0, 1);
+    env.regs.write(16'h0001, 32'hD);
+    env.ingress.push(env.factory.make(61, 1, 0, tbm_pdu_factory::FORMAT_UM6, 70, 2), 0, 1);
+    env.settle_ingress();
+    env.grant(61, 1, 100);
+    env.grant(61, 6, 100);
+    env.wait_quiet();
+    env.regs.read(16'h0005, value);
+    env.regs.write(16'h0001, 32'hF);
+
+    // store ring full with multi-beat PDUs
+    for (int i = 0; i < 10; i++) begin
+      env.ingress.push(env.factory.make(62, 2, 3, tbm_pdu_factory::FORMAT_AMD12, 97 + i), 0, 1);
+    end
+    env.ingress.push(env.factory.make(62, 2, 3, tbm_pdu_factory::FORMAT_TM, 20), 0, 1);
+    env.settle_ingress();
+    env.regs.read(16'h0004, value);
+    env.grant(62, 2, 2000);
+    env.wait_quiet();
+
+    // descriptor ring full while words are free, a ring of no size and the length limit
+    env.regs.write(16'h0100, (300 << 16) | 0);
+    for (int c = 1; c < 8; c++) begin
+      env.regs.write(16'h0100 + c, (0 << 16) | (300 + c));
+    end
+    env.regs.write(16'h0200, (20 << 16) | 0);
+    for (int i = 0; i < 22; i++) begin
+      env.ingress.push(env.factory.make(63, 0, 0, tbm_pdu_factory::FORMAT_TM, 20 + i), 0, 1);
+    end
+    env.ingress.push(env.factory.make(63, 0, 4, tbm_pdu_factory::FORMAT_TM, 10), 0, 1);
+    env.settle_ingress();
+    env.grant(63, 0, 1000);
+    env.wait_quiet();
+    env.ingress.push(env.factory.make(64, 0, 0, tbm_pdu_factory::FORMAT_TM, 8192), 0, 1);
+    env.ingress.push(env.factory.make(64, 0, 0, tbm_pdu_factory::FORMAT_AMD18, 8191), 0, 1);
+    env.ingress.push(env.factory.make(64, 0, 0, tbm_pdu_factory::FORMAT_AMD18, 1500), 0, 1);
+    env.settle_ingress();
+    env.grant(64, 0, 8191 + 3 + 10);
+    env.wait_quiet();
+    env.regs.read(16'h0004, value);
+
+    // drop reports that wait for the status queue hold the stream
+    env.ready.set(4, tbm_ready_driver::READY_HOLD_LOW);
+    for (int i = 0; i < 300; i++) begin
+      env.ingress.push(env.factory.make(65, 4 + i % 4, i % 8, tbm_pdu_factory::FORMAT_TM, 15 + i % 32), 0, 1);
+    end
+    ctx.core_cycles(300);
+    ctx.check(!env.ingress.idle(), "stream kept flowing with the status queue full");
+    env.ready.set(4, tbm_ready_driver::READY_ALWAYS);
+    env.settle_ingress();
+    env.wait_quiet();
+    env.regs.read(16'h0004, value);
+    env.regs.read(16'h0100, value);
+    env.regs.read(16'h0200, value);
+  endtask
+
+  // quotas, round 2, CEs, padding, subheaders, back-to-back grants and refill
+  task lcp_test();
+    int prio[8];
+    int value;
+    int sizes[$];
+    bring_up(60, 6);
+
+    // refill to the depth
+    prio = '{0, 1, 2, 3, 4, 5, 6, 7};
+    env.configure_ue(50, prio, 100, 1000);
+    env.set_bucket(50, 2, -250);
+    env.regs.write(16'h0003, 400);
+    ctx.core_cycles(1300);
+    env.regs.write(16'h0003, 0);
+    env.regs.read_expect_any(16'h2000 + 8 * 50 + 2, value);
+    ctx.check(value >= -250 + 100 && value <= -250 + 500 && (value + 250) % 100 == 0,
+              $sformatf("bucket after about three slots is %0d", value));
+    env.regs.write(16'h0003, 300);
+    ctx.core_cycles(6000);
+    env.regs.write(16'h0003, 0);
+    env.regs.read_expect(16'h2000 + 8 * 50 + 2, 1000);
+    env.regs.read_expect(16'h2000 + 8 * 50 + 5, 1000);
+    for (int c = 0; c < 8; c++) begin
+      env.set_bucket(50, c, 0);
+    end
+
+    // round 1 within quotas, then round 2
+    prio = '{3, 1, 2, 9, 9, 9, 9, 9};
+    env.configure_ue(51, prio);
+    env.set_bucket(51, 0, 100);
+    env.set_bucket(51, 2, 40);
+    void'(env.stage(51, 0, 0, tbm_pdu_factory::FORMAT_AMD12, 60));
+    void'(env.stage(51, 0, 0, tbm_pdu_factory::FORMAT_AMD12, 60));
+    void'(env.stage(51, 0, 1, tbm_pdu_factory::FORMAT_UM12, 30, 1));
+    void'(env.stage(51, 0, 2, tbm_pdu_factory::FORMAT_TM, 50));
+    void'(env.stage(51, 0, 2, tbm_pdu_factory::FORMAT_TM, 20));
+    env.settle_ingress();
+    env.grant(51, 0, 500, 4'hF);
+    env.wait_quiet();
+    env.wait_ue_settled(51);
+    for (int c = 0; c < 3; c++) begin
+      env.regs.read(16'h2000 + 8 * 51 + c, value);
+    end
+
+    // a PDU larger than its quota
+    env.set_bucket(52, 4, 10);
+    env.configure_ue_random(52);
+    void'(env.stage(52, 1, 4, tbm_pdu_factory::FORMAT_AMD18, 200));
+    env.settle_ingress();
+    env.grant(52, 1, 300);
+    env.wait_quiet();
+    env.wait_ue_settled(52);
+    env.regs.read(16'h2000 + 8 * 52 + 4, value);
+
+    // two grants for one UE back to back: the second sees the debit
+    prio = '{5, 0, 9, 9, 9, 9, 9, 9};
+    env.configure_ue(53, prio);
+    env.set_bucket(53, 0, 500);
+    void'(env.stage(53, 0, 0, tbm_pdu_factory::FORMAT_AMD12, 600));
+    void'(env.stage(53, 1, 0, tbm_pdu_factory::FORMAT_AMD12, 150));
+    void'(env.stage(53, 1, 1, tbm_pdu_factory::FORMAT_AMD12, 150));
+    env.settle_ingress();
+    env.grant(53, 0, 700);
+    env.grant(53, 1, 200);
+    env.wait_quiet();
+    env.wait_ue_settled(53);
+    env.regs.read(16'h2000 + 8 * 53 + 0, value);
+    env.regs.read(16'h2000 + 8 * 53 + 1, value);
+
+    // CEs that fit or not, padding lengths and both subheader formats
+    env.configure_ue_random(54);
+    sizes = '{1, 2, 3, 5, 6, 7, 8, 9, 10, 31, 32, 33};
+    foreach (sizes[i]) begin
+      env.wait_ue_settled(54);
+      env.grant(54, i % 4, sizes[i], i % 2 ? 4'hF : 4'h9);
+      env.wait_quiet();
+    end
+    sizes = '{254, 255, 256, 257};
+    foreach (sizes[i]) begin
+      void'(env.stage(54, i, i, tbm_pdu_factory::FORMAT_TM, sizes[i]));
+    end
+    env.settle_ingress();
+    for (int lane = 0; lane < 4; lane++) begin
+      env.wait_ue_settled(54);
+      env.grant(54, lane, 270, 4'h2);
+      env.wait_quiet();
+    end
+
+    // interleaved UEs in one ring with grants smaller than the staged data
+    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_AMD12, 100));
+    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_TM, 100));
+    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_TM, 50));
+    void'(env.stage(59, 2, 1, tbm_pdu_factory::FORMAT_AMD12, 80));
+    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_UM6, 60, 2));
+    void'(env.stage(55, 2, 2, tbm_pdu_factory::FORMAT_AMC, 30));
+    env.configure_ue_random(55);
+    env.configure_ue_random(59);
+    env.settle_ingress();
+    env.grant(55, 2, 150);
+    env.wait_quiet();
+    env.grant(59, 2, 60);
+    env.wait_quiet();
+    env.wait_ue_settled(55);
+    env.grant(55, 2, 200);
+    env.wait_quiet();
+
+    // random quotas and interleaving
+    foreach (traffic.ues[i]) begin
+      for (int c = 0; c < 8; c++) begin
+        env.set_bucket(traffic.ues[i], c, $urandom_range(0, 3) == 0 ? 0 : $urandom_range(0, 600) - 150);
+      end
+    end
+    traffic.interleave_percent = 50;
+    traffic.max_grant = 600;
+    traffic.run(30);
+    traffic.drain();
+    foreach (traffic.ues[i]) begin
+      env.regs.read(16'h2000 + 8 * traffic.ues[i] + $urandom_range(0, 7), value);
+    end
+  endtask
+
+  // TM, UM and AM splits, the SI bit, the minimum piece and pairs
+  task split_test();
+    int formats[$];
+    int si[$];
+    int blocks[$];
+    int lane;
+    int ue;
+    int left;
+    bring_up(60, 4);
+    formats = '{0, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4, 4, 5, 5, 6};
+    si      = '{0, 0, 1, 2, 3, 1, 2, 3, 0, 1, 2, 3, 0, 2, 0};
+    for (int i = 0; i < 4; i++) begin
+      env.configure_ue_random(100 + i);
+    end
+
+    // each format against a block one byte short, at the minimum piece and just under it
+    blocks = '{101, 10, 9, 20};
+    foreach (formats[f]) begin
+      foreach (blocks[j]) begin
+        lane = j;
+        ue = 100 + lane;
+        left = blocks[j];
+        void'(env.stage(ue, lane, f % 8, tbm_pdu_factory::format_e'(formats[f]), 100, si[f]));
+        void'(env.stage(ue, lane, f % 8, tbm_pdu_factory::FORMAT_TM, 5));
+        env.settle_ingress();
+        env.wait_ue_settled(ue);
+        env.grant(ue, lane, left);
+      end
+      env.wait_quiet();
+    end
+
+    // long PDUs against 3-byte subheader boundaries
+    blocks = '{300, 259, 258, 257, 256, 12};
+    foreach (blocks[j]) begin
+      lane = j % 4;
+      ue = 100 + lane;
+      void'(env.stage(ue, lane, 6, tbm_pdu_factory::FORMAT_AMD18, 700, 0));
+      env.settle_ingress();
+      env.wait_ue_settled(ue);
+      env.grant(ue, lane, blocks[j]);
+      env.wait_quiet();
+    end
+
+    // a pair is never split, the same PDUs apart are
+    for (int apart = 0; apart < 2; apart++) begin
+      void'(env.stage(101, 1, 3, tbm_pdu_factory::FORMAT_AMD12, 14));
+      void'(env.stage(101, 1, 3, tbm_pdu_factory::FORMAT_AMD12, 14, 0, apart ? 20 : 0));
+      void'(env.stage(101, 1, 4, tbm_pdu_factory::FORMAT_UM6, 12, 1));
+      void'(env.stage(101, 1, 4, tbm_pdu_factory::FORMAT_UM6, 13, 1));
+      env.settle_ingress();
+      env.wait_ue_settled(101);
+      env.grant(101, 1, 16 + 12);
+      env.wait_quiet();
+      env.wait_ue_settled(101);
+      env.grant(101, 1, 14 + 12);
+      env.wait_quiet();
+    end
+
+    traffic.max_grant = 400;
+    traffic.max_length = 500;
+    traffic.run(30);
+    traffic.drain();
+  endtask
+
+  // crossed and shared bank groups, then the default layout back
+  task layout_test();
+    int value;
+    bring_up(60, 8);
+    for (int r = 0; r < 32; r++) begin
+      env.regs.write(16'h0100 + r, (32 << 16) | (32 * ((r + 16) % 32)));
+    end
+    traffic.run(20);
+    traffic.drain();
+    for (int r = 0; r < 32; r++) begin
+      env.regs.write(16'h0100 + r, (16 << 16) | (16 * (r % 16) + 256 * (r / 16)));
+    end
+    env.regs.read(16'h0117, value);
+    traffic.max_length = 250;
+    traffic.run(25);
+    traffic.drain();
+  endtask
+
+  // everything at random
+  task random_test();
+    bring_up(60, 10);
+    foreach (traffic.ues[i]) begin
+      for (int c = 0; c < 8; c++) begin
+        if ($urandom_range(0, 1)) begin
+          env.set_bucket(traffic.ues[i], c, $urandom_range(0, 2000) - 500);
+        end
+      end
+    end
+    traffic.max_length = 1000;
+    traffic.max_pdus = 8;
+    traffic.max_grant = 3000;
+    env.ready.set_all(tbm_ready_driver::READY_RANDOM, 85);
+    traffic.run(40);
+    env.ready.set_all(tbm_ready_driver::READY_RANDOM, 40);
+    traffic.run(25);
+    env.ready.set_all(tbm_ready_driver::READY_ALWAYS);
+    traffic.run(25);
+    traffic.drain();
+  endtask
+
+  task run(string test);
+    ctx.test = test;
+    case (test)
+      "workload":    workload();
+      "core_reset":  core_reset_test();
+      "reg_reset":   reg_reset_test();
+      "reset_length": reset_length_test();
+      "backpressure": backpressure_test();
+      "drops":       drops_test();
+      "lcp":         lcp_test();
+      "split":       split_test();
+      "layout":      layout_test();
+      "random":      random_test();
+      default:       ctx.fail($sformatf("no test named %s", test));
+    endcase
+    env.wait_quiet();
+    env.sb.report_pending();
+  endtask
+endclass
