@@ -22,4 +22,446 @@ module tbm_output_buffer
   output logic         enc_tvalid,
   input  logic         enc_tready
 );
+
+  // A run is a stretch of stored words with one user field, and only its
+  // first word can carry the first-word flag, so the user is kept per run.
+  localparam int RUNS = 32;
+  localparam int SPACE_MARGIN = 9;
+
+  // write side
+  logic         gather_valid;
+  logic [255:0] gather_data;
+  logic [15:0]  gather_user;
+  logic [255:0] even_data;
+  logic [255:0] odd_data;
+  logic         write_valid;
+  logic         write_pair;
+  logic [6:0]   write_first;
+  logic [7:0]   write_end;
+  logic [7:0]   assign_pointer;
+  logic [7:0]   commit_pointer;
+  logic         previous_valid;
+  logic [14:0]  previous_user;
+
+  // word flags and run tables
+  logic [OB_WORDS-1:0]   last_flag;
+  logic [OB_WORDS-1:0]   start_flag;
+  logic [RUNS-1:0][15:0] run_user;
+  logic [RUNS-1:0][4:0]  run_keep;
+  logic [5:0]            user_write;
+  logic [5:0]            user_read;
+  logic [5:0]            keep_write;
+  logic [5:0]            keep_read;
+  logic [14:0]           current_user;
+
+  // bank access
+  logic         read_possible;
+  logic         read_issue;
+  logic         write_now;
+  logic         new_write;
+  logic [7:0]   read_pointer;
+  logic [6:0]   read_next;
+  logic [7:0]   committed;
+  logic         read_inflight;
+  logic         read_odd;
+  logic         read_two;
+  logic         read_last0;
+  logic         read_last1;
+  logic         read_start;
+  logic [6:0]   access_first;
+  logic [5:0]   even_row;
+  logic [5:0]   odd_row;
+  logic         read_blocked;
+  logic [255:0] even_rdata;
+  logic [255:0] odd_rdata;
+
+  // read register pair
+  logic [1:0]        pair_count;
+  logic [1:0][255:0] pair_data;
+  logic [1:0][31:0]  pair_keep;
+  logic [1:0][15:0]  pair_user;
+  logic [1:0]        pair_last;
+
+  // gated clocks
+  logic clk_gather;
+  logic clk_even;
+  logic clk_odd;
+  logic clk_pair;
+  logic clk_out;
+  logic gather_load;
+  logic even_load;
+  logic odd_load;
+  logic pair_load;
+  logic out_load;
+
+  // output register sources
+  logic out_free;
+  logic take_pair;
+  logic take_gather;
+  logic take_input;
+  logic memory_empty;
+
+  // input routing
+  logic        hold_gather;
+  logic        form_pair;
+  logic        form_lone;
+  logic        form_write;
+  logic [15:0] form_user;
+  logic        form_start;
+  logic [4:0]  in_keep_code;
+
+  // read acceptance
+  logic [1:0]   remain_count;
+  logic         accept;
+  logic [15:0]  run_head_user;
+  logic [4:0]   run_head_code;
+  logic [31:0]  run_head_keep;
+  logic [255:0] word0_data;
+  logic [255:0] word1_data;
+  logic [15:0]  word0_user;
+  logic [15:0]  word1_user;
+  logic [31:0]  word0_keep;
+  logic [31:0]  word1_keep;
+  logic [7:0]   used_words;
+  logic [5:0]   user_used;
+  logic [5:0]   keep_used;
+
+  // clock gates
+  tbm_clock_gate u_clock_gate_gather (
+    .clk         (clk),
+    .enable      (gather_load),
+    .test_enable (scan_en),
+    .gclk        (clk_gather)
+  );
+
+  tbm_clock_gate u_clock_gate_even (
+    .clk         (clk),
+    .enable      (even_load),
+    .test_enable (scan_en),
+    .gclk        (clk_even)
+  );
+
+  tbm_clock_gate u_clock_gate_odd (
+    .clk         (clk),
+    .enable      (odd_load),
+    .test_enable (scan_en),
+    .gclk        (clk_odd)
+  );
+
+  tbm_clock_gate u_clock_gate_pair (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gclk        (clk_pair)
+  );
+
+  tbm_clock_gate u_clock_gate_out (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gclk        (clk_out)
+  );
+
+  // pick the output word, oldest first
+  assign committed = commit_pointer - read_pointer;
+  assign memory_empty = (committed == 8'd0) && !write_valid;
+  assign out_free = !enc_tvalid || enc_tready;
+  assign take_pair = out_free && (pair_count != 2'd0);
+  assign take_gather = out_free && (pair_count == 2'd0) && memory_empty && gather_valid;
+  assign take_input = out_free && (pair_count == 2'd0) && memory_empty && !gather_valid && in_valid;
+  assign out_load = take_pair || take_gather || take_input;
+
+  // Word w lies in bank w mod 2 at row w / 2. The two words of a pair are
+  // always in different banks, so a pair may start at an odd word and then
+  // spans two rows. A last word without a partner is written alone.
+  assign hold_gather = gather_valid && !take_gather;
+  assign form_pair = in_valid && !take_input && hold_gather;
+  assign form_lone = in_valid && !take_input && !hold_gather && in_last;
+  assign form_write = form_pair || form_lone;
+  assign gather_load = in_valid && !take_input && !hold_gather && !in_last;
+  assign even_load = form_pair || (form_lone && !assign_pointer[0]);
+  assign odd_load = form_pair || (form_lone && assign_pointer[0]);
+
+  // open a run on a new user field or a first word
+  assign form_user = form_pair ? gather_user : in_user;
+  assign form_start = !previous_valid || form_user[15] || (form_user[14:0] != previous_user);
+
+  // encode the byte enables of a last word as a byte count
+  always_comb begin
+    in_keep_code = 5'd0;
+    for (int i = 1; i < 32; i++) begin
+      if (in_keep[i-1] && !in_keep[i]) begin
+        in_keep_code = 5'(i);
+      end
+    end
+  end
+
+  // write side control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gather_valid <= 1'b0;
+      write_valid <= 1'b0;
+      assign_pointer <= 8'd0;
+      commit_pointer <= 8'd0;
+      previous_valid <= 1'b0;
+      user_write <= 6'd0;
+      keep_write <= 6'd0;
+    end else begin
+      if (write_now) begin
+        commit_pointer <= write_end;
+      end
+      write_valid <= form_write || (write_valid && !write_now);
+      if (form_pair) begin
+        assign_pointer <= assign_pointer + 8'd2;
+      end else if (form_lone) begin
+        assign_pointer <= assign_pointer + 8'd1;
+      end
+      if (form_write) begin
+        gather_valid <= 1'b0;
+        previous_valid <= 1'b1;
+      end else if (gather_load) begin
+        gather_valid <= 1'b1;
+      end else if (take_gather) begin
+        gather_valid <= 1'b0;
+      end
+      if (form_write && form_start) begin
+        user_write <= user_write + 6'd1;
+      end
+      if (form_write && in_last) begin
+        keep_write <= keep_write + 6'd1;
+      end
+    end
+  end
+
+  // word flags and run tables
+  always_ff @(posedge clk) begin
+    if (form_write) begin
+      write_first <= assign_pointer[6:0];
+      write_end <= assign_pointer + (form_pair ? 8'd2 : 8'd1);
+      write_pair <= form_pair;
+      previous_user <= form_user[14:0];
+      last_flag[assign_pointer[6:0]] <= form_lone;
+      start_flag[assign_pointer[6:0]] <= form_start;
+    end
+    if (form_pair) begin
+      last_flag[7'(assign_pointer[6:0] + 7'd1)] <= in_last;
+      start_flag[7'(assign_pointer[6:0] + 7'd1)] <= 1'b0;
+    end
+    if (gather_load) begin
+      gather_user <= in_user;
+    end
+    if (form_write && form_start) begin
+      run_user[user_write[4:0]] <= form_user;
+    end
+    if (form_write && in_last) begin
+      run_keep[keep_write[4:0]] <= in_keep_code;
+    end
+  end
+
+  // gather register and pending row
+  always_ff @(posedge clk_gather) begin
+    gather_data <= in_data;
+  end
+
+  always_ff @(posedge clk_even) begin
+    even_data <= (form_pair && !assign_pointer[0]) ? gather_data : in_data;
+  end
+
+  always_ff @(posedge clk_odd) begin
+    odd_data <= (form_pair && assign_pointer[0]) ? gather_data : in_data;
+  end
+
+  // A pending write gives its cycle to a read unless another row forms
+  // behind it, so that reads keep one slot in two. A pending write means the
+  // memory is busy, so the bypass and thus tready play no part here.
+  assign read_possible = !read_inflight && !read_blocked && (committed != 8'd0);
+  assign new_write = in_valid && (gather_valid || in_last);
+  assign write_now = write_valid && (read_inflight || !read_possible || new_write);
+  assign read_issue = read_possible && !write_now;
+
+  // rows of the access that starts at word access_first
+  assign access_first = write_now ? write_first : read_pointer[6:0];
+  assign even_row = 6'((access_first + 7'd1) >> 1);
+  assign odd_row = access_first[6:1];
+
+  tbm_sram_64x256 u_bank_even (
+    .clk   (clk),
+    .ce    ((write_now && (write_pair || !write_first[0])) || read_issue),
+    .we    (write_now),
+    .addr  (even_row),
+    .wdata (even_data),
+    .rdata (even_rdata)
+  );
+
+  tbm_sram_64x256 u_bank_odd (
+    .clk   (clk),
+    .ce    ((write_now && (write_pair || write_first[0])) || read_issue),
+    .we    (write_now),
+    .addr  (odd_row),
+    .wdata (odd_data),
+    .rdata (odd_rdata)
+  );
+
+  // note the flags of the row in flight
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_inflight <= 1'b0;
+    end else begin
+      read_inflight <= read_issue;
+    end
+  end
+
+  // Take the second word only when it continues the first word's run, so
+  // that one acceptance pops at most one entry of each run table.
+  assign read_next = read_pointer[6:0] + 7'd1;
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_odd <= read_pointer[0];
+      read_two <= (committed > 8'd1) && !last_flag[read_pointer[6:0]] && !start_flag[read_next];
+      read_last0 <= last_flag[read_pointer[6:0]];
+      read_last1 <= last_flag[read_next];
+      read_start <= start_flag[read_pointer[6:0]];
+    end
+  end
+
+  // A row that does not fit the pair registers is dropped and read again
+  // later, because its words stay in the banks until they are accepted.
+  assign remain_count = pair_count - {1'b0, take_pair};
+  assign accept = read_inflight && (remain_count + {1'b0, read_two} <= 2'd1);
+
+  // attributes of the accepted words
+  assign run_head_user = run_user[user_read[4:0]];
+  assign run_head_code = run_keep[keep_read[4:0]];
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      run_head_keep[i] = (run_head_code == 5'd0) || (5'(i) < run_head_code);
+    end
+  end
+
+  assign word0_data = read_odd ? odd_rdata : even_rdata;
+  assign word1_data = read_odd ? even_rdata : odd_rdata;
+  assign word0_user = read_start ? run_head_user : {1'b0, current_user};
+  assign word1_user = {1'b0, word0_user[14:0]};
+  assign word0_keep = read_last0 ? run_head_keep : '1;
+  assign word1_keep = (read_two && read_last1) ? run_head_keep : '1;
+
+  // read side control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= 8'd0;
+      read_blocked <= 1'b0;
+      user_read <= 6'd0;
+      keep_read <= 6'd0;
+      pair_count <= 2'd0;
+    end else begin
+      if (accept) begin
+        read_pointer <= read_pointer + (read_two ? 8'd2 : 8'd1);
+      end
+      if (take_pair) begin
+        read_blocked <= 1'b0;
+      end else if (read_inflight && !accept) begin
+        read_blocked <= 1'b1;
+      end
+      if (accept && read_start) begin
+        user_read <= user_read + 6'd1;
+      end
+      if (accept && (read_last0 || (read_two && read_last1))) begin
+        keep_read <= keep_read + 6'd1;
+      end
+      if (accept) begin
+        pair_count <= remain_count + (read_two ? 2'd2 : 2'd1);
+      end else begin
+        pair_count <= remain_count;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && read_start) begin
+      current_user <= run_head_user[14:0];
+    end
+  end
+
+  // shift the read register pair toward the output
+  assign pair_load = take_pair || accept;
+
+  always_ff @(posedge clk_pair) begin
+    if (remain_count == 2'd1) begin
+      if (take_pair) begin
+        pair_data[0] <= pair_data[1];
+        pair_keep[0] <= pair_keep[1];
+        pair_user[0] <= pair_user[1];
+        pair_last[0] <= pair_last[1];
+      end
+      pair_data[1] <= word0_data;
+      pair_keep[1] <= word0_keep;
+      pair_user[1] <= word0_user;
+      pair_last[1] <= read_last0;
+    end else begin
+      pair_data[0] <= word0_data;
+      pair_keep[0] <= word0_keep;
+      pair_user[0] <= word0_user;
+      pair_last[0] <= read_last0;
+      pair_data[1] <= word1_data;
+      pair_keep[1] <= word1_keep;
+      pair_user[1] <= word1_user;
+      pair_last[1] <= read_last1;
+    end
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enc_tvalid <= 1'b0;
+      enc_tlast <= 1'b0;
+    end else begin
+      if (out_load) begin
+        enc_tvalid <= 1'b1;
+      end else if (out_free) begin
+        enc_tvalid <= 1'b0;
+      end
+      if (take_pair) begin
+        enc_tlast <= pair_last[0];
+      end else if (take_gather) begin
+        enc_tlast <= 1'b0;
+      end else if (take_input) begin
+        enc_tlast <= in_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_out) begin
+    if (take_pair) begin
+      enc_tdata <= pair_data[0];
+      enc_tkeep <= pair_keep[0];
+      enc_tuser <= pair_user[0];
+    end else if (take_gather) begin
+      enc_tdata <= gather_data;
+      enc_tkeep <= '1;
+      enc_tuser <= gather_user;
+    end else begin
+      enc_tdata <= in_data;
+      enc_tkeep <= in_keep;
+      enc_tuser <= in_user;
+    end
+  end
+
+  // Compare the current state against one word more than the lane may still
+  // send, because this flag is a cycle old when the lane sees it.
+  assign used_words = assign_pointer - read_pointer + {7'd0, gather_valid};
+  assign user_used = user_write - user_read;
+  assign keep_used = keep_write - keep_read;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_space <= 1'b0;
+    end else begin
+      in_space <= (used_words <= 8'(OB_WORDS - SPACE_MARGIN))
+        && (user_used + {5'd0, gather_valid} <= 6'(RUNS - SPACE_MARGIN))
+        && (keep_used <= 6'(RUNS - SPACE_MARGIN));
+    end
+  end
+
 endmodule

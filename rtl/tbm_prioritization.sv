@@ -40,4 +40,492 @@ module tbm_prioritization
   output logic        clear_done,
   output logic        grant_error_event
 );
+
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
+  localparam logic [17:0] QUOTA_MAX = 18'h3ffff;
+
+  // bucket pipeline operations
+  typedef enum logic [2:0] {
+    OP_CLEAR,
+    OP_REFILL,
+    OP_GRANT,
+    OP_CLOSE,
+    OP_ACCESS
+  } op_kind_t;
+
+  // grant input register
+  logic         grant_held;
+  logic         grant_error;
+  grant_t       grant_reg;
+  logic         grant_take;
+
+  // close report hold register
+  logic                    close_held;
+  close_t                  close_reg;
+  logic [LANE_BITS-1:0]    close_turn;
+  logic [LANE_BITS-1:0]    close_next;
+  logic                    close_take;
+  logic                    clk_close;
+
+  // register access hold register
+  logic         access_held;
+  logic         access_we;
+  logic         access_bucket;
+  logic [7:0]   access_ue;
+  logic [2:0]   access_channel;
+  logic [31:0]  access_wdata;
+  logic         access_take;
+
+  // clear after reset
+  logic         clearing;
+  logic [7:0]   clear_row;
+
+  // refill engine
+  logic         refill_request;
+  logic         refill_urgent;
+  logic [7:0]   refill_row;
+  logic         refill_issue;
+  logic         refill_passed;
+
+  // issue slot
+  logic         issue_valid;
+  op_kind_t     issue_kind;
+  logic [7:0]   issue_ue;
+  logic         issue_read;
+  logic         grant_room;
+  logic         pick_clear;
+  logic         pick_refill;
+  logic         pick_grant;
+  logic         pick_close;
+  logic         pick_access;
+
+  // compute stage
+  logic         compute_valid;
+  op_kind_t     compute_kind;
+  logic [7:0]   compute_ue;
+
+  // pending write-back rows, also used for forwarding
+  logic         bucket_pending;
+  logic         bucket_known;
+  logic [7:0]   bucket_write_ue;
+  logic [CHANNELS-1:0][31:0] bucket_write_row;
+  logic         config_pending;
+  logic         config_known;
+  logic [7:0]   config_write_ue;
+  logic [CHANNELS-1:0][31:0] config_write_row;
+  logic         write_slot;
+  logic         bucket_write;
+  logic         config_write;
+  logic         clk_bucket_row;
+  logic         clk_config_row;
+  logic         bucket_load;
+  logic         config_load;
+
+  // memory rows
+  logic [255:0] bucket_rdata;
+  logic [255:0] config_rdata;
+  logic [CHANNELS-1:0][31:0] bucket_row;
+  chan_cfg_t [CHANNELS-1:0]  config_row;
+  logic [CHANNELS-1:0][31:0] bucket_next;
+  logic [CHANNELS-1:0][31:0] config_next;
+  logic [CHANNELS-1:0][3:0]  priority_level;
+  logic [CHANNELS-1:0][2:0]  order;
+  logic [CHANNELS-1:0][17:0] quota;
+  logic [CHANNELS-1:0][32:0] refill_sum;
+  logic [CHANNELS-1:0][32:0] close_sum;
+  logic [31:0]  access_rdata;
+
+  // plan registers
+  logic [LANES-1:0] plan_load;
+  logic [LANES-1:0] clk_plan;
+
+  // grant input register
+  assign grant_ready = clear_done && !grant_held;
+  assign grant_take = grant_valid && grant_ready;
+
+  // Keep this register on the free clock. It samples a port of the block,
+  // and in Verilator a gated clock races a testbench that drives the port
+  // with a nonblocking assignment on the same edge.
+  always_ff @(posedge clk) begin
+    if (grant_take) begin
+      grant_reg <= grant_t'(grant_data);
+    end
+  end
+
+  // Check the lane on entry and drop a bad grant in the next cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_held <= 1'b0;
+      grant_error <= 1'b0;
+      grant_error_event <= 1'b0;
+    end else begin
+      grant_error_event <= grant_held && grant_error;
+      if (grant_take) begin
+        grant_held <= 1'b1;
+        grant_error <= (grant_data[28:26] >= 3'(LANES)) || !lane_enable[LANE_BITS'(grant_data[28:26])];
+      end else if (pick_grant || (grant_held && grant_error)) begin
+        grant_held <= 1'b0;
+      end
+    end
+  end
+
+  // Offer the close slot to one lane at a time from a register, so that
+  // close_ready does not depend on the requests in the same cycle.
+  always_comb begin
+    close_next = close_turn;
+    for (int step = LANES - 1; step >= 1; step--) begin
+      if (close_valid[(int'(close_turn) + step) % LANES]) begin
+        close_next = LANE_BITS'((int'(close_turn) + step) % LANES);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      close_ready[lane] = !close_held && (close_turn == LANE_BITS'(lane));
+    end
+  end
+
+  assign close_take = !close_held && close_valid[close_turn];
+
+  tbm_clock_gate u_clock_gate_close (
+    .clk         (clk),
+    .enable      (close_take),
+    .test_enable (scan_en),
+    .gclk        (clk_close)
+  );
+
+  always_ff @(posedge clk_close) begin
+    close_reg <= close[close_turn];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      close_held <= 1'b0;
+      close_turn <= '0;
+    end else begin
+      if (close_take) begin
+        close_held <= 1'b1;
+      end else if (pick_close) begin
+        close_held <= 1'b0;
+      end
+      if (close_take || !close_valid[close_turn]) begin
+        close_turn <= close_next;
+      end
+    end
+  end
+
+  // register access hold register
+  assign mem_req_ready = clear_done && !access_held;
+  assign access_take = mem_req_valid && mem_req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_held <= 1'b0;
+    end else if (access_take) begin
+      access_held <= 1'b1;
+    end else if (pick_access) begin
+      access_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_take) begin
+      access_we <= mem_req_we;
+      access_bucket <= mem_req_bucket;
+      access_ue <= mem_req_ue;
+      access_channel <= mem_req_channel;
+      access_wdata <= mem_req_wdata;
+    end
+  end
+
+  // refill engine
+  tbm_refill u_refill (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .slot_period (slot_period),
+    .run         (clear_done),
+    .request     (refill_request),
+    .urgent      (refill_urgent),
+    .row         (refill_row),
+    .issue       (refill_issue),
+    .passed      (refill_passed)
+  );
+
+  // One operation may enter every other cycle. The cycle after an entry is
+  // free for the write-back, so single-port rows never see a read and a
+  // write together and a pending write is always gone before the next one.
+  assign issue_read = !compute_valid;
+  assign grant_room = grant_held && !grant_error && !plan_valid[LANE_BITS'(grant_reg.lane)];
+
+  always_comb begin
+    pick_clear = 1'b0;
+    pick_refill = 1'b0;
+    pick_grant = 1'b0;
+    pick_close = 1'b0;
+    pick_access = 1'b0;
+    if (issue_read) begin
+      if (clearing) begin
+        pick_clear = 1'b1;
+      end else if (refill_urgent) begin
+        pick_refill = 1'b1;
+      end else if (grant_room) begin
+        pick_grant = 1'b1;
+      end else if (close_held) begin
+        pick_close = 1'b1;
+      end else if (access_held) begin
+        pick_access = 1'b1;
+      end else if (refill_request) begin
+        pick_refill = 1'b1;
+      end
+    end
+  end
+
+  assign issue_valid = pick_clear || pick_refill || pick_grant || pick_close || pick_access;
+  assign refill_issue = pick_refill;
+  assign refill_passed = refill_request && issue_valid && !pick_refill;
+
+  always_comb begin
+    issue_kind = OP_CLEAR;
+    issue_ue = clear_row;
+    if (pick_refill) begin
+      issue_kind = OP_REFILL;
+      issue_ue = refill_row;
+    end else if (pick_grant) begin
+      issue_kind = OP_GRANT;
+      issue_ue = grant_reg.ue;
+    end else if (pick_close) begin
+      issue_kind = OP_CLOSE;
+      issue_ue = close_reg.ue;
+    end else if (pick_access) begin
+      issue_kind = OP_ACCESS;
+      issue_ue = access_ue;
+    end
+  end
+
+  // clear every bucket row after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b1;
+      clear_row <= 8'd0;
+      clear_done <= 1'b0;
+    end else if (pick_clear) begin
+      clear_row <= clear_row + 8'd1;
+      if (clear_row == 8'd255) begin
+        clearing <= 1'b0;
+        clear_done <= 1'b1;
+      end
+    end
+  end
+
+  // compute stage registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compute_valid <= 1'b0;
+    end else begin
+      compute_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      compute_kind <= issue_kind;
+      compute_ue <= issue_ue;
+    end
+  end
+
+  // write back in the free cycle
+  assign write_slot = !issue_valid;
+  assign bucket_write = bucket_pending && write_slot;
+  assign config_write = config_pending && write_slot;
+
+  // bucket state and channel configuration rows
+  for (genvar half = 0; half < 2; half++) begin : g_row
+    tbm_sram_256x128 u_bucket (
+      .clk   (clk),
+      .ce    ((issue_valid && !pick_clear) || bucket_write),
+      .we    (bucket_write),
+      .addr  (bucket_write ? bucket_write_ue : issue_ue),
+      .wdata (bucket_write_row[4*half +: 4]),
+      .rdata (bucket_rdata[128*half +: 128])
+    );
+
+    tbm_sram_256x128 u_config (
+      .clk   (clk),
+      .ce    ((issue_valid && !pick_clear) || config_write),
+      .we    (config_write),
+      .addr  (config_write ? config_write_ue : issue_ue),
+      .wdata (config_write_row[4*half +: 4]),
+      .rdata (config_rdata[128*half +: 128])
+    );
+  end
+
+  // The pending rows always hold the newest value of their UE, so they may
+  // be forwarded whether or not they have been written yet.
+  assign bucket_row = (bucket_known && (bucket_write_ue == compute_ue)) ? bucket_write_row : bucket_rdata;
+  assign config_row = (config_known && (config_write_ue == compute_ue)) ? config_write_row : config_rdata;
+
+  // round-1 quotas and row updates per channel
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (bucket_row[c][31]) begin
+        quota[c] = 18'd0;
+      end else if (bucket_row[c][30:18] != 13'd0) begin
+        quota[c] = QUOTA_MAX;
+      end else begin
+        quota[c] = bucket_row[c][17:0];
+      end
+      refill_sum[c] = {bucket_row[c][31], bucket_row[c]} + {19'd0, config_row[c].rate};
+      close_sum[c] = {bucket_row[c][31], bucket_row[c]} + {{14{close_reg.correction[c][18]}}, close_reg.correction[c]};
+      priority_level[c] = config_row[c].prio;
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      config_next[c] = config_row[c];
+      case (compute_kind)
+        OP_REFILL: begin
+          if (!refill_sum[c][32] && (refill_sum[c][31:0] > {18'd0, config_row[c].depth})) begin
+            bucket_next[c] = {18'd0, config_row[c].depth};
+          end else begin
+            bucket_next[c] = refill_sum[c][31:0];
+          end
+        end
+        OP_GRANT: begin
+          bucket_next[c] = bucket_row[c] - {14'd0, quota[c]};
+        end
+        OP_CLOSE: begin
+          if (close_sum[c][32] != close_sum[c][31]) begin
+            bucket_next[c] = close_sum[c][32] ? 32'h8000_0000 : 32'h7fff_ffff;
+          end else begin
+            bucket_next[c] = close_sum[c][31:0];
+          end
+        end
+        OP_ACCESS: begin
+          bucket_next[c] = bucket_row[c];
+          if (access_channel == 3'(c)) begin
+            bucket_next[c] = access_wdata;
+            config_next[c] = access_wdata;
+          end
+        end
+        default: begin
+          bucket_next[c] = 32'd0;
+        end
+      endcase
+    end
+  end
+
+  // channel order of the plan
+  tbm_priority_sort u_priority_sort (
+    .priority_level (priority_level),
+    .order          (order)
+  );
+
+  // pending rows
+  assign bucket_load = compute_valid && ((compute_kind != OP_ACCESS) || (access_we && access_bucket));
+  assign config_load = compute_valid && (compute_kind == OP_ACCESS) && access_we && !access_bucket;
+
+  tbm_clock_gate u_clock_gate_bucket_row (
+    .clk         (clk),
+    .enable      (bucket_load),
+    .test_enable (scan_en),
+    .gclk        (clk_bucket_row)
+  );
+
+  tbm_clock_gate u_clock_gate_config_row (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gclk        (clk_config_row)
+  );
+
+  always_ff @(posedge clk_bucket_row) begin
+    bucket_write_ue <= compute_ue;
+    bucket_write_row <= bucket_next;
+  end
+
+  always_ff @(posedge clk_config_row) begin
+    config_write_ue <= compute_ue;
+    config_write_row <= config_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bucket_pending <= 1'b0;
+      bucket_known <= 1'b0;
+      config_pending <= 1'b0;
+      config_known <= 1'b0;
+    end else begin
+      if (bucket_load) begin
+        bucket_pending <= 1'b1;
+        bucket_known <= 1'b1;
+      end else if (bucket_write) begin
+        bucket_pending <= 1'b0;
+      end
+      if (config_load) begin
+        config_pending <= 1'b1;
+        config_known <= 1'b1;
+      end else if (config_write) begin
+        config_pending <= 1'b0;
+      end
+    end
+  end
+
+  // register access response
+  assign access_rdata = access_bucket ? bucket_row[access_channel] : config_row[access_channel];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mem_rsp_valid <= 1'b0;
+    end else begin
+      mem_rsp_valid <= compute_valid && (compute_kind == OP_ACCESS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compute_valid && (compute_kind == OP_ACCESS)) begin
+      mem_rsp_rdata <= access_we ? 32'd0 : access_rdata;
+    end
+  end
+
+  // The grant stays in its input register through the compute cycle,
+  // because a new grant can be taken at the end of that cycle at the earliest.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_plan
+    assign plan_load[lane] = compute_valid && (compute_kind == OP_GRANT) && (grant_reg.lane == 3'(lane));
+
+    tbm_clock_gate u_clock_gate_plan (
+      .clk         (clk),
+      .enable      (plan_load[lane]),
+      .test_enable (scan_en),
+      .gclk        (clk_plan[lane])
+    );
+
+    plan_t plan_reg;
+
+    always_ff @(posedge clk_plan[lane]) begin
+      plan_reg.quota <= quota;
+      plan_reg.order <= order;
+      plan_reg.cri <= grant_reg.cri;
+      plan_reg.ta <= grant_reg.ta;
+      plan_reg.ce_due <= grant_reg.ce_due;
+      plan_reg.harq <= grant_reg.harq;
+      plan_reg.tb_bytes <= grant_reg.tb_bytes;
+      plan_reg.ue <= grant_reg.ue;
+    end
+
+    assign plan[lane] = plan_reg;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        plan_valid[lane] <= 1'b0;
+      end else if (plan_load[lane]) begin
+        plan_valid[lane] <= 1'b1;
+      end else if (plan_ready[lane]) begin
+        plan_valid[lane] <= 1'b0;
+      end
+    end
+  end
+
 endmodule

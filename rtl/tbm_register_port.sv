@@ -39,4 +39,311 @@ module tbm_register_port
   input  logic        drop_event,
   input  logic        grant_error_event
 );
+
+  localparam int RINGS = LANES * CHANNELS;
+  localparam logic [31:0] BLOCK_ID = 32'h5442_4d01;
+  localparam logic [19:0] SLOT_PERIOD_RESET = 20'd552960;
+
+  // register addresses
+  localparam logic [15:0] ADDR_ID           = 16'h0000;
+  localparam logic [15:0] ADDR_CONTROL      = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS       = 16'h0002;
+  localparam logic [15:0] ADDR_SLOT_PERIOD  = 16'h0003;
+  localparam logic [15:0] ADDR_DROPS        = 16'h0004;
+  localparam logic [15:0] ADDR_GRANT_ERRORS = 16'h0005;
+
+  typedef enum logic [1:0] {
+    PORT_IDLE,
+    PORT_WAIT,
+    PORT_DONE
+  } port_state_t;
+
+  typedef enum logic [1:0] {
+    CORE_IDLE,
+    CORE_ACCESS,
+    CORE_MEMORY,
+    CORE_ACK
+  } core_state_t;
+
+  // register clock side
+  port_state_t port_state;
+  logic        request_level;
+  logic        request_we;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
+  logic        acknowledge_seen;
+  logic        request_dropped;
+
+  // core side
+  core_state_t core_state;
+  logic        request_seen;
+  logic        acknowledge_level;
+  logic        access_we;
+  logic [15:0] access_addr;
+  logic [31:0] access_wdata;
+  logic [31:0] response_data;
+  logic        memory_sent;
+  logic        memory_abort;
+  logic        memory_access;
+  logic        ring_words_access;
+  logic        ring_desc_access;
+  logic [7:0]  ring_index;
+  logic        ring_present;
+  logic [31:0] read_data;
+  logic        file_write;
+  logic        clk_register_file;
+  logic        clk_counters;
+
+  // control registers
+  logic [LANES-1:0] control_enable;
+  logic [19:0]      slot_period_reg;
+  ring_cfg_t [RINGS-1:0] ring_reg;
+  logic [31:0]      drop_count;
+  logic [31:0]      grant_error_count;
+
+  // A new request starts only after the previous acknowledge has fallen and
+  // the requester has dropped its request once, so that neither a held
+  // request nor a stale acknowledge after a reset starts a second access.
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      port_state <= PORT_IDLE;
+      request_level <= 1'b0;
+      request_dropped <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      reg_ack <= 1'b0;
+      if (port_state != PORT_DONE) begin
+        request_dropped <= 1'b0;
+      end else if (!reg_req) begin
+        request_dropped <= 1'b1;
+      end
+      case (port_state)
+        PORT_IDLE: begin
+          if (reg_req && !acknowledge_seen) begin
+            request_level <= 1'b1;
+            port_state <= PORT_WAIT;
+          end
+        end
+        PORT_WAIT: begin
+          if (acknowledge_seen) begin
+            request_level <= 1'b0;
+            reg_ack <= 1'b1;
+            port_state <= PORT_DONE;
+          end
+        end
+        default: begin
+          if (!acknowledge_seen && (request_dropped || !reg_req)) begin
+            port_state <= PORT_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // hold the request for the crossing
+  always_ff @(posedge clk_reg) begin
+    if ((port_state == PORT_IDLE) && reg_req) begin
+      request_we <= reg_we;
+      request_addr <= reg_addr;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+  // The core holds its response stable while the acknowledge is high.
+  always_ff @(posedge clk_reg) begin
+    if ((port_state == PORT_WAIT) && acknowledge_seen) begin
+      reg_rdata <= response_data;
+    end
+  end
+
+  // handshake synchronizers
+  tbm_sync u_sync_request (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .async_in (request_level),
+    .sync_out (request_seen)
+  );
+
+  tbm_sync u_sync_acknowledge (
+    .clk      (clk_reg),
+    .rst_n    (rst_reg_n),
+    .async_in (acknowledge_level),
+    .sync_out (acknowledge_seen)
+  );
+
+  // A request that falls before its acknowledge was abandoned by a reset of
+  // the register side, so the core ends it without an acknowledge. A memory
+  // access already sent still waits for its response first.
+  assign memory_access = (access_addr[15:11] == 5'b00010) || (access_addr[15:11] == 5'b00100);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_state <= CORE_IDLE;
+      acknowledge_level <= 1'b0;
+      memory_sent <= 1'b0;
+      memory_abort <= 1'b0;
+    end else begin
+      case (core_state)
+        CORE_IDLE: begin
+          if (request_seen) begin
+            core_state <= CORE_ACCESS;
+          end
+        end
+        CORE_ACCESS: begin
+          if (!request_seen) begin
+            core_state <= CORE_IDLE;
+          end else if (memory_access) begin
+            memory_sent <= 1'b0;
+            memory_abort <= 1'b0;
+            core_state <= CORE_MEMORY;
+          end else begin
+            acknowledge_level <= 1'b1;
+            core_state <= CORE_ACK;
+          end
+        end
+        CORE_MEMORY: begin
+          if (mem_req_valid && mem_req_ready) begin
+            memory_sent <= 1'b1;
+          end
+          if (!request_seen) begin
+            memory_abort <= 1'b1;
+          end
+          if (memory_sent && mem_rsp_valid) begin
+            if (memory_abort || !request_seen) begin
+              core_state <= CORE_IDLE;
+            end else begin
+              acknowledge_level <= 1'b1;
+              core_state <= CORE_ACK;
+            end
+          end else if (!memory_sent && !request_seen) begin
+            core_state <= CORE_IDLE;
+          end
+        end
+        default: begin
+          if (!request_seen) begin
+            acknowledge_level <= 1'b0;
+            core_state <= CORE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // take the request into the core domain once it is seen
+  always_ff @(posedge clk) begin
+    if ((core_state == CORE_IDLE) && request_seen) begin
+      access_we <= request_we;
+      access_addr <= request_addr;
+      access_wdata <= request_wdata;
+    end
+  end
+
+  // indirect access, held until taken
+  assign mem_req_valid = (core_state == CORE_MEMORY) && !memory_sent && clear_done && request_seen;
+  assign mem_req_we = access_we;
+  assign mem_req_bucket = access_addr[13];
+  assign mem_req_ue = access_addr[10:3];
+  assign mem_req_channel = access_addr[2:0];
+  assign mem_req_wdata = access_wdata;
+
+  // decode the control registers
+  assign ring_words_access = (access_addr[15:8] == 8'h01);
+  assign ring_desc_access = (access_addr[15:8] == 8'h02);
+  assign ring_index = access_addr[7:0];
+  assign ring_present = (int'(ring_index) < RINGS);
+
+  always_comb begin
+    read_data = 32'd0;
+    if (ring_words_access && ring_present) begin
+      read_data[9:0] = ring_reg[ring_index].word_base;
+      read_data[26:16] = ring_reg[ring_index].word_size;
+    end else if (ring_desc_access && ring_present) begin
+      read_data[7:0] = ring_reg[ring_index].desc_base;
+      read_data[24:16] = ring_reg[ring_index].desc_size;
+    end else begin
+      case (access_addr)
+        ADDR_ID: read_data = BLOCK_ID;
+        ADDR_CONTROL: read_data[LANES-1:0] = control_enable;
+        ADDR_STATUS: read_data[0] = clear_done;
+        ADDR_SLOT_PERIOD: read_data[19:0] = slot_period_reg;
+        ADDR_DROPS: read_data = drop_count;
+        ADDR_GRANT_ERRORS: read_data = grant_error_count;
+        default: read_data = 32'd0;
+      endcase
+    end
+  end
+
+  // response register, stable while the acknowledge is high
+  always_ff @(posedge clk) begin
+    if (core_state == CORE_ACCESS) begin
+      response_data <= read_data;
+    end else if ((core_state == CORE_MEMORY) && mem_rsp_valid && memory_sent) begin
+      response_data <= mem_rsp_rdata;
+    end
+  end
+
+  // register file
+  assign file_write = (core_state == CORE_ACCESS) && access_we;
+
+  tbm_clock_gate u_clock_gate_register_file (
+    .clk         (clk),
+    .enable      (!rst_n || file_write),
+    .test_enable (scan_en),
+    .gclk        (clk_register_file)
+  );
+
+  always_ff @(posedge clk_register_file) begin
+    if (!rst_n) begin
+      control_enable <= '1;
+      slot_period_reg <= SLOT_PERIOD_RESET;
+      for (int r = 0; r < RINGS; r++) begin
+        ring_reg[r].word_base <= 10'(32 * r);
+        ring_reg[r].word_size <= 11'd32;
+        ring_reg[r].desc_base <= 8'(32 * (r % CHANNELS));
+        ring_reg[r].desc_size <= 9'd32;
+      end
+    end else begin
+      if (access_addr == ADDR_CONTROL) begin
+        control_enable <= access_wdata[LANES-1:0];
+      end
+      if (access_addr == ADDR_SLOT_PERIOD) begin
+        slot_period_reg <= access_wdata[19:0];
+      end
+      if (ring_words_access && ring_present) begin
+        ring_reg[ring_index].word_base <= access_wdata[9:0];
+        ring_reg[ring_index].word_size <= access_wdata[26:16];
+      end
+      if (ring_desc_access && ring_present) begin
+        ring_reg[ring_index].desc_base <= access_wdata[7:0];
+        ring_reg[ring_index].desc_size <= access_wdata[24:16];
+      end
+    end
+  end
+
+  // event counters
+  tbm_clock_gate u_clock_gate_counters (
+    .clk         (clk),
+    .enable      (!rst_n || drop_event || grant_error_event),
+    .test_enable (scan_en),
+    .gclk        (clk_counters)
+  );
+
+  always_ff @(posedge clk_counters) begin
+    if (!rst_n) begin
+      drop_count <= 32'd0;
+      grant_error_count <= 32'd0;
+    end else begin
+      if (drop_event) begin
+        drop_count <= drop_count + 32'd1;
+      end
+      if (grant_error_event) begin
+        grant_error_count <= grant_error_count + 32'd1;
+      end
+    end
+  end
+
+  assign ring_cfg = ring_reg;
+  assign slot_period = slot_period_reg;
+  assign lane_enable = control_enable;
+
 endmodule
