@@ -25,7 +25,7 @@ module tbm_descriptor_queues
 );
 
   localparam int RINGS = LANES * CHANNELS;
-  localparam int ENTRY_BITS = 40;
+  localparam int ENTRY_BITS = 41;
 
   // per ring pointers and counts
   logic [RINGS-1:0][8:0] count;

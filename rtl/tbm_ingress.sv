@@ -73,6 +73,8 @@ module tbm_ingress
   logic [9:0]   cur_base;
   logic [10:0]  cur_size;
   logic [9:0]   cur_first;
+  logic         cur_um_complete;
+  logic         beat_um_complete;
 
   // per ring word accounting
   logic [RINGS-1:0][10:0] used;
@@ -256,6 +258,7 @@ module tbm_ingress
       cur_base <= cfg.word_base;
       cur_size <= cfg.word_size;
       cur_first <= write_addr;
+      cur_um_complete <= beat_um_complete;
     end else begin
       cur_room <= cur_room + ring_free;
     end
@@ -382,6 +385,9 @@ module tbm_ingress
     end
   end
 
+  // a complete UM PDU has SI = 00 in byte 0 and carries no sequence number
+  assign beat_um_complete = (beat_user.kind == KIND_UM) && (beat_data[7:6] == 2'b00);
+
   // descriptor push
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,6 +406,7 @@ module tbm_ingress
       dq_push_desc.kind_a <= held_kind;
       dq_push_desc.first_word <= held_addr;
       dq_push_desc.pair <= pair_beat;
+      dq_push_desc.um_complete <= (held_kind == KIND_UM) && (held_data[7:6] == 2'b00);
       dq_push_desc.len_b <= pair_beat ? last_len[3:0] : 4'd0;
       dq_push_desc.kind_b <= pair_beat ? beat_user.kind : 2'd0;
     end else begin
@@ -409,6 +416,7 @@ module tbm_ingress
       dq_push_desc.kind_a <= beat_user.kind;
       dq_push_desc.first_word <= first ? write_addr : cur_first;
       dq_push_desc.pair <= 1'b0;
+      dq_push_desc.um_complete <= first ? beat_um_complete : cur_um_complete;
       dq_push_desc.len_b <= '0;
       dq_push_desc.kind_b <= '0;
     end

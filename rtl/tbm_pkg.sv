@@ -60,7 +60,8 @@ package tbm_pkg;
 
   // segment descriptor, 64 bits
   typedef struct packed {
-    logic [23:0] reserved;
+    logic [22:0] reserved;
+    logic        um_complete;
     logic        pair;
     logic [9:0]  first_word;
     logic [1:0]  kind_b;
