@@ -50,8 +50,8 @@
     "top": "tbm_tb",
     "files": [
       "model/tbm_model_pkg.sv",
-      "tb/tbm_ports_if.sv",
       "tb/tbm_tb_pkg.sv",
+      "tb/tbm_ports_if.sv",
       "tb/tbm_tb.sv"
     ],
     "inc": [

@@ -9,7 +9,7 @@ page gives what is seen at the ports and registers, fully enough to verify the
 block from. Byte 0 of any word is bits 7:0, and a multi-byte field of a MAC or
 RLC header is big-endian, as in the 3GPP specifications.
 
-The block has four lanes (``LANES`` = 4) and eight logical channels per UE. All
+The block has two lanes (``LANES`` = 2, set by the sizing rule of :doc:`specification`) and eight logical channels per UE. All
 ports except the register port are synchronous to ``clk_core``.
 
 Clocks and resets
@@ -72,7 +72,7 @@ Field        Bits     Description
 ============ ======== ==========================================================
 ``ue``       7:0      UE index, 0 to 255
 ``tb_bytes`` 25:8     transport block size in bytes, 1 to 262,143
-``lane``     28:26    lane that builds the block, 0 to 3
+``lane``     28:26    lane that builds the block, 0 or 1
 ``harq``     32:29    HARQ process, copied to the encoder stream's TUSER
 ``ce_due``   36:33    MAC CEs due: bit 33 timing advance, 34 DRX, 35 long DRX,
                       36 contention resolution identity
@@ -81,7 +81,7 @@ Field        Bits     Description
 reserved     95:93    ignored
 ============ ======== ==========================================================
 
-A grant whose ``lane`` is 4 or more, or names a lane disabled in ``CONTROL``, is
+A grant whose ``lane`` is 2 or more, or names a lane disabled in ``CONTROL``, is
 accepted and discarded, and ``GRANT_ERRORS`` counts it. Grants for one lane are
 built in the order they are accepted. The next grant for a lane starts only
 after that lane has closed its previous block, including the sweep described
@@ -115,7 +115,7 @@ Field       Bits    Description
 
 Each (lane, channel) pair has its own ring in the segment store and in the
 descriptor bank of its lane. A PDU is dropped, and reported as ``DROPPED`` on the
-status port, if its lane is 4 or more or disabled, if its ring has no free word
+status port, if its lane is 2 or more or disabled, if its ring has no free word
 for one of its beats, if its descriptor ring is full at its last beat, or if it
 is longer than 8,191 bytes. A dropped PDU never stalls the stream: ``rlc_tready``
 stays high. ``rlc_tready`` goes low only in reset and while a drop report waits
@@ -193,8 +193,8 @@ Port                Dir    Description
 =================== ====== ===============================================================
 
 A block of ``tb_bytes`` bytes is exactly ceil(tb_bytes / 32) words. The encoder may
-hold ``encN_tready`` low for any time, and the output buffer of the lane absorbs up
-to 128 words before the lane stops.
+hold ``encN_tready`` low for any time. The output buffer of the lane absorbs up
+to 128 words, or 32 blocks, before the lane stops.
 
 MAC PDU content
 ---------------
@@ -309,7 +309,7 @@ ignore writes and are acknowledged.
 Address           Name                      Acc  Reset        Fields
 ================= ========================= ==== ============ ==================================================
 0x0000            ``ID``                    RO   0x54424D01   block identifier
-0x0001            ``CONTROL``               RW   0x0000000F   [3:0] lane enable
+0x0001            ``CONTROL``               RW   0x00000003   [1:0] lane enable
 0x0002            ``STATUS``                RO   0            [0] bucket clear done
 0x0003            ``SLOT_PERIOD``           RW   552,960      [19:0] core cycles per slot, 0 stops refill
 0x0004            ``DROPS``                 RO   0            dropped PDUs, wraps
@@ -320,11 +320,11 @@ Address           Name                      Acc  Reset        Fields
 0x2000 + 8u + c   ``BUCKET[u][c]``          RW   cleared      signed 32-bit bucket in bytes
 ================= ========================= ==== ============ ==================================================
 
-Ring r is lane r / 8, channel r mod 8. Store word w lies in bank
+Ring r (0 to 15) is lane r / 8, channel r mod 8. Store word w lies in bank
 4 (w / 256) + (w mod 4), at row (w mod 256) / 4. The reset layout gives ring r
-the store words 32r to 32r + 31 and the descriptor entries 32 (r mod 8) to
-32 (r mod 8) + 31 of its lane's bank, so each lane reads only its own group of
-four banks. Change the ring registers only while the block is idle (no staged
+the store words 64r to 64r + 63 and the descriptor entries 32 (r mod 8) to
+32 (r mod 8) + 31 of its lane's bank, so lane 0 reads only bank groups 0 and 1
+and lane 1 only groups 2 and 3. Change the ring registers only while the block is idle (no staged
 PDUs and no grant in progress). A ring of any other layout must lie inside the
 store and inside its lane's descriptor bank, and rings must not overlap.
 

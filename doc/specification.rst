@@ -53,12 +53,12 @@ Unit                        Memories                               Job
                                                                    corrections at close, refills every slot
 ``tbm_ingress``             none                                   receives RLC PDUs, pairs short ones, keeps
                                                                    the ring tails and free counts, drops
-``tbm_descriptor_queues``   descriptors 4 x 256x64                 one ring per lane and channel, head prefetch
+``tbm_descriptor_queues``   descriptors 2 x 256x64                 one ring per lane and channel, head prefetch
 ``tbm_segment_store``       16 x 64x256                            staged PDU words, bank arbitration, the
                                                                    bank-to-lane read crossbar
-``tbm_packer_lane`` (x4)    none                                   the LCP rounds, the remaining-grant loop, the
+``tbm_packer_lane`` (x2)    none                                   the LCP rounds, the remaining-grant loop, the
                                                                    byte barrel shifter, the closing sweep
-``tbm_output_buffer`` (x4)  2 x 64x256 each                        absorbs encoder backpressure
+``tbm_output_buffer`` (x2)  2 x 64x256 each                        absorbs encoder backpressure
 ``tbm_status``              none                                   merges status records toward the RLC
 ``tbm_register_port``       none                                   the register clock domain, control and ring
                                                                    registers, indirect memory access
@@ -80,8 +80,8 @@ Memory                  Macro                     Count Organization
 segment store           ``fakeram7_64x256``       16    1,024 words of 32 bytes, 32 KB
 bucket state            ``fakeram_256x128``       2     256 UEs x 8 channels x 32 bits
 channel configuration   ``fakeram_256x128``       2     256 UEs x 8 channels x 32 bits
-segment descriptors     ``fakeram_256x64``        4     one bank of 256 entries per lane
-output buffers          ``fakeram7_64x256``       8     two per lane, 128 words per lane
+segment descriptors     ``fakeram_256x64``        2     one bank of 256 entries per lane
+output buffers          ``fakeram7_64x256``       4     two per lane, 128 words per lane
 ======================= ========================= ===== ==========================================
 
 Store words are striped over groups of four banks. Word w lies in bank
@@ -158,8 +158,14 @@ Sizing
 ``LANES`` on ``orrisroot_tbm`` sets the size, within 2 to 5, planned at 4. Each lane
 brings a packer lane, an output buffer with its two SRAMs, a descriptor bank and
 an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
-78,000 placed cells, and the memories, streams and floorplan follow it. The count
-by unit and the choice stand in ``runs/``.
+78,000 placed cells, and the memories, streams and floorplan follow it. The first
+synthesis gave 163,603 cells at four lanes and 93,853 at two (counts by unit in
+``runs/01_first_synthesis.rst``). With 10 to 15% of buffering added at placement,
+two lanes come nearest, so ``LANES`` = 2. The block then has 26 SRAMs (16 store,
+4 bucket and configuration, 2 descriptor and 4 output buffer banks) and two
+encoder streams. The reset ring layout gives each of the 16 rings 64 store
+words, so that the whole store is in use and each lane reads only its own two
+bank groups.
 
 Floorplan
 ---------

@@ -3,7 +3,6 @@ package tbm_model_pkg;
 
   import tbm_pkg::*;
 
-  localparam int MODEL_LANES = 4;
   localparam int MAX_PDU_BYTES = 8191;
   localparam int SDU_SUBHEADER_MIN = 3;
 
@@ -513,20 +512,25 @@ package tbm_model_pkg;
 
   // the whole block: rings, registers, buckets and lanes
   class tbm_model;
-    tbm_ring          rings[MODEL_LANES * CHANNELS];
+    int               lanes;
+    tbm_ring          rings[];
     tbm_lcp_model     lcp;
     tbm_ingress_model ingress;
     tbm_lane_model    lane_model;
     int               control;
     int               slot_period;
-    int               ring_words[MODEL_LANES * CHANNELS];
-    int               ring_desc[MODEL_LANES * CHANNELS];
+    int               ring_words[];
+    int               ring_desc[];
     int               drops;
     int               grant_errors;
     int               next_id;
     string            last_note;
 
-    function new();
+    function new(int lanes);
+      this.lanes = lanes;
+      rings = new[lanes * CHANNELS];
+      ring_words = new[lanes * CHANNELS];
+      ring_desc = new[lanes * CHANNELS];
       lcp = new();
       ingress = new();
       lane_model = new();
@@ -545,15 +549,28 @@ package tbm_model_pkg;
       rings[r].desc_size = (ring_desc[r] >> 16) & 32'h1FF;
     endfunction
 
+    function int lane_mask();
+      return (1 << lanes) - 1;
+    endfunction
+
+    // the reset layout shares the store out evenly over the rings
+    function int reset_ring_words();
+      return STORE_WORDS / rings.size();
+    endfunction
+
+    function bit ring_register(int addr, int page);
+      return addr >= page && addr < page + rings.size();
+    endfunction
+
     // core reset: rings emptied, registers to reset values, buckets cleared
     function void reset_core();
-      control = 32'hF;
+      control = lane_mask();
       slot_period = SLOT_PERIOD_RESET;
       drops = 0;
       grant_errors = 0;
       ingress.forget();
       foreach (rings[r]) begin
-        ring_words[r] = (32 << 16) | (32 * r);
+        ring_words[r] = (reset_ring_words() << 16) | (reset_ring_words() * r);
         ring_desc[r] = (32 << 16) | (32 * (r % CHANNELS));
         rings[r].empty_out();
         apply_layout(r);
@@ -562,7 +579,7 @@ package tbm_model_pkg;
     endfunction
 
     function bit lane_on(int lane);
-      return lane < MODEL_LANES && control[lane];
+      return lane < lanes && control[lane];
     endfunction
 
     function tbm_ring ring_of(tbm_pdu pdu);
@@ -662,14 +679,14 @@ package tbm_model_pkg;
     function void register_written(int addr, int data);
       int r;
       if (addr == 16'h0001) begin
-        control = data & 32'hF;
+        control = data & lane_mask();
       end else if (addr == 16'h0003) begin
         slot_period = data & 32'hFFFFF;
-      end else if (addr >= 16'h0100 && addr < 16'h0120) begin
+      end else if (ring_register(addr, 16'h0100)) begin
         r = addr - 16'h0100;
         ring_words[r] = data & 32'h07FF03FF;
         apply_layout(r);
-      end else if (addr >= 16'h0200 && addr < 16'h0220) begin
+      end else if (ring_register(addr, 16'h0200)) begin
         r = addr - 16'h0200;
         ring_desc[r] = data & 32'h01FF00FF;
         apply_layout(r);
@@ -702,10 +719,10 @@ package tbm_model_pkg;
       if (addr == 16'h0005) begin
         return grant_errors;
       end
-      if (addr >= 16'h0100 && addr < 16'h0120) begin
+      if (ring_register(addr, 16'h0100)) begin
         return ring_words[addr - 16'h0100];
       end
-      if (addr >= 16'h0200 && addr < 16'h0220) begin
+      if (ring_register(addr, 16'h0200)) begin
         return ring_desc[addr - 16'h0200];
       end
       if (addr >= 16'h1000 && addr < 16'h1800) begin

@@ -2,7 +2,7 @@
 module orrisroot_tbm
   import tbm_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // clocks and resets
   input  logic         clk_core,
@@ -42,20 +42,6 @@ module orrisroot_tbm
   output logic         enc1_tlast,
   output logic         enc1_tvalid,
   input  logic         enc1_tready,
-
-  output logic [255:0] enc2_tdata,
-  output logic [31:0]  enc2_tkeep,
-  output logic [15:0]  enc2_tuser,
-  output logic         enc2_tlast,
-  output logic         enc2_tvalid,
-  input  logic         enc2_tready,
-
-  output logic [255:0] enc3_tdata,
-  output logic [31:0]  enc3_tkeep,
-  output logic [15:0]  enc3_tuser,
-  output logic         enc3_tlast,
-  output logic         enc3_tvalid,
-  input  logic         enc3_tready,
 
   // register port
   input  logic         reg_req,
@@ -361,19 +347,5 @@ module orrisroot_tbm
   assign enc1_tlast  = enc_tlast[1];
   assign enc1_tvalid = enc_tvalid[1];
   assign enc_tready[1] = enc1_tready;
-
-  assign enc2_tdata  = enc_tdata[2];
-  assign enc2_tkeep  = enc_tkeep[2];
-  assign enc2_tuser  = enc_tuser[2];
-  assign enc2_tlast  = enc_tlast[2];
-  assign enc2_tvalid = enc_tvalid[2];
-  assign enc_tready[2] = enc2_tready;
-
-  assign enc3_tdata  = enc_tdata[3];
-  assign enc3_tkeep  = enc_tkeep[3];
-  assign enc3_tuser  = enc_tuser[3];
-  assign enc3_tlast  = enc_tlast[3];
-  assign enc3_tvalid = enc_tvalid[3];
-  assign enc_tready[3] = enc3_tready;
 
 endmodule

@@ -435,16 +435,26 @@ module tbm_output_buffer
   always_ff @(posedge clk_out) begin
     if (take_pair) begin
       enc_tdata <= pair_data[0];
-      enc_tkeep <= pair_keep[0];
       enc_tuser <= pair_user[0];
     end else if (take_gather) begin
       enc_tdata <= gather_data;
-      enc_tkeep <= '1;
       enc_tuser <= gather_user;
     end else begin
       enc_tdata <= in_data;
-      enc_tkeep <= in_keep;
       enc_tuser <= in_user;
+    end
+  end
+
+  // keep is reset so that it is never unknown while tvalid is low
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enc_tkeep <= '0;
+    end else if (take_pair) begin
+      enc_tkeep <= pair_keep[0];
+    end else if (take_gather) begin
+      enc_tkeep <= '1;
+    end else if (take_input) begin
+      enc_tkeep <= in_keep;
     end
   end
 

@@ -41,6 +41,7 @@ module tbm_register_port
 );
 
   localparam int RINGS = LANES * CHANNELS;
+  localparam int RING_WORDS = (STORE_WORDS / RINGS) / 4 * 4;
   localparam logic [31:0] BLOCK_ID = 32'h5442_4d01;
   localparam logic [19:0] SLOT_PERIOD_RESET = 20'd552960;
 
@@ -297,8 +298,8 @@ module tbm_register_port
       control_enable <= '1;
       slot_period_reg <= SLOT_PERIOD_RESET;
       for (int r = 0; r < RINGS; r++) begin
-        ring_reg[r].word_base <= 10'(32 * r);
-        ring_reg[r].word_size <= 11'd32;
+        ring_reg[r].word_base <= 10'(RING_WORDS * r);
+        ring_reg[r].word_size <= 11'(RING_WORDS);
         ring_reg[r].desc_base <= 8'(32 * (r % CHANNELS));
         ring_reg[r].desc_size <= 9'd32;
       end

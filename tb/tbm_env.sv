@@ -12,7 +12,7 @@ class tbm_env;
 
   function new(virtual tbm_ports_if vif, realtime core_period);
     ctx = new(vif, core_period);
-    model = new();
+    model = new(LANES);
     factory = new();
     ingress = new(ctx, model);
     grants = new(ctx);
@@ -173,7 +173,7 @@ class tbm_env;
   endfunction
 
   function void grant_word(tbm_pkg::grant_t g, bit timed = 0);
-    if (g.lane < 4) begin
+    if (g.lane < LANES) begin
       sb.open_grants[g.ue][g.lane]++;
     end
     grants.push(g, timed);

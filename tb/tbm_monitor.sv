@@ -15,11 +15,11 @@ class tbm_monitor;
   bit     released;
 
   // held outputs of the last cycle, for the stability checks
-  logic [3:0]        hold_valid;
-  logic [3:0][255:0] hold_data;
-  logic [3:0][31:0]  hold_keep;
-  logic [3:0][15:0]  hold_user;
-  logic [3:0]        hold_last;
+  logic [LANES-1:0]        hold_valid;
+  logic [LANES-1:0][255:0] hold_data;
+  logic [LANES-1:0][31:0]  hold_keep;
+  logic [LANES-1:0][15:0]  hold_user;
+  logic [LANES-1:0]        hold_last;
   logic              hold_sts_valid;
   logic [63:0]       hold_sts_data;
 
@@ -42,7 +42,7 @@ class tbm_monitor;
     ctx.check(known(ctx.vif.grant_ready), "grant_ready is unknown");
     ctx.check(known(ctx.vif.rlc_tready), "rlc_tready is unknown");
     ctx.check(known(ctx.vif.rlc_sts_valid), "rlc_sts_valid is unknown");
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       ctx.check(known(ctx.vif.enc_tvalid[lane]), $sformatf("enc%0d_tvalid is unknown", lane));
     end
   endfunction
@@ -54,7 +54,7 @@ class tbm_monitor;
       ctx.check(ctx.vif.grant_ready === 1'b0, "grant_ready high in core reset");
       ctx.check(ctx.vif.rlc_tready === 1'b0, "rlc_tready high in core reset");
       ctx.check(ctx.vif.rlc_sts_valid === 1'b0, "rlc_sts_valid high in core reset");
-      ctx.check(ctx.vif.enc_tvalid === 4'b0, $sformatf("enc_tvalid 0x%0h in core reset", ctx.vif.enc_tvalid));
+      ctx.check(ctx.vif.enc_tvalid === '0, $sformatf("enc_tvalid 0x%0h in core reset", ctx.vif.enc_tvalid));
     end
     hold_valid = '0;
     hold_sts_valid = 0;
@@ -95,7 +95,7 @@ class tbm_monitor;
   endfunction
 
   function void sample_encoders();
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (hold_valid[lane]) begin
         ctx.check(ctx.vif.enc_tvalid[lane] === 1'b1, $sformatf("enc%0d_tvalid fell before the word was taken", lane));
         ctx.check(ctx.vif.enc_tdata[lane] === hold_data[lane] && ctx.vif.enc_tkeep[lane] === hold_keep[lane]

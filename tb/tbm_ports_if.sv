@@ -23,12 +23,12 @@ interface tbm_ports_if (
   logic         rlc_sts_ready;
   logic [63:0]  rlc_sts_data;
 
-  logic [3:0][255:0] enc_tdata;
-  logic [3:0][31:0]  enc_tkeep;
-  logic [3:0][15:0]  enc_tuser;
-  logic [3:0]        enc_tlast;
-  logic [3:0]        enc_tvalid;
-  logic [3:0]        enc_tready;
+  logic [tbm_tb_pkg::LANES-1:0][255:0] enc_tdata;
+  logic [tbm_tb_pkg::LANES-1:0][31:0]  enc_tkeep;
+  logic [tbm_tb_pkg::LANES-1:0][15:0]  enc_tuser;
+  logic [tbm_tb_pkg::LANES-1:0]        enc_tlast;
+  logic [tbm_tb_pkg::LANES-1:0]        enc_tvalid;
+  logic [tbm_tb_pkg::LANES-1:0]        enc_tready;
 
   logic         reg_req;
   logic         reg_we;

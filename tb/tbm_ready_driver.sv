@@ -9,15 +9,15 @@ class tbm_ready_driver;
     READY_HOLD_LOW
   } mode_e;
 
-  // entries 0 to 3 are the encoders, 4 is the status port
-  mode_e mode[5];
-  int    percent[5];
-  int    stall[5];
-  int    phase[5];
+  // one entry per encoder, then the status port
+  mode_e mode[LANES + 1];
+  int    percent[LANES + 1];
+  int    stall[LANES + 1];
+  int    phase[LANES + 1];
 
   function new(tbm_context ctx);
     this.ctx = ctx;
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= LANES; i++) begin
       mode[i] = READY_ALWAYS;
     end
   endfunction
@@ -29,8 +29,12 @@ class tbm_ready_driver;
     phase[port] = 0;
   endfunction
 
+  function void set_status(mode_e new_mode, int value = 0);
+    set(LANES, new_mode, value);
+  endfunction
+
   function void set_all(mode_e new_mode, int value = 0);
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i <= LANES; i++) begin
       set(i, new_mode, value);
     end
   endfunction
@@ -56,10 +60,10 @@ class tbm_ready_driver;
   task run();
     forever begin
       @(negedge ctx.vif.clk_core);
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         ctx.vif.enc_tready[lane] = next_ready(lane);
       end
-      ctx.vif.rlc_sts_ready = next_ready(4);
+      ctx.vif.rlc_sts_ready = next_ready(LANES);
     end
   endtask
 endclass

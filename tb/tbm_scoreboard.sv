@@ -3,17 +3,17 @@ class tbm_scoreboard;
   tbm_context ctx;
   tbm_model_pkg::tbm_model model;
 
-  tbm_model_pkg::tbm_block exp_blocks[4][$];
-  tbm_model_pkg::tbm_block closing[4][$];
-  tbm_pkg::sts_rec_t       exp_records[4][$];
+  tbm_model_pkg::tbm_block exp_blocks[LANES][$];
+  tbm_model_pkg::tbm_block closing[LANES][$];
+  tbm_pkg::sts_rec_t       exp_records[LANES][$];
   tbm_pkg::sts_rec_t       exp_drops[$];
-  int                      word_index[4];
-  bit                      first_valid_seen[4];
+  int                      word_index[LANES];
+  bit                      first_valid_seen[LANES];
 
   // grants queued or open per UE and lane, and when each UE last closed
-  int     open_grants[256][4];
+  int     open_grants[256][LANES];
   longint settled_at[256];
-  longint last_arrival[256][4];
+  longint last_arrival[256][LANES];
 
   int     grants_seen;
   int     max_latency;
@@ -24,8 +24,8 @@ class tbm_scoreboard;
   int     records_checked;
   int     drops_seen;
   longint last_drop_cycle;
-  int     word_errors[4];
-  int     last_rate[4];
+  int     word_errors[LANES];
+  int     last_rate[LANES];
 
   function new(tbm_context ctx, tbm_model_pkg::tbm_model model);
     this.ctx = ctx;
@@ -34,7 +34,7 @@ class tbm_scoreboard;
   endfunction
 
   function bit ue_settled(int ue, int margin = 40);
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (open_grants[ue][lane] != 0) begin
         return 0;
       end
@@ -47,7 +47,7 @@ class tbm_scoreboard;
   endfunction
 
   function bit quiet();
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (!lane_quiet(lane)) begin
         return 0;
       end
@@ -62,7 +62,7 @@ class tbm_scoreboard;
 
   // everything in flight is lost in a core reset
   function void core_reset();
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       exp_blocks[lane].delete();
       closing[lane].delete();
       exp_records[lane].delete();
@@ -82,7 +82,7 @@ class tbm_scoreboard;
   function void pdu_seen(tbm_model_pkg::tbm_pdu pdu, longint first_cycle, longint last_cycle);
     tbm_model_pkg::verdict_e verdict;
     tbm_pkg::sts_rec_t r;
-    if (pdu.lane < 4) begin
+    if (pdu.lane < LANES) begin
       foreach (closing[pdu.lane][i]) begin
         if (closing[pdu.lane][i].grant.ue == pdu.ue) begin
           ctx.fail($sformatf("bench raced a PDU of UE %0d into lane %0d during its grant", pdu.ue, pdu.lane));
@@ -94,7 +94,7 @@ class tbm_scoreboard;
       ctx.fail($sformatf("bench left an undecided case: %s (UE %0d lane %0d channel %0d)",
                          model.last_note, pdu.ue, pdu.lane, pdu.channel));
     end
-    if (pdu.lane < 4) begin
+    if (pdu.lane < LANES) begin
       last_arrival[pdu.ue][pdu.lane] = last_cycle;
     end
     if (verdict == tbm_model_pkg::VERDICT_DROP) begin
@@ -112,11 +112,11 @@ class tbm_scoreboard;
   // a grant at acceptance
   function void grant_seen(tbm_pkg::grant_t grant, bit timed);
     tbm_model_pkg::tbm_block blk;
-    if (grant.lane < 4 && ctx.cycle - last_arrival[grant.ue][grant.lane] < 16 && last_arrival[grant.ue][grant.lane] > 0) begin
+    if (grant.lane < LANES && ctx.cycle - last_arrival[grant.ue][grant.lane] < 16 && last_arrival[grant.ue][grant.lane] > 0) begin
       ctx.fail($sformatf("bench granted UE %0d on lane %0d too soon after its PDUs", grant.ue, grant.lane));
     end
     grants_seen++;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       foreach (closing[lane][i]) begin
         if (closing[lane][i].grant.ue == grant.ue && closing[lane][i].accept_cycle < ctx.cycle - 12) begin
           ctx.fail($sformatf("bench granted UE %0d while its block on lane %0d may be closing", grant.ue, lane));
@@ -125,7 +125,7 @@ class tbm_scoreboard;
     end
     blk = model.grant_accepted(grant, ctx.cycle);
     if (blk == null) begin
-      if (grant.lane < 4 && open_grants[grant.ue][grant.lane] > 0) begin
+      if (grant.lane < LANES && open_grants[grant.ue][grant.lane] > 0) begin
         open_grants[grant.ue][grant.lane]--;
       end
       settled_at[grant.ue] = ctx.cycle;
@@ -233,7 +233,7 @@ class tbm_scoreboard;
       end
       return;
     end
-    if (r.lane >= 4 || exp_records[r.lane].size() == 0) begin
+    if (r.lane >= LANES || exp_records[r.lane].size() == 0) begin
       ctx.fail($sformatf("unexpected record: %s", record_text(r)));
       return;
     end
@@ -274,7 +274,7 @@ class tbm_scoreboard;
   endfunction
 
   function void report_pending();
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       if (exp_blocks[lane].size() > 0) begin
         ctx.fail($sformatf("lane %0d: %0d blocks never finished (first: UE %0d, %0d bytes, %0d of %0d words seen)",
                            lane, exp_blocks[lane].size(), exp_blocks[lane][0].grant.ue,

@@ -5,6 +5,9 @@ package tbm_tb_pkg;
   import tbm_pkg::*;
   import tbm_model_pkg::*;
 
+  // lanes of the block under test, as LANES on the top
+  localparam int LANES = 2;
+
   `include "tbm_context.sv"
   `include "tbm_pdu_factory.sv"
   `include "tbm_ingress_driver.sv"

@@ -40,7 +40,7 @@ class tbm_tests;
     int ue;
     int total;
     int count;
-    int rate[4];
+    int rate[LANES];
     int least;
     int with_ingress;
 
@@ -51,7 +51,7 @@ class tbm_tests;
       prio_up[c] = c;
       prio_down[c] = 7 - c;
     end
-    for (int u = 1; u <= 4; u++) begin
+    for (int u = 1; u <= LANES; u++) begin
       env.configure_ue(u, prio_up);
     end
     env.configure_ue(5, prio_down);
@@ -66,7 +66,7 @@ class tbm_tests;
       sizes.push_back(large_sizes[i]);
     end
     foreach (sizes[i]) begin
-      lane = i % 4;
+      lane = i % LANES;
       ue = 1 + lane;
       count = (40 + subpdu(sizes[i]) - 1) / subpdu(sizes[i]);
       if (count * ((sizes[i] + 31) / 32) > 32) begin
@@ -106,10 +106,10 @@ class tbm_tests;
 
     // small PDUs staged on every lane, then one grant per lane
     ctx.note("workload: small-PDU rate");
-    for (lane = 0; lane < 4; lane++) begin
+    for (lane = 0; lane < LANES; lane++) begin
       env.configure_ue_random(8 + lane);
     end
-    for (lane = 0; lane < 4; lane++) begin
+    for (lane = 0; lane < LANES; lane++) begin
       total = 8;
       for (int c = 0; c < 8; c++) begin
         repeat (28) begin
@@ -121,15 +121,15 @@ class tbm_tests;
       rate[lane] = total;
     end
     env.settle_ingress();
-    for (lane = 0; lane < 4; lane++) begin
+    for (lane = 0; lane < LANES; lane++) begin
       env.grant(8 + lane, lane, rate[lane]);
     end
     probe_rates(rate);
     least = rate[0];
-    for (lane = 1; lane < 4; lane++) begin
+    for (lane = 1; lane < LANES; lane++) begin
       least = rate[lane] < least ? rate[lane] : least;
     end
-    for (lane = 0; lane < 4; lane++) begin
+    for (lane = 0; lane < LANES; lane++) begin
       ctx.note($sformatf("lane %0d closed %0d permille of a subPDU per cycle", lane, rate[lane]));
     end
 
@@ -151,19 +151,19 @@ class tbm_tests;
               $sformatf("grant latency %0d cycles, above 16", env.sb.max_latency));
   endtask
 
-  // wait for the four probe blocks and measure each
-  task probe_rates(inout int rate[4]);
-    tbm_model_pkg::tbm_block blocks[4];
+  // wait for the probe blocks and measure each
+  task probe_rates(inout int rate[LANES]);
+    tbm_model_pkg::tbm_block blocks[LANES];
     int waited = 0;
     while (env.grants.queue.size() != 0 || env.grants.busy) begin
       ctx.core_cycle();
     end
     ctx.core_cycle();
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       blocks[lane] = env.sb.closing[lane][env.sb.closing[lane].size() - 1];
     end
     env.wait_quiet(20000);
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       rate[lane] = env.sb.block_rate(blocks[lane]);
       ctx.check(blocks[lane].sdu_count >= 200, $sformatf("lane %0d probe block has %0d subPDUs", lane, blocks[lane].sdu_count));
     end
@@ -171,11 +171,12 @@ class tbm_tests;
 
   // batches of large PDUs per lane, granted as each completes
   task large_ingress();
-    int pool[4][$];
-    int batch_ue[4];
-    int batch_left[4];
-    int batch_bytes[4];
-    int batch_last[4];
+    int pool_size = 12 / LANES;
+    int pool[LANES][$];
+    int batch_ue[LANES];
+    int batch_left[LANES];
+    int batch_bytes[LANES];
+    int lanes_waiting;
     int pending_ue[$];
     int pending_lane[$];
     int pending_bytes[$];
@@ -190,10 +191,10 @@ class tbm_tests;
     int beats;
     int permille;
 
-    for (int l = 0; l < 4; l++) begin
-      for (int k = 0; k < 3; k++) begin
-        pool[l].push_back(20 + 3 * l + k);
-        env.configure_ue_random(20 + 3 * l + k);
+    for (int l = 0; l < LANES; l++) begin
+      for (int k = 0; k < pool_size; k++) begin
+        pool[l].push_back(20 + pool_size * l + k);
+        env.configure_ue_random(20 + pool_size * l + k);
       end
       batch_ue[l] = -1;
     end
@@ -214,8 +215,10 @@ class tbm_tests;
       end
     join_none
     while (!window_done) begin
-      // keep a few packets queued so tvalid never drops
-      while (env.ingress.queue.size() < 3) begin
+      // keep a few packets queued so tvalid never drops, unless no lane has a UE free
+      lanes_waiting = 0;
+      while (env.ingress.queue.size() < 3 && lanes_waiting < LANES) begin
+        lanes_waiting++;
         if (batch_ue[lane] < 0) begin
           ue = -1;
           if (env.sb.ue_settled(pool[lane][0]) && !(pool[lane][0] inside {pending_ue})) begin
@@ -230,6 +233,7 @@ class tbm_tests;
           length = $urandom_range(32, 160);
           void'(env.stage_random(batch_ue[lane], lane, $urandom_range(0, 7), length));
           pushed++;
+          lanes_waiting = 0;
           batch_bytes[lane] += subpdu(length);
           batch_left[lane]--;
           if (batch_left[lane] == 0) begin
@@ -241,7 +245,7 @@ class tbm_tests;
             batch_ue[lane] = -1;
           end
         end
-        lane = (lane + 1) % 4;
+        lane = (lane + 1) % LANES;
       end
 
       // grant each batch once its last PDU is in
@@ -272,7 +276,7 @@ class tbm_tests;
     while (env.ingress.queue.size() > 0 || env.ingress.busy) begin
       ctx.core_cycle();
     end
-    for (int l = 0; l < 4; l++) begin
+    for (int l = 0; l < LANES; l++) begin
       if (batch_ue[l] >= 0) begin
         pending_ue.push_back(batch_ue[l]);
         pending_lane.push_back(l);
@@ -289,7 +293,7 @@ class tbm_tests;
       void'(pending_bytes.pop_front());
     end
     env.wait_quiet(20000);
-    for (int r = 0; r < 32; r++) begin
+    foreach (env.model.rings[r]) begin
       ctx.check(env.model.rings[r].pdus.size() == 0, $sformatf("ring %0d kept PDUs after the large-PDU run", r));
     end
     $display("FIGURE large_ingress_permille %0d", permille);
@@ -324,13 +328,13 @@ class tbm_tests;
 
     // one short PDU per cycle, round robin over the lanes
     for (int i = 0; i < 160; i++) begin
-      void'(env.stage_random(41, i % 4, (i / 4) % 8, $urandom_range(15, 30)));
+      void'(env.stage_random(41, i % LANES, (i / LANES) % 8, $urandom_range(15, 30)));
     end
     env.wait_quiet(20000);
     rate = env.sb.block_rate(blk);
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       env.wait_ue_settled(41);
-      env.grant(41, lane, 2000);
+      env.grant(41, lane, traffic.queued_bytes(41, lane));
       env.wait_quiet(20000);
     end
   endtask
@@ -364,8 +368,8 @@ class tbm_tests;
   task first_cycle_accesses(int ue, int round);
     int value;
     tbm_pkg::chan_cfg_t cfg;
-    void'(env.stage(ue, round % 4, 3, tbm_pdu_factory::FORMAT_AMD12, 40));
-    env.grant(ue, round % 4, 60);
+    void'(env.stage(ue, round % LANES, 3, tbm_pdu_factory::FORMAT_AMD12, 40));
+    env.grant(ue, round % LANES, 60);
     fork
       begin
         env.set_bucket(71, 5, 777 + round);
@@ -472,9 +476,9 @@ class tbm_tests;
       end
 
       // the block still works
-      void'(env.stage(60 + k % 4, k % 4, k % 8, tbm_pdu_factory::FORMAT_UM12, 20 + k, 1));
+      void'(env.stage(60 + k % 4, k % LANES, k % 8, tbm_pdu_factory::FORMAT_UM12, 20 + k, 1));
       env.settle_ingress();
-      env.grant(60 + k % 4, k % 4, 30 + k);
+      env.grant(60 + k % 4, k % LANES, 30 + k);
       env.wait_quiet();
     end
   endtask
@@ -483,46 +487,75 @@ class tbm_tests;
   task backpressure_test();
     int total;
     int length;
+    int lane;
+    int ue;
+    int blocks;
+    int waited;
+    int stall_sets = (8 + LANES - 1) / LANES;
     bring_up(60, 8);
-    for (int round = 0; round < 4; round++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        env.ready.set(lane, tbm_ready_driver::READY_PERIODIC, 1 + (round % 2) * 4 + lane);
+
+    // every stall length from 1 to 8 cycles, with whole and partial last words
+    for (int round = 0; round < 2 * stall_sets; round++) begin
+      for (lane = 0; lane < LANES; lane++) begin
+        env.ready.set(lane, tbm_ready_driver::READY_PERIODIC, 1 + (round % stall_sets) * LANES + lane);
         total = 0;
-        while (total < 32 * (40 + round / 2) - 300) begin
+        while (total < 32 * (40 + round / stall_sets) - 300) begin
           length = $urandom_range(100, 250);
           void'(env.stage_random(60 + lane, lane, $urandom_range(0, 7), length));
           total += length + 2;
         end
       end
       env.settle_ingress();
-      for (int lane = 0; lane < 4; lane++) begin
+      for (lane = 0; lane < LANES; lane++) begin
         env.wait_ue_settled(60 + lane);
-        env.grant(60 + lane, lane, 32 * (40 + round / 2) - $urandom_range(1, 31) * (round / 2));
+        env.grant(60 + lane, lane, 32 * (40 + round / stall_sets) - $urandom_range(1, 31) * (round / stall_sets));
       end
       env.wait_quiet();
       traffic.drain();
     end
 
     // a block longer than the output buffer behind a long stall
-    env.ready.set(2, tbm_ready_driver::READY_HOLD_LOW);
+    lane = LANES - 1;
+    env.ready.set(lane, tbm_ready_driver::READY_HOLD_LOW);
     for (int c = 0; c < 8; c++) begin
       repeat (3) begin
-        void'(env.stage(62, 2, c, tbm_pdu_factory::FORMAT_TM, 320));
+        void'(env.stage(60 + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 320));
       end
     end
     env.settle_ingress();
-    env.grant(62, 2, 24 * 323 + 8);
+    env.grant(60 + lane, lane, 24 * 323 + 8);
     ctx.core_cycles(600);
-    env.ready.set(2, tbm_ready_driver::READY_ALWAYS);
+    env.ready.set(lane, tbm_ready_driver::READY_ALWAYS);
+    env.wait_quiet();
+
+    // more tiny blocks than the output buffer tracks, behind a stall
+    env.ready.set(0, tbm_ready_driver::READY_HOLD_LOW);
+    blocks = 0;
+    for (int k = 0; k < 48; k++) begin
+      ue = 60 + k % 8;
+      waited = 0;
+      while (!env.sb.ue_settled(ue) && waited < 300) begin
+        ctx.core_cycle();
+        waited++;
+      end
+      if (!env.sb.ue_settled(ue)) begin
+        break;
+      end
+      env.grant(ue, 0, $urandom_range(1, 64), $urandom_range(0, 15));
+      blocks++;
+    end
+    ctx.note($sformatf("%0d tiny blocks granted behind a stalled encoder", blocks));
+    ctx.core_cycles(200);
+    env.ready.set(0, tbm_ready_driver::READY_ALWAYS);
     env.wait_quiet();
 
     // random stalls on every port, status included
     env.ready.set_all(tbm_ready_driver::READY_RANDOM, 60);
-    env.ready.set(4, tbm_ready_driver::READY_RANDOM, 30);
+    env.ready.set_status(tbm_ready_driver::READY_RANDOM, 30);
     traffic.run(40);
-    env.ready.set(4, tbm_ready_driver::READY_HOLD_LOW);
+    env.ready.set_status(tbm_ready_driver::READY_HOLD_LOW);
     traffic.run(10);
-    env.ready.set(4, tbm_ready_driver::READY_RANDOM, 50);
+    env.ready.set_status(tbm_ready_driver::READY_RANDOM, 50);
     traffic.drain();
     env.ready.set_all(tbm_ready_driver::READY_ALWAYS);
   endtask
@@ -530,27 +563,39 @@ class tbm_tests;
   // every drop reason and full rings
   task drops_test();
     int value;
+    int lane;
+    int fill;
     bring_up(60, 6);
 
-    // lane out of range and a disabled lane
+    // reset values of the lane enables and the last ring's layout
+    env.regs.read(16'h0001, value);
+    env.regs.read(16'h0100 + 8 * LANES - 1, value);
+    env.regs.read(16'h0200 + 8 * LANES - 1, value);
+
+    // lanes out of range and a disabled lane
+    env.ingress.push(env.factory.make(60, LANES, 2, tbm_pdu_factory::FORMAT_TM, 40), 0, 1);
     env.ingress.push(env.factory.make(60, 5, 2, tbm_pdu_factory::FORMAT_TM, 40), 0, 1);
     env.regs.write(16'h0001, 32'hD);
+    env.regs.read(16'h0001, value);
     env.ingress.push(env.factory.make(61, 1, 0, tbm_pdu_factory::FORMAT_UM6, 70, 2), 0, 1);
     env.settle_ingress();
     env.grant(61, 1, 100);
+    env.grant(61, LANES, 100);
     env.grant(61, 6, 100);
     env.wait_quiet();
     env.regs.read(16'h0005, value);
     env.regs.write(16'h0001, 32'hF);
 
-    // store ring full with multi-beat PDUs
-    for (int i = 0; i < 10; i++) begin
-      env.ingress.push(env.factory.make(62, 2, 3, tbm_pdu_factory::FORMAT_AMD12, 97 + i), 0, 1);
+    // store ring full with 4-word PDUs, two past its size
+    lane = LANES - 1;
+    fill = env.model.rings[lane * 8 + 3].word_size / 4 + 2;
+    for (int i = 0; i < fill; i++) begin
+      env.ingress.push(env.factory.make(62, lane, 3, tbm_pdu_factory::FORMAT_AMD12, 97 + i % 32), 0, 1);
     end
-    env.ingress.push(env.factory.make(62, 2, 3, tbm_pdu_factory::FORMAT_TM, 20), 0, 1);
+    env.ingress.push(env.factory.make(62, lane, 3, tbm_pdu_factory::FORMAT_TM, 20), 0, 1);
     env.settle_ingress();
     env.regs.read(16'h0004, value);
-    env.grant(62, 2, 2000);
+    env.grant(62, lane, 2000);
     env.wait_quiet();
 
     // descriptor ring full while words are free, a ring of no size and the length limit
@@ -575,13 +620,13 @@ class tbm_tests;
     env.regs.read(16'h0004, value);
 
     // drop reports that wait for the status queue hold the stream
-    env.ready.set(4, tbm_ready_driver::READY_HOLD_LOW);
+    env.ready.set_status(tbm_ready_driver::READY_HOLD_LOW);
     for (int i = 0; i < 300; i++) begin
-      env.ingress.push(env.factory.make(65, 4 + i % 4, i % 8, tbm_pdu_factory::FORMAT_TM, 15 + i % 32), 0, 1);
+      env.ingress.push(env.factory.make(65, LANES + i % (8 - LANES), i % 8, tbm_pdu_factory::FORMAT_TM, 15 + i % 32), 0, 1);
     end
     ctx.core_cycles(300);
     ctx.check(!env.ingress.idle(), "stream kept flowing with the status queue full");
-    env.ready.set(4, tbm_ready_driver::READY_ALWAYS);
+    env.ready.set_status(tbm_ready_driver::READY_ALWAYS);
     env.settle_ingress();
     env.wait_quiet();
     env.regs.read(16'h0004, value);
@@ -593,6 +638,7 @@ class tbm_tests;
   task lcp_test();
     int prio[8];
     int value;
+    int lane;
     int sizes[$];
     bring_up(60, 6);
 
@@ -663,36 +709,35 @@ class tbm_tests;
     sizes = '{1, 2, 3, 5, 6, 7, 8, 9, 10, 31, 32, 33};
     foreach (sizes[i]) begin
       env.wait_ue_settled(54);
-      env.grant(54, i % 4, sizes[i], i % 2 ? 4'hF : 4'h9);
+      env.grant(54, i % LANES, sizes[i], i % 2 ? 4'hF : 4'h9);
       env.wait_quiet();
     end
     sizes = '{254, 255, 256, 257};
     foreach (sizes[i]) begin
-      void'(env.stage(54, i, i, tbm_pdu_factory::FORMAT_TM, sizes[i]));
-    end
-    env.settle_ingress();
-    for (int lane = 0; lane < 4; lane++) begin
+      void'(env.stage(54, i % LANES, i, tbm_pdu_factory::FORMAT_TM, sizes[i]));
+      env.settle_ingress();
       env.wait_ue_settled(54);
-      env.grant(54, lane, 270, 4'h2);
+      env.grant(54, i % LANES, 270, 4'h2);
       env.wait_quiet();
     end
 
     // interleaved UEs in one ring with grants smaller than the staged data
-    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_AMD12, 100));
-    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_TM, 100));
-    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_TM, 50));
-    void'(env.stage(59, 2, 1, tbm_pdu_factory::FORMAT_AMD12, 80));
-    void'(env.stage(55, 2, 1, tbm_pdu_factory::FORMAT_UM6, 60, 2));
-    void'(env.stage(55, 2, 2, tbm_pdu_factory::FORMAT_AMC, 30));
+    lane = LANES - 1;
+    void'(env.stage(55, lane, 1, tbm_pdu_factory::FORMAT_AMD12, 100));
+    void'(env.stage(55, lane, 1, tbm_pdu_factory::FORMAT_TM, 100));
+    void'(env.stage(55, lane, 1, tbm_pdu_factory::FORMAT_TM, 50));
+    void'(env.stage(59, lane, 1, tbm_pdu_factory::FORMAT_AMD12, 80));
+    void'(env.stage(55, lane, 1, tbm_pdu_factory::FORMAT_UM6, 60, 2));
+    void'(env.stage(55, lane, 2, tbm_pdu_factory::FORMAT_AMC, 30));
     env.configure_ue_random(55);
     env.configure_ue_random(59);
     env.settle_ingress();
-    env.grant(55, 2, 150);
+    env.grant(55, lane, 150);
     env.wait_quiet();
-    env.grant(59, 2, 60);
+    env.grant(59, lane, 60);
     env.wait_quiet();
     env.wait_ue_settled(55);
-    env.grant(55, 2, 200);
+    env.grant(55, lane, 200);
     env.wait_quiet();
 
     // random quotas and interleaving
@@ -729,8 +774,8 @@ class tbm_tests;
     blocks = '{101, 10, 9, 20};
     foreach (formats[f]) begin
       foreach (blocks[j]) begin
-        lane = j;
-        ue = 100 + lane;
+        lane = j % LANES;
+        ue = 100 + j;
         left = blocks[j];
         void'(env.stage(ue, lane, f % 8, tbm_pdu_factory::format_e'(formats[f]), 100, si[f]));
         void'(env.stage(ue, lane, f % 8, tbm_pdu_factory::FORMAT_TM, 5));
@@ -744,8 +789,8 @@ class tbm_tests;
     // long PDUs against 3-byte subheader boundaries
     blocks = '{300, 259, 258, 257, 256, 12};
     foreach (blocks[j]) begin
-      lane = j % 4;
-      ue = 100 + lane;
+      lane = j % LANES;
+      ue = 100 + j % 4;
       void'(env.stage(ue, lane, 6, tbm_pdu_factory::FORMAT_AMD18, 700, 0));
       env.settle_ingress();
       env.wait_ue_settled(ue);
@@ -774,19 +819,30 @@ class tbm_tests;
     traffic.drain();
   endtask
 
-  // crossed and shared bank groups, then the default layout back
+  // crossed bank groups, then two lanes in one group
   task layout_test();
     int value;
+    int rings = 8 * LANES;
+    int size = tbm_pkg::STORE_WORDS / rings;
     bring_up(60, 8);
-    for (int r = 0; r < 32; r++) begin
-      env.regs.write(16'h0100 + r, (32 << 16) | (32 * ((r + 16) % 32)));
+
+    // give each lane the store half of the other lanes
+    for (int r = 0; r < rings; r++) begin
+      env.regs.write(16'h0100 + r, (size << 16) | (size * ((r + rings / 2) % rings)));
     end
     traffic.run(20);
     traffic.drain();
-    for (int r = 0; r < 32; r++) begin
+
+    // two lanes to each bank group, 16 words per ring
+    for (int r = 0; r < rings; r++) begin
       env.regs.write(16'h0100 + r, (16 << 16) | (16 * (r % 16) + 256 * (r / 16)));
     end
-    env.regs.read(16'h0117, value);
+    env.regs.read(16'h0100 + rings - 1, value);
+
+    // the register past the last ring is unmapped
+    env.regs.write(16'h0100 + rings, (16 << 16) | 512);
+    env.regs.read(16'h0100 + rings, value);
+    env.regs.read(16'h0100, value);
     traffic.max_length = 250;
     traffic.run(25);
     traffic.drain();

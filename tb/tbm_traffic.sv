@@ -75,7 +75,7 @@ class tbm_traffic;
 
   // one round: stage for one UE and maybe another, then grant the first
   task step();
-    int lane = $urandom_range(0, 3);
+    int lane = $urandom_range(0, LANES - 1);
     int ue = pick_ue(lane, 1);
     int other;
     int ce_due = 0;
@@ -139,7 +139,7 @@ class tbm_traffic;
     env.settle_ingress();
     do begin
       left = 0;
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         ue = -1;
         for (int c = 0; c < 8 && ue < 0; c++) begin
           if (env.model.rings[lane * 8 + c].pdus.size() > 0) begin

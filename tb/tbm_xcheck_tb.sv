@@ -4,6 +4,8 @@ module tbm_xcheck_tb;
 
   import tbm_pkg::*;
 
+  localparam int LANES = 2;
+
   logic clk_core = 0;
   logic clk_reg = 0;
   logic rst_core_n = 0;
@@ -21,12 +23,12 @@ module tbm_xcheck_tb;
   logic         rlc_sts_valid;
   logic         rlc_sts_ready = 1;
   logic [63:0]  rlc_sts_data;
-  logic [3:0][255:0] enc_tdata;
-  logic [3:0][31:0]  enc_tkeep;
-  logic [3:0][15:0]  enc_tuser;
-  logic [3:0]        enc_tlast;
-  logic [3:0]        enc_tvalid;
-  logic [3:0]        enc_tready = '1;
+  logic [LANES-1:0][255:0] enc_tdata;
+  logic [LANES-1:0][31:0]  enc_tkeep;
+  logic [LANES-1:0][15:0]  enc_tuser;
+  logic [LANES-1:0]        enc_tlast;
+  logic [LANES-1:0]        enc_tvalid;
+  logic [LANES-1:0]        enc_tready = '1;
   logic         reg_req = 0;
   logic         reg_we = 0;
   logic [15:0]  reg_addr = '0;
@@ -49,10 +51,6 @@ module tbm_xcheck_tb;
     .enc0_tlast (enc_tlast[0]), .enc0_tvalid (enc_tvalid[0]), .enc0_tready (enc_tready[0]),
     .enc1_tdata (enc_tdata[1]), .enc1_tkeep (enc_tkeep[1]), .enc1_tuser (enc_tuser[1]),
     .enc1_tlast (enc_tlast[1]), .enc1_tvalid (enc_tvalid[1]), .enc1_tready (enc_tready[1]),
-    .enc2_tdata (enc_tdata[2]), .enc2_tkeep (enc_tkeep[2]), .enc2_tuser (enc_tuser[2]),
-    .enc2_tlast (enc_tlast[2]), .enc2_tvalid (enc_tvalid[2]), .enc2_tready (enc_tready[2]),
-    .enc3_tdata (enc_tdata[3]), .enc3_tkeep (enc_tkeep[3]), .enc3_tuser (enc_tuser[3]),
-    .enc3_tlast (enc_tlast[3]), .enc3_tvalid (enc_tvalid[3]), .enc3_tready (enc_tready[3]),
     .reg_req, .reg_we, .reg_addr, .reg_wdata, .reg_ack, .reg_rdata,
     .scan_in (24'h0), .scan_out, .scan_en (1'b0), .test_mode (1'b0)
   );
@@ -82,7 +80,7 @@ module tbm_xcheck_tb;
       check("grant_ready", grant_ready);
       check("rlc_tready", rlc_tready);
       check("rlc_sts_valid", rlc_sts_valid);
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         check($sformatf("enc%0d_tvalid", lane), enc_tvalid[lane]);
         check($sformatf("enc%0d_tlast", lane), enc_tlast[lane]);
         check($sformatf("enc%0d_tkeep", lane), enc_tkeep[lane]);

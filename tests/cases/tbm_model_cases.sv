@@ -79,6 +79,16 @@ module tbm_model_cases;
     $display("case %s: ok", name);
   endfunction
 
+  function automatic void check_register(int addr, int expected);
+    bit known;
+    int value = model.register_value(addr, known);
+    cases++;
+    if (!known || value != expected) begin
+      $display("ERROR register 0x%04h reads 0x%08h, expected 0x%08h", addr, value, expected);
+      errors++;
+    end
+  endfunction
+
   function automatic void pad(ref byte_queue_t bytes, input int total);
     if (bytes.size() < total) begin
       bytes.push_back(8'h3F);
@@ -95,7 +105,7 @@ module tbm_model_cases;
     tbm_block blk;
     int cycle = 100;
 
-    model = new();
+    model = new(2);
     for (int u = 0; u < 16; u++) begin
       for (int c = 0; c < 8; c++) begin
         model.register_written(16'h1000 + 8 * u + c, c << 28);
@@ -127,25 +137,25 @@ module tbm_model_cases;
     // complete UM is never split and is returned
     data = counting(0, 30);
     data[0] = 8'h00;
-    void'(model.pdu_arrived(pdu_of(5, 2, 4, KIND_UM, data), cycle, cycle));
+    void'(model.pdu_arrived(pdu_of(5, 0, 4, KIND_UM, data), cycle, cycle));
     cycle += 40;
-    blk = model.grant_accepted(grant_of(5, 2, 20), cycle);
+    blk = model.grant_accepted(grant_of(5, 0, 20), cycle);
     exp.delete();
     pad(exp, 20);
-    recs = '{rec(STS_RETURNED, 5, 2, 4, 1, 30, 0), rec(STS_BLOCK, 5, 2, 0, 0, 20, 5)};
+    recs = '{rec(STS_RETURNED, 5, 0, 4, 1, 30, 0), rec(STS_BLOCK, 5, 0, 0, 0, 20, 5)};
     compare("um_complete_kept", blk, exp, recs);
 
     // 3-byte subheader
     data = counting(7, 300);
-    void'(model.pdu_arrived(pdu_of(6, 3, 5, KIND_TM, data), cycle, cycle + 9));
+    void'(model.pdu_arrived(pdu_of(6, 1, 5, KIND_TM, data), cycle, cycle + 9));
     cycle += 40;
-    blk = model.grant_accepted(grant_of(6, 3, 310), cycle);
+    blk = model.grant_accepted(grant_of(6, 1, 310), cycle);
     exp = '{8'h46, 8'h01, 8'h2C};
     foreach (data[i]) begin
       exp.push_back(data[i]);
     end
     pad(exp, 310);
-    recs = '{rec(STS_SERVED, 6, 3, 5, 1, 300, 0), rec(STS_BLOCK, 6, 3, 0, 1, 310, 5)};
+    recs = '{rec(STS_SERVED, 6, 1, 5, 1, 300, 0), rec(STS_BLOCK, 6, 1, 0, 1, 310, 5)};
     compare("long_subheader", blk, exp, recs);
 
     // 258 bytes left: a 255-byte piece and one padding byte
@@ -178,13 +188,13 @@ module tbm_model_cases;
     for (int apart = 0; apart < 2; apart++) begin
       data = counting(16, 14);
       data[0] = 8'h80;
-      void'(model.pdu_arrived(pdu_of(9, 2, 1, KIND_AMD, data), cycle, cycle));
+      void'(model.pdu_arrived(pdu_of(9, 1, 1, KIND_AMD, data), cycle, cycle));
       cycle += apart ? 20 : 1;
       data = counting(48, 14);
       data[0] = 8'h80;
-      void'(model.pdu_arrived(pdu_of(9, 2, 1, KIND_AMD, data), cycle, cycle));
+      void'(model.pdu_arrived(pdu_of(9, 1, 1, KIND_AMD, data), cycle, cycle));
       cycle += 40;
-      blk = model.grant_accepted(grant_of(9, 2, 28), cycle);
+      blk = model.grant_accepted(grant_of(9, 1, 28), cycle);
       exp = '{8'h02, 8'd14, 8'h80};
       for (int i = 1; i < 14; i++) begin
         exp.push_back(8'(16 + i));
@@ -196,11 +206,11 @@ module tbm_model_cases;
         for (int i = 1; i < 10; i++) begin
           exp.push_back(8'(48 + i));
         end
-        recs = '{rec(STS_SERVED, 9, 2, 1, 1, 14, 10), rec(STS_BLOCK, 9, 2, 0, 2, 28, 5)};
+        recs = '{rec(STS_SERVED, 9, 1, 1, 1, 14, 10), rec(STS_BLOCK, 9, 1, 0, 2, 28, 5)};
       end else begin
         pad(exp, 28);
-        recs = '{rec(STS_SERVED, 9, 2, 1, 1, 14, 0), rec(STS_RETURNED, 9, 2, 1, 1, 14, 0),
-                 rec(STS_BLOCK, 9, 2, 0, 1, 28, 5)};
+        recs = '{rec(STS_SERVED, 9, 1, 1, 1, 14, 0), rec(STS_RETURNED, 9, 1, 1, 1, 14, 0),
+                 rec(STS_BLOCK, 9, 1, 0, 1, 28, 5)};
       end
       compare(apart ? "apart_split" : "pair_kept", blk, exp, recs);
     end
@@ -209,15 +219,15 @@ module tbm_model_cases;
     model.register_written(16'h1000 + 8 * 10 + 0, 1 << 28);
     model.register_written(16'h1000 + 8 * 10 + 1, 0 << 28);
     model.register_written(16'h2000 + 8 * 10 + 0, 10);
-    void'(model.pdu_arrived(pdu_of(10, 3, 0, KIND_TM, counting(100, 20)), cycle, cycle));
-    void'(model.pdu_arrived(pdu_of(10, 3, 0, KIND_TM, counting(120, 20)), cycle + 1, cycle + 1));
-    void'(model.pdu_arrived(pdu_of(10, 3, 1, KIND_TM, counting(200, 5)), cycle + 2, cycle + 2));
+    void'(model.pdu_arrived(pdu_of(10, 0, 0, KIND_TM, counting(100, 20)), cycle, cycle));
+    void'(model.pdu_arrived(pdu_of(10, 0, 0, KIND_TM, counting(120, 20)), cycle + 1, cycle + 1));
+    void'(model.pdu_arrived(pdu_of(10, 0, 1, KIND_TM, counting(200, 5)), cycle + 2, cycle + 2));
     cycle += 40;
-    blk = model.grant_accepted(grant_of(10, 3, 100), cycle);
+    blk = model.grant_accepted(grant_of(10, 0, 100), cycle);
     exp = '{8'h01, 8'd20};
     exp = {exp, counting(100, 20), '{8'h02, 8'd5}, counting(200, 5), '{8'h01, 8'd20}, counting(120, 20)};
     pad(exp, 100);
-    recs = '{rec(STS_SERVED, 10, 3, 0, 2, 40, 0), rec(STS_SERVED, 10, 3, 1, 1, 5, 0), rec(STS_BLOCK, 10, 3, 0, 3, 100, 5)};
+    recs = '{rec(STS_SERVED, 10, 0, 0, 2, 40, 0), rec(STS_SERVED, 10, 0, 1, 1, 5, 0), rec(STS_BLOCK, 10, 0, 0, 3, 100, 5)};
     compare("quota_rounds", blk, exp, recs);
     model.block_closed(blk);
     cases++;
@@ -226,15 +236,37 @@ module tbm_model_cases;
       errors++;
     end
 
-    // a full store ring drops the ninth 4-word PDU
-    for (int i = 0; i < 9; i++) begin
+    // a full 64-word store ring drops the seventeenth 4-word PDU
+    for (int i = 0; i < 17; i++) begin
       cases++;
-      if (model.pdu_arrived(pdu_of(11, 1, 7, KIND_TM, counting(0, 100)), cycle, cycle + 3) != (i == 8 ? VERDICT_DROP : VERDICT_ACCEPT)) begin
+      if (model.pdu_arrived(pdu_of(11, 1, 7, KIND_TM, counting(0, 100)), cycle, cycle + 3) != (i == 16 ? VERDICT_DROP : VERDICT_ACCEPT)) begin
         $display("ERROR ring fill: PDU %0d verdict wrong", i);
         errors++;
       end
       cycle += 4;
     end
+
+    // lane 2 does not exist: its PDU is dropped and its grant discarded
+    cases++;
+    if (model.pdu_arrived(pdu_of(12, 2, 0, KIND_TM, counting(0, 40)), cycle, cycle + 1) != VERDICT_DROP
+        || model.grant_accepted(grant_of(12, 2, 100), cycle + 40) != null || model.grant_errors != 1) begin
+      $display("ERROR lane 2: PDU kept or grant built");
+      errors++;
+    end
+    cycle += 80;
+
+    // lane enables, ring layout and unmapped ring registers after reset
+    model.reset_core();
+    check_register(16'h0001, 32'h3);
+    check_register(16'h0100 + 15, (64 << 16) | 960);
+    check_register(16'h0200 + 15, (32 << 16) | 224);
+    check_register(16'h0100 + 16, 0);
+    check_register(16'h0200 + 16, 0);
+    model.register_written(16'h0001, 32'hE);
+    model.register_written(16'h0100 + 16, 32'h0010_0000);
+    check_register(16'h0001, 32'h2);
+    check_register(16'h0100 + 16, 0);
+    check_register(16'h0100, 64 << 16);
 
     $display("%0d model cases, %0d errors", cases, errors);
     if (errors == 0) begin
