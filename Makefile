@@ -1,0 +1,116 @@
+# Orrisroot-TBM build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+export DESIGN_NAME := orrisroot_tbm
+export FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export NUM_CORES ?= 8
+export RESULTS_DIR := $(CURDIR)/build/$(DESIGN_NAME)
+export REPORTS_DIR := $(RESULTS_DIR)/reports
+export RTL_DIR := $(CURDIR)/rtl
+export RTL_FILES := $(CURDIR)/rtl/tbm_pkg.sv $(filter-out $(CURDIR)/rtl/tbm_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv)))
+export SDC_FILE := $(CURDIR)/constraints/func.sdc
+export MACROS := fakeram7_64x256 fakeram_256x128 fakeram_256x64
+export FLOW_HOOKS := tools/hooks
+
+include tools/tools.mk
+
+BUILD := $(RESULTS_DIR)
+SUMS := $(BUILD)/sums
+LOGS := $(BUILD)/logs
+UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store \
+	tbm_packer_lane tbm_output_buffer tbm_register_port tbm_status
+
+FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
+	$(wildcard $(FLOW_HOOKS)/*.tcl)
+
+.PHONY: all synth synth-units floorplan place cts route final early check-floorplan images clean FORCE
+all: place
+
+synth: $(BUILD)/synth.v
+synth-units: $(REPORTS_DIR)/synth_units_modules.txt
+floorplan: $(BUILD)/floorplan.odb
+place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+final: $(BUILD)/final.odb
+
+# Rewrite a stage's input sum only when the content of its inputs changes, so
+# that a stage reruns on a change of content and not of time stamps.
+define content_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# synthesis
+$(SUMS)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH) $(SYNTH_SLVT_LEAK_PRICE))
+
+$(BUILD)/synth.v: $(SUMS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	$(SYNTH) 2>&1 | tee $(LOGS)/synth.log
+	$(SYNTH_COUNT) -o $(REPORTS_DIR)/synth_counts.txt $@ 2>&1 | tee $(LOGS)/synth_counts.log
+
+# count by unit, from a run with each unit kept apart
+$(REPORTS_DIR)/synth_units_modules.txt: private SYNTH_RECORD = $(REPORTS_DIR)/synth_units_record.json
+$(REPORTS_DIR)/synth_units_modules.txt: $(SUMS)/synth.sum
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	SYNTH_KEEP_UNITS="$(UNITS)" $(SYNTH) 2>&1 | tee $(LOGS)/synth_units.log
+
+# floorplan, power grid and scan flops
+$(SUMS)/floorplan.sum: FORCE $(BUILD)/synth.v
+	$(call content_sum,$(BUILD)/synth.v flow/floorplan.tcl flow/$(DESIGN_NAME)/floorplan.tcl flow/$(DESIGN_NAME)/pdn.tcl $(FLOW_COMMON),$(PNR))
+
+$(BUILD)/floorplan.odb: $(SUMS)/floorplan.sum
+	@mkdir -p $(LOGS)
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
+
+# placement and scan stitching
+$(SUMS)/place.sum: FORCE $(BUILD)/floorplan.odb
+	$(call content_sum,$(BUILD)/floorplan.odb flow/place.tcl $(FLOW_COMMON),$(PNR))
+
+$(BUILD)/placed.odb: $(SUMS)/place.sum
+	$(PNR) flow/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+# clock tree
+$(SUMS)/cts.sum: FORCE $(BUILD)/placed.odb
+	$(call content_sum,$(BUILD)/placed.odb flow/cts.tcl flow/$(DESIGN_NAME)/clock.tcl $(FLOW_COMMON),$(PNR))
+
+$(BUILD)/cts.odb: $(SUMS)/cts.sum
+	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+# routing
+$(SUMS)/route.sum: FORCE $(BUILD)/cts.odb
+	$(call content_sum,$(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON),$(PNR))
+
+$(BUILD)/routed.odb: $(SUMS)/route.sum
+	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# final database and views
+$(SUMS)/final.sum: FORCE $(BUILD)/routed.odb
+	$(call content_sum,$(BUILD)/routed.odb flow/final.tcl $(FLOW_COMMON),$(PNR))
+
+$(BUILD)/final.odb: $(SUMS)/final.sum
+	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+# Hold the placed design to the floorplan and scan targets.
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_DEF=$(BUILD)/placed.def openroad -exit flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Judge the constraints and taps of the placed design.
+EARLY_OUT ?= build/signoff/$(DESIGN_NAME).early
+early: $(BUILD)/placed.odb
+	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def --out $(EARLY_OUT) 2>&1 | tee $(LOGS)/early.log
+
+# pictures of the placement and its congestion
+images: $(BUILD)/placed.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_DIR=build openroad -exit flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,65 @@
+Orrisroot-TBM integration notes
+===============================
+
+Orrisroot-TBM is delivered as a hard block for the baseband SoC, which carries
+two instances, one per cell group. This page gives what you need to place, connect
+and time an instance. The behaviour at the ports is in :doc:`interface`.
+
+Clocks and resets
+-----------------
+
+Connect ``clk_core`` to the 1,105.92 MHz core clock from the clock block below the
+instance. The pin is at the southwest corner. The block's own tree is built to an
+insertion delay of at most 380 ps at SS with 60 ps of skew, and you balance the
+scheduler and encoder clocks to its measured figure. ``clk_reg`` is the 125 MHz register clock and may have any
+phase relation to ``clk_core``.
+
+Both resets are active low and may be driven asynchronously. Each is
+synchronized inside the block. Keep the clocks running while a reset is
+asserted, and hold ``rst_core_n`` low for at least 8 core cycles and ``rst_reg_n``
+for at least 4 register cycles.
+
+Port timing
+-----------
+
+The block is timed against these budgets, counted from the mean clock arrival
+at its registers. Leave the rest of each period to the neighbour.
+
+============================ =========== ====================== ==========================
+Ports                        Clock       Outside delay (max)    Neighbour
+============================ =========== ====================== ==========================
+``grant_*``                  clk_core    360 ps                 scheduler, adjacent
+``enc*``                     clk_core    360 ps                 CRC and LDPC encoder chain
+``rlc_*``                    clk_core    450 ps                 RLC DMA, across the die
+``reg_*``                    clk_reg     3.6 ns                 register bus
+============================ =========== ====================== ==========================
+
+Inputs are driven as by a ``BUFx4_ASAP7_75t_R`` (``BUFx2`` on the register port),
+and outputs see 4 fF (6 fF on ``rlc_*``).
+
+Pins and power
+--------------
+
+The outline is a 2:1 rectangle with its long edges east and west. The encoder
+streams leave on the east edge, each within its lane's band. RLC ingress and
+status are on the west edge, the grant and register ports on the north edge, and
+``clk_core``, ``rst_core_n`` and the test ports on the south edge. Signals use M1
+to M7 only. VDD and VSS are M9 straps over the whole block, where the SoC grid
+lands. The 3% static IR-drop limit is shared between the block and the SoC
+grid, because their drops add.
+
+Test
+----
+
+In shift mode drive ``scan_en`` and ``test_mode`` high and clock both clocks at up to
+100 MHz from one tester edge. There are 24 chains from ``scan_in[i]`` to
+``scan_out[i]``. The scan flops have only an inverted output, so each chain
+inverts or passes its data depending on the number of inversions along it, which
+the test program takes from the chain listing of the hand-off.
+
+Hand-off views
+--------------
+
+The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of
+each mode) and the late kit update are not built yet. The README lists what is
+closed and what is open.

@@ -1,0 +1,27 @@
+# Layout pictures
+
+source flow/lib.tcl
+source flow/[flow_env DESIGN_NAME]/setup.tcl
+set def_file [flow_env IMAGE_DEF]
+set image_dir [flow_env IMAGE_DIR]
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform_dir/lef/$macro.lef
+}
+read_def $def_file
+set stem [file rootname [file tail $def_file]]
+
+# placement, without the supply wires
+save_image -width 1200 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $image_dir/${design}_$stem.png
+
+# congestion estimated from the placement (RUDY); the router's overflow is in
+# the placement stage's congestion report
+save_image -width 1200 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  -display_option {{Heat Maps/Estimated Congestion (RUDY)} true} \
+  $image_dir/${design}_${stem}_congestion.png
+flow_log "wrote $image_dir/${design}_$stem.png and ${design}_${stem}_congestion.png"

@@ -1,0 +1,158 @@
+# Flow library
+
+proc flow_env {name {default ""}} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  if {$default eq ""} {
+    error "flow: environment variable $name is not set"
+  }
+  return $default
+}
+
+proc flow_log {text} {
+  puts "flow: $text"
+}
+
+proc flow_fail {text} {
+  puts "flow: ERROR $text"
+  error $text
+}
+
+# Run a tool hook of this stage, if the tools give one.
+proc run_hook {name} {
+  set folder [flow_env FLOW_HOOKS none]
+  set file [file join $folder $name.tcl]
+  if {$folder ne "none" && [file exists $file]} {
+    flow_log "hook $file"
+    uplevel #0 [list source $file]
+  }
+}
+
+proc db_block {} {
+  return [[[ord::get_db] getChip] getBlock]
+}
+
+proc dbu {} {
+  return [[db_block] getDbUnitsPerMicron]
+}
+
+proc to_dbu {microns} {
+  return [expr {round($microns * [dbu])}]
+}
+
+proc to_um {units} {
+  return [expr {double($units) / [dbu]}]
+}
+
+# Read the technology, the cells of every Vt and the SRAMs.
+proc read_libraries {} {
+  read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $::vt_tags {
+    read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach macro $::macro_masters {
+    read_lef $::platform_dir/lef/$macro.lef
+  }
+  foreach file $::liberty_files {
+    read_liberty $file
+  }
+  set_dont_use $::dont_use
+}
+
+# Read the constraints of the main mode, with the scan enable left free so that
+# repair also sees the scan chains.
+proc read_constraints {} {
+  read_sdc $::sdc_file
+  unset_case_analysis [get_ports scan_en]
+  source $::platform_dir/setRC.tcl
+  run_hook after_constraints
+}
+
+proc read_stage {name} {
+  read_libraries
+  read_db $::results_dir/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::results_dir/$name.odb
+  write_def $::results_dir/$name.def
+  write_verilog $::results_dir/$name.v
+  flow_log "saved $::results_dir/$name.odb"
+}
+
+# An instance's name as the netlist spells it, without the database's escapes.
+proc inst_name {inst} {
+  return [string map {\\ ""} [$inst getName]]
+}
+
+# Instances of a master whose names match the unit's pattern, held to the count
+# that the block expects (-1: any number but none).
+proc find_instances {master pattern expected} {
+  set found {}
+  foreach inst [[db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    if {![regexp $pattern [inst_name $inst]]} continue
+    lappend found $inst
+  }
+  if {($expected < 0 && [llength $found] == 0) || ($expected >= 0 && [llength $found] != $expected)} {
+    flow_fail "found [llength $found] instances of $master matching $pattern, expected $expected"
+  }
+  flow_log "found [llength $found] x $master matching $pattern"
+  return $found
+}
+
+# The first number in an instance's name after the unit prefix, or -1.
+proc name_index {inst pattern} {
+  if {[regexp $pattern [inst_name $inst] -> index]} {
+    return $index
+  }
+  return -1
+}
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# Cell and macro areas of the netlist as read, in um2.
+proc design_areas {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[to_um [$master getWidth]] * [to_um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  return [list $cells $macros]
+}
+
+proc report_stage {name} {
+  set file $::reports_dir/$name.rpt
+  report_design_area
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::reports_dir/${name}_setup.rpt
+  report_checks -path_delay min -group_path_count 10 > $::reports_dir/${name}_hold.rpt
+  check_setup -verbose > $::reports_dir/${name}_check_setup.rpt
+  with_output_to_variable text {
+    report_design_area
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+  }
+  set out [open $file w]
+  puts $out $text
+  close $out
+}

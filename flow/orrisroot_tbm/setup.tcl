@@ -1,0 +1,100 @@
+# Orrisroot-TBM setup
+
+set design orrisroot_tbm
+set platform_dir [flow_env PLATFORM_DIR]
+set results_dir [flow_env RESULTS_DIR]
+set reports_dir [flow_env REPORTS_DIR]
+file mkdir $results_dir $reports_dir
+set sdc_file constraints/func.sdc
+
+set_thread_count [flow_env NUM_CORES 8]
+
+# libraries, slow corner
+set vt_tags {L R SL}
+set macro_masters {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
+set liberty_files {}
+foreach vt {LVT RVT SLVT} {
+  lappend liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
+}
+foreach macro $macro_masters {
+  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+
+# Bar flops without a scan twin, flops, latches and scan flops of the other
+# Vts, and new clock gates, as synthesis does. Scan flops and lockup latches
+# come in by script.
+set dont_use {
+  DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+  DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICG*_ASAP7_75t_*
+}
+set port_buffer BUFx2_ASAP7_75t_L
+
+# outline
+set utilization 0.62
+set aspect 2.0
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set die_margin_x 1.08
+set die_margin_y 2.16
+
+# floorplan bands and channels for the outline of 220 x 440 um
+set south_band 14.0
+set min_channel 14.0
+set min_band 8.0
+set min_sliver 1.0
+set prio_channel 14.28
+set store_channel 27.75
+set lane_strip 61.5
+
+# memories by master and unit, with their expected counts
+set store_banks {fakeram7_64x256 {^u_segment_store[./]} 16}
+set output_banks {fakeram7_64x256 {^g_lane\[[0-9]+\][./]u_output_buffer[./]} -1}
+set prio_banks {fakeram_256x128 {^u_prioritization[./]} 4}
+set descriptor_banks {fakeram_256x64 {^u_descriptor_queues[./]} -1}
+set store_index {bank[^0-9]*([0-9]+)}
+set descriptor_index {^u_descriptor_queues[./][^0-9]*([0-9]+)}
+set output_index {^g_lane\[([0-9]+)\]}
+
+# pins
+set pin_layer_ns M5
+set pin_layer_west M4
+set pin_layer_east M6
+set grant_pins_x {20 100}
+set register_pins_x {120 200}
+set rlc_pins_y {16 100}
+set clock_pin_x 2.0
+
+# layers
+set signal_layers M2-M7
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.55
+set max_local_density 0.70
+
+# scan
+set scan_chains 24
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_master_pattern SDFH*
+set scan_excluded {^u_rst_(core|reg)[./]}
+set sync_first_stage {[./]stage1(_reg)?(\[[0-9]+\])?(\$|$)}
+set lockup_latch DLLx1_ASAP7_75t_L
+
+# power grid
+set m6_strap_pitch 21.6
+set m7_strap_pitch 21.6
+set mesh_pitch 43.2
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 60
+set hold_margin 10
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

@@ -1,0 +1,30 @@
+# Placement stage
+
+source flow/lib.tcl
+source flow/scan.tcl
+source flow/[flow_env DESIGN_NAME]/setup.tcl
+
+read_stage floorplan
+
+# first global placement, for the scan order
+global_placement -timing_driven -density $place_density
+stitch_scan_chains
+
+# Buffer the ports. Those under case analysis are skipped by buffer_ports, so
+# test_mode gets its buffer by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Place again with the chains and port buffers in.
+global_placement -timing_driven -density $place_density -incremental
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place
+save_stage placed
+
+# Route a copy for the congestion map of the channels.
+check_routability -report_file $reports_dir/place_congestion.rpt
