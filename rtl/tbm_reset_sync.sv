@@ -8,6 +8,7 @@ module tbm_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic test_mode_n;
 
   // assert asynchronously, release on the clock
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -20,7 +21,19 @@ module tbm_reset_sync (
     end
   end
 
-  // bypass in test mode so that scan controls the reset
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // Bypass in test mode with kit cells, so that synthesis adds no consensus
+  // term through which the raw reset would reach the logic in functional mode.
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A  (test_mode),
+    .Y  (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
