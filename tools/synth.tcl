@@ -63,6 +63,14 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# Keep the reset synchronizers' bypass cells as instantiated.
+set bypass [get_cells -hierarchical -filter "name =~ u_bypass_*"]
+puts "synth: [llength $bypass] reset bypass cells kept"
+if {[llength $bypass] != 4} {
+  error "synth: expected 4 reset bypass cells, found [llength $bypass]"
+}
+set_dont_touch $bypass
+
 synthesize
 report_results
 report_results > $reports/synth${tag}_results.txt
