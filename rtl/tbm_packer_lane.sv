@@ -277,6 +277,12 @@ module tbm_packer_lane
   logic        queue_room;
   logic        queue_push;
   logic        queue_pop;
+  logic        direct_open;
+  logic        direct_request;
+  logic        direct_take;
+  logic        step_issue;
+  step_t       issue_op;
+  logic        direct_last_q;
   step_t       push_op;
   step_t       head_op;
   logic [13:0] emit_count_q;
@@ -937,9 +943,20 @@ module tbm_packer_lane
   // step queue
   assign head_op = queue_q[0];
   assign issue_open = ob_space_q || hold_request_q;
-  assign rd_req = (queue_count_q != 2'd0) && head_op.read && issue_open;
-  assign rd_addr = head_op.addr;
   assign queue_pop = (queue_count_q != 2'd0) && issue_open && (!head_op.read || rd_gnt);
+
+  // An empty queue lets a step go straight to the read line. The word of a
+  // loop step is requested before the loop decides and is left unused if no
+  // read follows. Control element and padding steps need no grant.
+  assign direct_open = run && (queue_count_q == 2'd0) && issue_open;
+  assign direct_request = direct_open && (cont_valid_q || (s_valid_q && !ce_pending_q && !loop_done_q));
+  assign direct_take = direct_open && queue_push && (!direct_request || rd_gnt);
+  assign step_issue = queue_pop || direct_take;
+  assign issue_op = (queue_count_q != 2'd0) ? head_op : push_op;
+
+  // request the queue head or the direct word
+  assign rd_req = direct_request || ((queue_count_q != 2'd0) && head_op.read && issue_open);
+  assign rd_addr = ((queue_count_q == 2'd0) && cont_valid_q) ? cont_addr_q : ((queue_count_q != 2'd0) ? head_op.addr : s_word_q);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -949,7 +966,7 @@ module tbm_packer_lane
     end else begin
       ob_space_q <= ob_space;
       hold_request_q <= rd_req && !rd_gnt;
-      case ({queue_push, queue_pop})
+      case ({queue_push && !direct_take, queue_pop})
         2'b10: queue_count_q <= queue_count_q + 2'd1;
         2'b01: queue_count_q <= queue_count_q - 2'd1;
         default: queue_count_q <= queue_count_q;
@@ -976,16 +993,20 @@ module tbm_packer_lane
       d1_valid_q <= 1'b0;
       d2_valid_q <= 1'b0;
       d3_valid_q <= 1'b0;
+      direct_last_q <= 1'b0;
     end else begin
-      d1_valid_q <= queue_pop;
+      d1_valid_q <= step_issue;
+      direct_last_q <= direct_take;
       d2_valid_q <= d1_valid_q;
       d3_valid_q <= d2_valid_q;
     end
   end
 
+  // A direct step also lands in the empty queue, which stands in for the
+  // first read stage, so that the loop outputs load no further register.
   always_ff @(posedge gclk) begin
     d1_op_q <= head_op;
-    d2_op_q <= d1_op_q;
+    d2_op_q <= direct_last_q ? queue_q[0] : d1_op_q;
   end
 
   // prepare masks and subheader positions
@@ -1108,10 +1129,10 @@ module tbm_packer_lane
           end
         end
         PHASE_RUN: begin
-          if (queue_pop && head_op.free_words != 11'd0) begin
+          if (step_issue && issue_op.free_words != 11'd0) begin
             free_valid_q <= 1'b1;
-            free_channel_q <= head_op.free_channel;
-            free_words_q <= head_op.free_words;
+            free_channel_q <= issue_op.free_channel;
+            free_words_q <= issue_op.free_words;
           end
           if (run_end) begin
             phase <= PHASE_SWEEP;

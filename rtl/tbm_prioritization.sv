@@ -58,6 +58,9 @@ module tbm_prioritization
   logic         grant_error;
   grant_t       grant_reg;
   logic         grant_take;
+  logic         grant_slot;
+  logic         grant_fast;
+  logic         grant_new_error;
 
   // close report hold register
   logic                    close_held;
@@ -98,6 +101,14 @@ module tbm_prioritization
   logic         pick_grant;
   logic         pick_close;
   logic         pick_access;
+  logic         wait_clear;
+  logic         wait_refill;
+  logic         wait_grant;
+  logic         wait_close;
+  logic         wait_access;
+  logic         wait_valid;
+  op_kind_t     wait_kind;
+  logic [7:0]   wait_ue;
 
   // compute stage
   logic         compute_valid;
@@ -113,9 +124,12 @@ module tbm_prioritization
   logic         config_known;
   logic [7:0]   config_write_ue;
   logic [CHANNELS-1:0][31:0] config_write_row;
-  logic         write_slot;
+  logic         bucket_wait_write;
+  logic         config_wait_write;
   logic         bucket_write;
   logic         config_write;
+  logic [7:0]   bucket_address;
+  logic [7:0]   config_address;
   logic         clk_bucket_row;
   logic         clk_config_row;
   logic         bucket_load;
@@ -153,6 +167,8 @@ module tbm_prioritization
   end
 
   // Check the lane on entry and drop a bad grant in the next cycle.
+  assign grant_new_error = (grant_data[28:26] >= 3'(LANES)) || !lane_enable[LANE_BITS'(grant_data[28:26])];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_held <= 1'b0;
@@ -161,8 +177,8 @@ module tbm_prioritization
     end else begin
       grant_error_event <= grant_held && grant_error;
       if (grant_take) begin
-        grant_held <= 1'b1;
-        grant_error <= (grant_data[28:26] >= 3'(LANES)) || !lane_enable[LANE_BITS'(grant_data[28:26])];
+        grant_held <= !grant_fast;
+        grant_error <= grant_new_error;
       end else if (pick_grant || (grant_held && grant_error)) begin
         grant_held <= 1'b0;
       end
@@ -259,50 +275,69 @@ module tbm_prioritization
   assign issue_read = !compute_valid;
   assign grant_room = grant_held && !grant_error && !plan_valid[LANE_BITS'(grant_reg.lane)];
 
+  // Read the rows of a grant in the cycle it is accepted when the slot is
+  // free and no clear or urgent refill is due, and issue it then unless its
+  // lane is invalid or still holds a plan. Such a grant leaves the read
+  // unused and waits in its register, so that the row address depends on
+  // the late grant port through one gate alone.
+  assign grant_slot = grant_valid && grant_ready && issue_read && !clearing && !refill_urgent;
+  assign grant_fast = grant_slot && !grant_new_error && !plan_valid[LANE_BITS'(grant_data[28:26])];
+
+  // pick among the operations that wait in their registers
   always_comb begin
-    pick_clear = 1'b0;
-    pick_refill = 1'b0;
-    pick_grant = 1'b0;
-    pick_close = 1'b0;
-    pick_access = 1'b0;
+    wait_clear = 1'b0;
+    wait_refill = 1'b0;
+    wait_grant = 1'b0;
+    wait_close = 1'b0;
+    wait_access = 1'b0;
     if (issue_read) begin
       if (clearing) begin
-        pick_clear = 1'b1;
+        wait_clear = 1'b1;
       end else if (refill_urgent) begin
-        pick_refill = 1'b1;
+        wait_refill = 1'b1;
       end else if (grant_room) begin
-        pick_grant = 1'b1;
+        wait_grant = 1'b1;
       end else if (close_held) begin
-        pick_close = 1'b1;
+        wait_close = 1'b1;
       end else if (access_held) begin
-        pick_access = 1'b1;
+        wait_access = 1'b1;
       end else if (refill_request) begin
-        pick_refill = 1'b1;
+        wait_refill = 1'b1;
       end
     end
   end
 
-  assign issue_valid = pick_clear || pick_refill || pick_grant || pick_close || pick_access;
-  assign refill_issue = pick_refill;
-  assign refill_passed = refill_request && issue_valid && !pick_refill;
-
   always_comb begin
-    issue_kind = OP_CLEAR;
-    issue_ue = clear_row;
-    if (pick_refill) begin
-      issue_kind = OP_REFILL;
-      issue_ue = refill_row;
-    end else if (pick_grant) begin
-      issue_kind = OP_GRANT;
-      issue_ue = grant_reg.ue;
-    end else if (pick_close) begin
-      issue_kind = OP_CLOSE;
-      issue_ue = close_reg.ue;
-    end else if (pick_access) begin
-      issue_kind = OP_ACCESS;
-      issue_ue = access_ue;
+    wait_kind = OP_CLEAR;
+    wait_ue = clear_row;
+    if (wait_refill) begin
+      wait_kind = OP_REFILL;
+      wait_ue = refill_row;
+    end else if (wait_grant) begin
+      wait_kind = OP_GRANT;
+      wait_ue = grant_reg.ue;
+    end else if (wait_close) begin
+      wait_kind = OP_CLOSE;
+      wait_ue = close_reg.ue;
+    end else if (wait_access) begin
+      wait_kind = OP_ACCESS;
+      wait_ue = access_ue;
     end
   end
+
+  assign wait_valid = wait_clear || wait_refill || wait_grant || wait_close || wait_access;
+
+  // a grant taken in this cycle goes ahead of what waits behind it
+  assign pick_clear = wait_clear;
+  assign pick_refill = wait_refill && !grant_slot;
+  assign pick_grant = wait_grant || grant_fast;
+  assign pick_close = wait_close && !grant_slot;
+  assign pick_access = wait_access && !grant_slot;
+  assign issue_valid = (wait_valid && !grant_slot) || grant_fast;
+  assign issue_kind = grant_fast ? OP_GRANT : wait_kind;
+  assign issue_ue = grant_fast ? grant_data[7:0] : wait_ue;
+  assign refill_issue = pick_refill;
+  assign refill_passed = refill_request && issue_valid && !pick_refill;
 
   // clear every bucket row after reset
   always_ff @(posedge clk) begin
@@ -336,26 +371,29 @@ module tbm_prioritization
   end
 
   // write back in the free cycle
-  assign write_slot = !issue_valid;
-  assign bucket_write = bucket_pending && write_slot;
-  assign config_write = config_pending && write_slot;
+  assign bucket_wait_write = bucket_pending && !wait_valid;
+  assign config_wait_write = config_pending && !wait_valid;
+  assign bucket_write = bucket_wait_write && !grant_slot;
+  assign config_write = config_wait_write && !grant_slot;
+  assign bucket_address = grant_slot ? grant_data[7:0] : (bucket_wait_write ? bucket_write_ue : wait_ue);
+  assign config_address = grant_slot ? grant_data[7:0] : (config_wait_write ? config_write_ue : wait_ue);
 
   // bucket state and channel configuration rows
   for (genvar half = 0; half < 2; half++) begin : g_row
     tbm_sram_256x128 u_bucket (
       .clk   (clk),
-      .ce    ((issue_valid && !pick_clear) || bucket_write),
+      .ce    (grant_slot || (wait_valid && !wait_clear) || bucket_wait_write),
       .we    (bucket_write),
-      .addr  (bucket_write ? bucket_write_ue : issue_ue),
+      .addr  (bucket_address),
       .wdata (bucket_write_row[4*half +: 4]),
       .rdata (bucket_rdata[128*half +: 128])
     );
 
     tbm_sram_256x128 u_config (
       .clk   (clk),
-      .ce    ((issue_valid && !pick_clear) || config_write),
+      .ce    (grant_slot || (wait_valid && !wait_clear) || config_wait_write),
       .we    (config_write),
-      .addr  (config_write ? config_write_ue : issue_ue),
+      .addr  (config_address),
       .wdata (config_write_row[4*half +: 4]),
       .rdata (config_rdata[128*half +: 128])
     );
