@@ -78,7 +78,8 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - Two short PDUs of one ring and UE share a store word and a descriptor and
        close in one step, and the first head word is requested when the plan
        arrives.
-     - ``grant_latency_cycles`` in the workload run
+     - ``grant_latency_cycles`` in the workload run. Pairs on one channel give
+       14 cycles, but unpaired 1-byte PDUs still need 19 (see S4).
    * - R9
      - Below a hand-built trunk the tree builder does not balance gated against
        ungated branches (84 ps against 25 ps).
@@ -132,6 +133,8 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - One 1-byte PDU on each of seven channels and four on the eighth need nine
        loop steps, so the first word is out after 16 cycles.
      - high
-     - The latency test includes this case. The result and any remaining miss
-       stand in the README and ``signoff/pending``.
+     - Open. Two cycles were taken out of the pipeline, so this case now needs
+       17 cycles and unpaired 1-byte PDUs 19. Closing it needs short heads' words
+       read ahead of the plan or two heads per step. The miss stands in
+       ``signoff/pending``.
      - ``grant_latency_cycles`` in the workload run

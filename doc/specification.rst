@@ -104,26 +104,30 @@ The numbers are cycles after the grant is accepted, when nothing contends.
 ===== ===============================================================================
 Cycle Step
 ===== ===============================================================================
-0     grant accepted into the input register
-1     bucket and configuration rows read
-2     channels sorted by priority, round-1 quotas, buckets debited
-3     plan at the lane, first head word requested
-4     remaining-grant loop picks the first segment or pair, bank control registered
-5     SRAM read
-6     crossbar into the lane's input register
-7     byte rotation
-8     merge with the CE subPDUs and the subheader
-9     word into the output buffer's bypass register, ``encN_tvalid`` high
+0     grant accepted, bucket and configuration rows read when the pipeline slot is free
+1     channels sorted by priority, round-1 quotas, buckets debited, plan register loaded
+2     plan taken by the lane
+3     first segment picked from the prefetched heads, CE subPDUs set up
+4     remaining-grant loop closes the step and requests its store word
+5     bank control register next to the bank
+6     SRAM read
+7     crossbar register at the lane's input
+8     byte rotation and merge into the lane's output register
+9     output buffer's bypass register drives ``encN_tvalid``
 ===== ===============================================================================
 
-A first word that one segment fills is therefore out in about 9 cycles. The worst
-case is a word of 1-byte PDUs, whose 3-byte subPDUs need 11 to fill 32 bytes.
-Pairs of short PDUs for one ring and UE share a store word and a descriptor and
-close in one loop step, so one channel of 1-byte PDUs fills the word in 6 steps
-and the word is out in about 14 cycles. PDUs of 1 byte spread one over each of
-seven channels and four on the eighth need nine steps, which the lane must
-shorten by taking prefetched short heads two at a time (design review, second
-pass, case 4). The measured figures stand in the README.
+A first word that one step fills is out in 9 cycles, and in general the first
+word is out 8 + k cycles after the grant, where k is the number of loop steps
+that fill it. A lane reads one store word and pops one descriptor per cycle, so
+k is the number of store words behind the first 32 bytes. Pairs of PDUs of up to
+14 bytes for one ring and UE share a word and close in one step. One channel of
+1-byte pairs fills the word in 6 steps (14 cycles). The worst case is unpaired
+1-byte PDUs, whose 3-byte subPDUs need 11 steps (19 cycles), and seven 1-byte
+PDUs on seven channels with two pairs on the eighth need 9 (17 cycles). Both are
+over the 16-cycle limit. Meeting it for them needs the head words of short PDUs
+read while the lane waits for the plan, or two heads closed per step, and
+neither is built. The measured figure stands in the README and
+``signoff/pending``.
 
 Remaining-grant loop
 --------------------
