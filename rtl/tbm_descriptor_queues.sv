@@ -27,14 +27,20 @@ module tbm_descriptor_queues
   localparam int RINGS = LANES * CHANNELS;
   localparam int ENTRY_BITS = 41;
 
-  // per ring pointers and counts
+  // Per ring pointers and counts. A pop reaches the count a cycle later,
+  // through popped, and a read reaches avail a cycle later, through
+  // arriving, to keep them off the late pop.
   logic [RINGS-1:0][8:0] count;
   logic [RINGS-1:0][8:0] avail;
+  logic [RINGS-1:0]      popped;
+  logic [RINGS-1:0]      avail_left;
   logic [RINGS-1:0][7:0] tail_offset;
   logic [RINGS-1:0][7:0] fetch_offset;
   logic [RINGS-1:0][7:0] fetch_addr;
   logic [RINGS-1:0]      head_full;
   logic [RINGS-1:0]      next_full;
+  logic [RINGS-1:0]      pending;
+  logic [RINGS-1:0]      arriving;
   logic [RINGS-1:0][ENTRY_BITS-1:0] head_entry;
 
   // push register
@@ -45,12 +51,12 @@ module tbm_descriptor_queues
 
   // per lane bank access
   logic [LANES-1:0]                   bank_write;
-  logic [LANES-1:0]                   bank_read;
-  logic [LANES-1:0][2:0]              read_channel;
+  logic [LANES-1:0]                   idle_read;
+  logic [LANES-1:0][CHANNELS-1:0]     idle_select;
+  logic [LANES-1:0][7:0]              early_addr;
+  logic [LANES-1:0][CHANNELS-1:0]     ready_to_refill;
+  logic [LANES-1:0]                   refill_select;
   logic [LANES-1:0]                   refill;
-  logic [LANES-1:0][CHANNELS-1:0]     want;
-  logic [LANES-1:0]                   arrive_pending;
-  logic [LANES-1:0][2:0]              arrive_channel;
   logic [LANES-1:0]                   bank_ce;
   logic [LANES-1:0][7:0]              bank_addr;
   logic [LANES-1:0][63:0]             bank_rdata;
@@ -60,8 +66,6 @@ module tbm_descriptor_queues
   logic [RINGS-1:0] write_hit;
   logic [RINGS-1:0] read_hit;
   logic [RINGS-1:0] pop_hit;
-  logic [RINGS-1:0] arrive_hit;
-  logic [RINGS-1:0][1:0] owned;
 
   logic [RINGS-1:0] head_clk;
   logic [RINGS-1:0] next_clk;
@@ -69,16 +73,17 @@ module tbm_descriptor_queues
   // decode events per ring
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
+      avail_left[r] = (avail[r] != '0) && !((avail[r] == 9'd1) && arriving[r]);
       push_hit[r] = push_valid && (push_ring == 5'(r));
       write_hit[r] = write_pending && (write_ring == 5'(r));
       pop_hit[r] = pop_valid[r / CHANNELS] && (pop_channel[r / CHANNELS] == 3'(r % CHANNELS)) && head_full[r];
-      arrive_hit[r] = arrive_pending[r / CHANNELS] && (arrive_channel[r / CHANNELS] == 3'(r % CHANNELS));
-      read_hit[r] = bank_read[r / CHANNELS] && (read_channel[r / CHANNELS] == 3'(r % CHANNELS));
-      owned[r] = 2'(head_full[r]) + 2'(next_full[r]) + 2'(arrive_hit[r]);
+      read_hit[r] = (refill[r / CHANNELS] && (pop_channel[r / CHANNELS] == 3'(r % CHANNELS)))
+        || (idle_read[r / CHANNELS] && !refill_select[r / CHANNELS] && idle_select[r / CHANNELS][r % CHANNELS]);
     end
   end
 
-  // full flags count the push arriving now
+  // Full flags count the push arriving now. The count sees a pop a cycle
+  // late, which only delays a free entry.
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       if (push_hit[r]) begin
@@ -106,36 +111,37 @@ module tbm_descriptor_queues
     end
   end
 
-  // choose each bank's access: push write, then refill of the popped ring, then any ring short of two entries
+  // Choose each bank's access from registered state first: the push write,
+  // else the lowest ring short of two entries. The pop arrives late, so it
+  // only overrides that choice with the popped ring's refill at the last mux.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       logic seen;
-      logic [CHANNELS-1:0] ready_to_refill;
-      logic [2:0] idle_channel;
+      logic [7:0] idle_addr;
       bank_write[n] = write_pending && (write_ring[4:3] == 2'(n));
       seen = 1'b0;
-      idle_channel = '0;
+      idle_addr = '0;
       for (int c = 0; c < CHANNELS; c++) begin
-        ready_to_refill[c] = head_full[n * CHANNELS + c] && (avail[n * CHANNELS + c] != '0);
-        want[n][c] = (avail[n * CHANNELS + c] != '0) && (owned[n * CHANNELS + c] < 2'd2);
-        if (want[n][c] && !seen) begin
-          idle_channel = 3'(c);
+        logic want;
+        logic [1:0] owned;
+        owned = 2'(head_full[n * CHANNELS + c]) + 2'(next_full[n * CHANNELS + c]) + 2'(arriving[n * CHANNELS + c]);
+        want = avail_left[n * CHANNELS + c] && (owned < 2'd2);
+        ready_to_refill[n][c] = head_full[n * CHANNELS + c] && avail_left[n * CHANNELS + c];
+        idle_select[n][c] = want && !seen;
+        if (idle_select[n][c]) begin
+          idle_addr = fetch_addr[n * CHANNELS + c];
         end
-        seen = seen || want[n][c];
+        seen = seen || want;
       end
+      idle_read[n] = !bank_write[n] && seen;
+      early_addr[n] = bank_write[n] ? write_addr : idle_addr;
 
-      // the pop arrives late, so both addresses are ready before it selects one
-      refill[n] = pop_valid[n] && ready_to_refill[pop_channel[n]];
-      read_channel[n] = refill[n] ? pop_channel[n] : idle_channel;
-      bank_read[n] = !bank_write[n] && (refill[n] || seen);
-      bank_ce[n] = bank_write[n] || bank_read[n];
-      if (bank_write[n]) begin
-        bank_addr[n] = write_addr;
-      end else if (refill[n]) begin
-        bank_addr[n] = fetch_addr[n * CHANNELS + int'(pop_channel[n])];
-      end else begin
-        bank_addr[n] = fetch_addr[n * CHANNELS + int'(idle_channel)];
-      end
+      // A pop takes the bank even when its ring has nothing to fetch, so that
+      // the late pop drives only the last mux. That read is then discarded.
+      refill_select[n] = pop_valid[n] && !bank_write[n];
+      refill[n] = refill_select[n] && ready_to_refill[n][pop_channel[n]];
+      bank_ce[n] = bank_write[n] || idle_read[n] || refill_select[n];
+      bank_addr[n] = refill_select[n] ? fetch_addr[n * CHANNELS + int'(pop_channel[n])] : early_addr[n];
     end
   end
 
@@ -151,36 +157,36 @@ module tbm_descriptor_queues
     );
   end
 
-  // mark reads whose data arrives next cycle
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrive_pending <= '0;
-    end else begin
-      arrive_pending <= bank_read;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    arrive_channel <= read_channel;
-  end
-
-  // ring counts and pointers
+  // ring counts, pointers and flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       avail <= '0;
+      popped <= '0;
       tail_offset <= '0;
       fetch_offset <= '0;
+      arriving <= '0;
+      pending <= '0;
       for (int r = 0; r < RINGS; r++) begin
         fetch_addr[r] <= ring_cfg[r].desc_base;
       end
     end else begin
+      arriving <= read_hit;
+      popped <= pop_hit;
       for (int r = 0; r < RINGS; r++) begin
-        count[r] <= count[r] + 9'(push_hit[r]) - 9'(pop_hit[r]);
-        avail[r] <= avail[r] + 9'(write_hit[r]) - 9'(read_hit[r]);
+        logic [8:0] count_pushed;
+        logic       head_after;
+        count_pushed = count[r] + 9'(push_hit[r]) - 9'(popped[r]);
+        count[r] <= count_pushed;
+        avail[r] <= avail[r] + 9'(write_hit[r]) - 9'(arriving[r]);
+
+        // An empty head has no entry behind it, so a descriptor is pending
+        // when one waits in the push register, the bank or the read.
+        head_after = pop_hit[r] ? (next_full[r] || arriving[r]) : (head_full[r] || arriving[r]);
+        pending[r] <= !head_after && (push_hit[r] || write_hit[r] || avail_left[r] || read_hit[r]);
 
         // restart an empty ring at its base so that a new layout takes effect
-        if (count[r] == '0 && !push_hit[r]) begin
+        if (count[r] == 9'(popped[r]) && !push_hit[r]) begin
           tail_offset[r] <= '0;
           fetch_offset[r] <= '0;
           fetch_addr[r] <= ring_cfg[r].desc_base;
@@ -214,11 +220,11 @@ module tbm_descriptor_queues
     end else begin
       for (int r = 0; r < RINGS; r++) begin
         if (pop_hit[r]) begin
-          head_full[r] <= next_full[r] || arrive_hit[r];
-          next_full[r] <= next_full[r] && arrive_hit[r];
+          head_full[r] <= next_full[r] || arriving[r];
+          next_full[r] <= next_full[r] && arriving[r];
         end else begin
-          head_full[r] <= head_full[r] || arrive_hit[r];
-          next_full[r] <= next_full[r] || (head_full[r] && arrive_hit[r]);
+          head_full[r] <= head_full[r] || arriving[r];
+          next_full[r] <= next_full[r] || (head_full[r] && arriving[r]);
         end
       end
     end
@@ -228,14 +234,14 @@ module tbm_descriptor_queues
   for (genvar r = 0; r < RINGS; r++) begin : g_ring
     tbm_clock_gate u_clock_gate_head (
       .clk         (clk),
-      .enable      (pop_hit[r] || (arrive_hit[r] && !head_full[r])),
+      .enable      (pop_hit[r] || (arriving[r] && !head_full[r])),
       .test_enable (scan_en),
       .gclk        (head_clk[r])
     );
 
     tbm_clock_gate u_clock_gate_next (
       .clk         (clk),
-      .enable      (arrive_hit[r]),
+      .enable      (arriving[r]),
       .test_enable (scan_en),
       .gclk        (next_clk[r])
     );
@@ -255,11 +261,11 @@ module tbm_descriptor_queues
     assign head_entry[r] = head_word;
   end
 
-  // heads to the lanes
+  // heads to the lanes, straight from registers
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       head_valid[r / CHANNELS][r % CHANNELS] = head_full[r];
-      head_pending[r / CHANNELS][r % CHANNELS] = !head_full[r] && (count[r] != '0);
+      head_pending[r / CHANNELS][r % CHANNELS] = pending[r];
       head[r / CHANNELS][r % CHANNELS] = desc_t'({{(64 - ENTRY_BITS){1'b0}}, head_entry[r]});
     end
   end

@@ -63,11 +63,27 @@ module tbm_ingress
   logic         beat_last;
   logic         beat_clk;
 
+  // ring state looked up while the beat is taken
+  logic [10:0]  look_used;
+  logic [10:0]  look_size;
+  logic [9:0]   look_base;
+  logic [9:0]   look_offset;
+  logic [9:0]   look_addr;
+
+  // the last commit, for a beat of the same ring right behind it
+  logic         last_commit;
+  logic [4:0]   last_ring;
+  logic [10:0]  last_used;
+  logic         forward;
+  logic [10:0]  used_first;
+
   // current PDU
   logic         in_pdu;
   logic         cur_drop;
   logic [12:0]  cur_beats;
-  logic [10:0]  cur_room;
+  logic [12:0]  room_margin;
+  logic [12:0]  margin_next;
+  logic         out_of_room;
   logic [9:0]   cur_offset;
   logic [9:0]   cur_addr;
   logic [9:0]   cur_base;
@@ -80,7 +96,6 @@ module tbm_ingress
   logic [RINGS-1:0][10:0] used;
   logic [RINGS-1:0][9:0]  tail_offset;
   logic [RINGS-1:0][9:0]  tail_addr;
-  logic [RINGS-1:0]       ring_words_full;
 
   // short PDU held for a partner
   logic         held;
@@ -100,7 +115,6 @@ module tbm_ingress
 
   // beat decode
   logic [4:0]   ring;
-  ring_cfg_t    cfg;
   logic         lane_ok;
   logic         first;
   logic [10:0]  room_start;
@@ -133,6 +147,9 @@ module tbm_ingress
   logic         flush;
 
   // frees
+  logic [LANES-1:0]       freed_valid;
+  logic [LANES-1:0][2:0]  freed_channel;
+  logic [LANES-1:0][10:0] freed_words;
   logic [RINGS-1:0]       free_hit;
   logic [LANES-1:0][10:0] lane_used;
   logic [10:0]  ring_free;
@@ -166,9 +183,21 @@ module tbm_ingress
     beat_last <= rlc_tlast;
   end
 
+  // The ring's word count, layout and tail are read here, a cycle ahead of
+  // their use, so the first-beat checks start from registers. A commit in
+  // that cycle is forwarded below, and a free in that cycle is seen late.
+  always_ff @(posedge clk) begin
+    logic [4:0] port_ring;
+    port_ring = {rlc_tuser[9:8], rlc_tuser[13:11]};
+    look_used <= used[port_ring];
+    look_size <= ring_cfg[port_ring].word_size;
+    look_base <= ring_cfg[port_ring].word_base;
+    look_offset <= tail_offset[port_ring];
+    look_addr <= tail_addr[port_ring];
+  end
+
   // look up the beat's ring
   assign ring = {beat_user.lane[1:0], beat_user.channel};
-  assign cfg = ring_cfg[ring];
   assign first = !in_pdu;
 
   always_comb begin
@@ -202,23 +231,36 @@ module tbm_ingress
     end
   end
 
-  // check room, length and descriptor space
-  always_comb begin
-    for (int r = 0; r < RINGS; r++) begin
-      ring_words_full[r] = used[r] >= ring_cfg[r].word_size;
+  // take the ring state of a commit in the previous cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_commit <= 1'b0;
+    end else begin
+      last_commit <= commit;
     end
   end
 
-  assign room_start = cfg.word_size - used[ring];
-  assign no_room = first ? ring_words_full[ring] : (cur_beats >= {2'd0, cur_room});
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      last_ring <= ring;
+      last_used <= commit_used;
+    end
+  end
+
+  assign forward = last_commit && (last_ring == ring);
+  assign used_first = forward ? last_used : look_used;
+
+  // check room, length and descriptor space
+  assign room_start = look_size - used_first;
+  assign no_room = first ? (forward ? (last_used >= look_size) : (look_used >= look_size)) : out_of_room;
   assign too_long = !first && (cur_beats == 13'd255) && (!beat_last || beat_keep[31]);
   assign beat_drop = (first ? !lane_ok : cur_drop) || no_room || too_long || (beat_last && dq_ring_full[ring]);
 
   // word address and the ring position after it, kept as offset and address to avoid an adder here
-  assign offset_now = first ? tail_offset[ring] : cur_offset;
-  assign size_now = first ? cfg.word_size : cur_size;
-  assign base_now = first ? cfg.word_base : cur_base;
-  assign write_addr = first ? tail_addr[ring] : cur_addr;
+  assign offset_now = (first && !forward) ? look_offset : cur_offset;
+  assign size_now = first ? look_size : cur_size;
+  assign base_now = first ? look_base : cur_base;
+  assign write_addr = (first && !forward) ? look_addr : cur_addr;
   assign offset_after = ({1'b0, offset_now} + 11'd1 == size_now) ? '0 : offset_now + 10'd1;
   assign addr_after = ({1'b0, offset_now} + 11'd1 == size_now) ? base_now : write_addr + 10'd1;
   assign commit_words = first ? 11'd1 : cur_beats[10:0] + 11'd1;
@@ -252,15 +294,32 @@ module tbm_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Keep the room left after the beats taken, signed, so that the next
+  // beat's room check is a register. It may wrap only after the PDU has
+  // been dropped, and a drop holds to the last beat.
+  always_comb begin
     if (normal_beat && first) begin
-      cur_room <= room_start;
-      cur_base <= cfg.word_base;
-      cur_size <= cfg.word_size;
+      margin_next = {2'd0, room_start} - 13'd1;
+    end else if (normal_beat) begin
+      margin_next = room_margin + {2'd0, ring_free} - 13'd1;
+    end else begin
+      margin_next = room_margin + {2'd0, ring_free};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    room_margin <= margin_next;
+    if (normal_beat && first) begin
+      out_of_room <= forward ? ({1'b0, last_used} + 12'd1 >= {1'b0, look_size})
+                             : ({1'b0, look_used} + 12'd1 >= {1'b0, look_size});
+    end else begin
+      out_of_room <= margin_next[12] || (margin_next == '0);
+    end
+    if (normal_beat && first) begin
+      cur_base <= look_base;
+      cur_size <= look_size;
       cur_first <= write_addr;
       cur_um_complete <= beat_um_complete;
-    end else begin
-      cur_room <= cur_room + ring_free;
     end
     if (normal_beat) begin
       cur_offset <= offset_after;
@@ -273,18 +332,32 @@ module tbm_ingress
     end
   end
 
-  // words freed by the lanes, one ring per lane and cycle
+  // Register the words freed by the lanes, one ring per lane and cycle, so
+  // that the word counts update from registers. A free counts a cycle late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed_valid <= '0;
+    end else begin
+      freed_valid <= free_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    freed_channel <= free_channel;
+    freed_words <= free_words;
+  end
+
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
-      free_hit[r] = free_valid[r / CHANNELS] && (free_channel[r / CHANNELS] == 3'(r % CHANNELS));
+      free_hit[r] = freed_valid[r / CHANNELS] && (freed_channel[r / CHANNELS] == 3'(r % CHANNELS));
     end
     for (int l = 0; l < LANES; l++) begin
-      lane_used[l] = used[l * CHANNELS + int'(free_channel[l])] - free_words[l];
+      lane_used[l] = used[l * CHANNELS + int'(freed_channel[l])] - freed_words[l];
     end
     ring_free = '0;
     for (int r = 0; r < RINGS; r++) begin
       if (free_hit[r] && (ring == 5'(r))) begin
-        ring_free = free_words[r / CHANNELS];
+        ring_free = freed_words[r / CHANNELS];
       end
     end
   end
@@ -343,9 +416,12 @@ module tbm_ingress
     end
   end
 
+  // Load the held PDU on every short single-beat PDU, not only when it is
+  // held, so that the gate does not wait for the drop decision. A normal
+  // beat never meets a PDU still held, because a following beat flushes it.
   tbm_clock_gate u_clock_gate_held (
     .clk         (clk),
-    .enable      (hold_start),
+    .enable      (normal_beat && short_pdu),
     .test_enable (scan_en),
     .gclk        (held_clk)
   );

@@ -36,10 +36,10 @@ module tbm_output_buffer
   logic [255:0] odd_data;
   logic         write_valid;
   logic         write_pair;
-  logic [6:0]   write_first;
-  logic [7:0]   write_end;
+  logic         write_odd;
+  logic [5:0]   write_even_row;
+  logic [5:0]   write_odd_row;
   logic [7:0]   assign_pointer;
-  logic [7:0]   commit_pointer;
   logic         previous_valid;
   logic [14:0]  previous_user;
 
@@ -54,6 +54,20 @@ module tbm_output_buffer
   logic [5:0]            keep_read;
   logic [14:0]           current_user;
 
+  // delayed table writes
+  logic                  flag_store;
+  logic [6:0]            flag_index;
+  logic                  flag_pair;
+  logic                  flag_lone;
+  logic                  flag_start;
+  logic                  flag_last;
+  logic                  user_store;
+  logic [4:0]            user_index;
+  logic [15:0]           user_value;
+  logic                  keep_store;
+  logic [4:0]            keep_index;
+  logic [4:0]            keep_value;
+
   // bank access
   logic         read_possible;
   logic         read_issue;
@@ -62,13 +76,14 @@ module tbm_output_buffer
   logic [7:0]   read_pointer;
   logic [6:0]   read_next;
   logic [7:0]   committed;
+  logic [5:0]   read_even_row;
+  logic [5:0]   read_odd_row;
   logic         read_inflight;
   logic         read_odd;
   logic         read_two;
   logic         read_last0;
   logic         read_last1;
   logic         read_start;
-  logic [6:0]   access_first;
   logic [5:0]   even_row;
   logic [5:0]   odd_row;
   logic         read_blocked;
@@ -86,12 +101,14 @@ module tbm_output_buffer
   logic clk_gather;
   logic clk_even;
   logic clk_odd;
-  logic clk_pair;
+  logic clk_head;
+  logic clk_tail;
   logic clk_out;
   logic gather_load;
   logic even_load;
   logic odd_load;
-  logic pair_load;
+  logic head_load;
+  logic tail_load;
   logic out_load;
 
   // output register sources
@@ -99,6 +116,8 @@ module tbm_output_buffer
   logic take_pair;
   logic take_gather;
   logic take_input;
+  logic use_pair;
+  logic use_gather;
   logic memory_empty;
 
   // input routing
@@ -108,13 +127,20 @@ module tbm_output_buffer
   logic        form_write;
   logic [15:0] form_user;
   logic        form_start;
+  logic        start_gather;
+  logic        start_input;
   logic [4:0]  in_keep_code;
 
   // read acceptance
   logic [1:0]   remain_count;
   logic         accept;
+  logic         accept_kept;
+  logic         accept_taken;
   logic [15:0]  run_head_user;
   logic [4:0]   run_head_code;
+  logic [4:0]   head_code_same;
+  logic [4:0]   head_code_following;
+  logic         keep_pop;
   logic [31:0]  run_head_keep;
   logic [255:0] word0_data;
   logic [255:0] word1_data;
@@ -148,11 +174,18 @@ module tbm_output_buffer
     .gclk        (clk_odd)
   );
 
-  tbm_clock_gate u_clock_gate_pair (
+  tbm_clock_gate u_clock_gate_head (
     .clk         (clk),
-    .enable      (pair_load),
+    .enable      (head_load),
     .test_enable (scan_en),
-    .gclk        (clk_pair)
+    .gclk        (clk_head)
+  );
+
+  tbm_clock_gate u_clock_gate_tail (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gclk        (clk_tail)
   );
 
   tbm_clock_gate u_clock_gate_out (
@@ -162,13 +195,15 @@ module tbm_output_buffer
     .gclk        (clk_out)
   );
 
-  // pick the output word, oldest first
-  assign committed = commit_pointer - read_pointer;
+  // Pick the output word, oldest first. The source is chosen from registered
+  // state and the late tready only enables the load.
   assign memory_empty = (committed == 8'd0) && !write_valid;
   assign out_free = !enc_tvalid || enc_tready;
-  assign take_pair = out_free && (pair_count != 2'd0);
-  assign take_gather = out_free && (pair_count == 2'd0) && memory_empty && gather_valid;
-  assign take_input = out_free && (pair_count == 2'd0) && memory_empty && !gather_valid && in_valid;
+  assign use_pair = (pair_count != 2'd0);
+  assign use_gather = !use_pair && memory_empty && gather_valid;
+  assign take_pair = out_free && use_pair;
+  assign take_gather = out_free && use_gather;
+  assign take_input = out_free && !use_pair && memory_empty && !gather_valid && in_valid;
   assign out_load = take_pair || take_gather || take_input;
 
   // Word w lies in bank w mod 2 at row w / 2. The two words of a pair are
@@ -184,7 +219,9 @@ module tbm_output_buffer
 
   // open a run on a new user field or a first word
   assign form_user = form_pair ? gather_user : in_user;
-  assign form_start = !previous_valid || form_user[15] || (form_user[14:0] != previous_user);
+  assign start_gather = !previous_valid || gather_user[15] || (gather_user[14:0] != previous_user);
+  assign start_input = !previous_valid || in_user[15] || (in_user[14:0] != previous_user);
+  assign form_start = form_pair ? start_gather : start_input;
 
   // encode the byte enables of a last word as a byte count
   always_comb begin
@@ -202,14 +239,14 @@ module tbm_output_buffer
       gather_valid <= 1'b0;
       write_valid <= 1'b0;
       assign_pointer <= 8'd0;
-      commit_pointer <= 8'd0;
+      committed <= 8'd0;
       previous_valid <= 1'b0;
       user_write <= 6'd0;
       keep_write <= 6'd0;
     end else begin
-      if (write_now) begin
-        commit_pointer <= write_end;
-      end
+      // count the words written and not yet accepted
+      committed <= committed + ((write_now && write_pair) ? 8'd2 : 8'(write_now))
+        - ((accept && read_two) ? 8'd2 : 8'(accept));
       write_valid <= form_write || (write_valid && !write_now);
       if (form_pair) begin
         assign_pointer <= assign_pointer + 8'd2;
@@ -233,28 +270,61 @@ module tbm_output_buffer
     end
   end
 
-  // word flags and run tables
+  // row registers
   always_ff @(posedge clk) begin
     if (form_write) begin
-      write_first <= assign_pointer[6:0];
-      write_end <= assign_pointer + (form_pair ? 8'd2 : 8'd1);
+      write_odd <= assign_pointer[0];
+      write_even_row <= 6'((assign_pointer[6:0] + 7'd1) >> 1);
+      write_odd_row <= assign_pointer[6:1];
       write_pair <= form_pair;
       previous_user <= form_user[14:0];
-      last_flag[assign_pointer[6:0]] <= form_lone;
-      start_flag[assign_pointer[6:0]] <= form_start;
-    end
-    if (form_pair) begin
-      last_flag[7'(assign_pointer[6:0] + 7'd1)] <= in_last;
-      start_flag[7'(assign_pointer[6:0] + 7'd1)] <= 1'b0;
     end
     if (gather_load) begin
       gather_user <= in_user;
     end
-    if (form_write && form_start) begin
-      run_user[user_write[4:0]] <= form_user;
+  end
+
+  // The word flags and run tables are written a cycle after the row forms,
+  // which keeps tready off their write enables. They are first read when
+  // the row comes back from the banks, at least two cycles later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flag_store <= 1'b0;
+      user_store <= 1'b0;
+      keep_store <= 1'b0;
+    end else begin
+      flag_store <= form_write;
+      user_store <= form_write && form_start;
+      keep_store <= form_write && in_last;
     end
-    if (form_write && in_last) begin
-      run_keep[keep_write[4:0]] <= in_keep_code;
+  end
+
+  always_ff @(posedge clk) begin
+    flag_index <= assign_pointer[6:0];
+    flag_pair <= form_pair;
+    flag_lone <= form_lone;
+    flag_start <= form_start;
+    flag_last <= in_last;
+    user_index <= user_write[4:0];
+    user_value <= form_user;
+    keep_index <= keep_write[4:0];
+    keep_value <= in_keep_code;
+  end
+
+  always_ff @(posedge clk) begin
+    if (flag_store) begin
+      last_flag[flag_index] <= flag_lone;
+      start_flag[flag_index] <= flag_start;
+    end
+    if (flag_store && flag_pair) begin
+      last_flag[7'(flag_index + 7'd1)] <= flag_last;
+      start_flag[7'(flag_index + 7'd1)] <= 1'b0;
+    end
+    if (user_store) begin
+      run_user[user_index] <= user_value;
+    end
+    if (keep_store) begin
+      run_keep[keep_index] <= keep_value;
     end
   end
 
@@ -279,14 +349,16 @@ module tbm_output_buffer
   assign write_now = write_valid && (read_inflight || !read_possible || new_write);
   assign read_issue = read_possible && !write_now;
 
-  // rows of the access that starts at word access_first
-  assign access_first = write_now ? write_first : read_pointer[6:0];
-  assign even_row = 6'((access_first + 7'd1) >> 1);
-  assign odd_row = access_first[6:1];
+  // Both accesses have their rows ready, so the late write decision only
+  // selects one of them.
+  assign read_even_row = 6'((read_pointer[6:0] + 7'd1) >> 1);
+  assign read_odd_row = read_pointer[6:1];
+  assign even_row = write_now ? write_even_row : read_even_row;
+  assign odd_row = write_now ? write_odd_row : read_odd_row;
 
   tbm_sram_64x256 u_bank_even (
     .clk   (clk),
-    .ce    ((write_now && (write_pair || !write_first[0])) || read_issue),
+    .ce    ((write_now && (write_pair || !write_odd)) || read_issue),
     .we    (write_now),
     .addr  (even_row),
     .wdata (even_data),
@@ -295,7 +367,7 @@ module tbm_output_buffer
 
   tbm_sram_64x256 u_bank_odd (
     .clk   (clk),
-    .ce    ((write_now && (write_pair || write_first[0])) || read_issue),
+    .ce    ((write_now && (write_pair || write_odd)) || read_issue),
     .we    (write_now),
     .addr  (odd_row),
     .wdata (odd_data),
@@ -328,11 +400,33 @@ module tbm_output_buffer
   // A row that does not fit the pair registers is dropped and read again
   // later, because its words stay in the banks until they are accepted.
   assign remain_count = pair_count - {1'b0, take_pair};
-  assign accept = read_inflight && (remain_count + {1'b0, read_two} <= 2'd1);
+  assign accept_kept = read_inflight && ({1'b0, pair_count} + {2'd0, read_two} <= 3'd1);
+  assign accept_taken = read_inflight && ({1'b0, pair_count} + {2'd0, read_two} <= 3'd2);
+  assign accept = take_pair ? accept_taken : accept_kept;
 
   // attributes of the accepted words
   assign run_head_user = run_user[user_read[4:0]];
-  assign run_head_code = run_keep[keep_read[4:0]];
+
+  // Keep the head entry's byte count in a register, with the entry after it
+  // ready, so that the late acceptance only chooses between the two.
+  always_comb begin
+    logic [4:0] following;
+    following = keep_read[4:0] + 5'd1;
+    head_code_same = run_keep[keep_read[4:0]];
+    head_code_following = run_keep[following];
+    if (keep_store && (keep_index == keep_read[4:0])) begin
+      head_code_same = keep_value;
+    end
+    if (keep_store && (keep_index == following)) begin
+      head_code_following = keep_value;
+    end
+  end
+
+  assign keep_pop = accept && (read_last0 || (read_two && read_last1));
+
+  always_ff @(posedge clk) begin
+    run_head_code <= keep_pop ? head_code_following : head_code_same;
+  end
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -367,7 +461,7 @@ module tbm_output_buffer
       if (accept && read_start) begin
         user_read <= user_read + 6'd1;
       end
-      if (accept && (read_last0 || (read_two && read_last1))) begin
+      if (keep_pop) begin
         keep_read <= keep_read + 6'd1;
       end
       if (accept) begin
@@ -384,26 +478,32 @@ module tbm_output_buffer
     end
   end
 
-  // shift the read register pair toward the output
-  assign pair_load = take_pair || accept;
+  // Shift the read register pair toward the output. The head register
+  // takes its source from the count alone, so that tready only enables it.
+  assign head_load = (take_pair && (pair_count == 2'd2)) || (accept && (remain_count == 2'd0));
+  assign tail_load = accept;
 
-  always_ff @(posedge clk_pair) begin
-    if (remain_count == 2'd1) begin
-      if (take_pair) begin
-        pair_data[0] <= pair_data[1];
-        pair_keep[0] <= pair_keep[1];
-        pair_user[0] <= pair_user[1];
-        pair_last[0] <= pair_last[1];
-      end
-      pair_data[1] <= word0_data;
-      pair_keep[1] <= word0_keep;
-      pair_user[1] <= word0_user;
-      pair_last[1] <= read_last0;
+  always_ff @(posedge clk_head) begin
+    if (pair_count == 2'd2) begin
+      pair_data[0] <= pair_data[1];
+      pair_keep[0] <= pair_keep[1];
+      pair_user[0] <= pair_user[1];
+      pair_last[0] <= pair_last[1];
     end else begin
       pair_data[0] <= word0_data;
       pair_keep[0] <= word0_keep;
       pair_user[0] <= word0_user;
       pair_last[0] <= read_last0;
+    end
+  end
+
+  always_ff @(posedge clk_tail) begin
+    if (remain_count == 2'd1) begin
+      pair_data[1] <= word0_data;
+      pair_keep[1] <= word0_keep;
+      pair_user[1] <= word0_user;
+      pair_last[1] <= read_last0;
+    end else begin
       pair_data[1] <= word1_data;
       pair_keep[1] <= word1_keep;
       pair_user[1] <= word1_user;
@@ -422,21 +522,23 @@ module tbm_output_buffer
       end else if (out_free) begin
         enc_tvalid <= 1'b0;
       end
-      if (take_pair) begin
-        enc_tlast <= pair_last[0];
-      end else if (take_gather) begin
-        enc_tlast <= 1'b0;
-      end else if (take_input) begin
-        enc_tlast <= in_last;
+      if (out_load) begin
+        if (use_pair) begin
+          enc_tlast <= pair_last[0];
+        end else if (use_gather) begin
+          enc_tlast <= 1'b0;
+        end else begin
+          enc_tlast <= in_last;
+        end
       end
     end
   end
 
   always_ff @(posedge clk_out) begin
-    if (take_pair) begin
+    if (use_pair) begin
       enc_tdata <= pair_data[0];
       enc_tuser <= pair_user[0];
-    end else if (take_gather) begin
+    end else if (use_gather) begin
       enc_tdata <= gather_data;
       enc_tuser <= gather_user;
     end else begin
@@ -449,12 +551,14 @@ module tbm_output_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       enc_tkeep <= '0;
-    end else if (take_pair) begin
-      enc_tkeep <= pair_keep[0];
-    end else if (take_gather) begin
-      enc_tkeep <= '1;
-    end else if (take_input) begin
-      enc_tkeep <= in_keep;
+    end else if (out_load) begin
+      if (use_pair) begin
+        enc_tkeep <= pair_keep[0];
+      end else if (use_gather) begin
+        enc_tkeep <= '1;
+      end else begin
+        enc_tkeep <= in_keep;
+      end
     end
   end
 

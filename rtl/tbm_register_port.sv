@@ -70,17 +70,18 @@ module tbm_register_port
   port_state_t port_state;
   logic        request_level;
   logic        request_we;
-  logic [15:0] request_addr;
+  logic [13:0] request_addr;
   logic [31:0] request_wdata;
   logic        acknowledge_seen;
   logic        request_dropped;
+  logic [8:0]  request_addr_decode;
 
   // core side
   core_state_t core_state;
   logic        request_seen;
   logic        acknowledge_level;
   logic        access_we;
-  logic [15:0] access_addr;
+  logic [13:0] access_addr;
   logic [31:0] access_wdata;
   logic [31:0] response_data;
   logic        memory_sent;
@@ -88,8 +89,14 @@ module tbm_register_port
   logic        memory_access;
   logic        ring_words_access;
   logic        ring_desc_access;
-  logic [7:0]  ring_index;
-  logic        ring_present;
+  logic [$clog2(RINGS)-1:0] ring_index;
+  logic        id_access;
+  logic        control_access;
+  logic        status_access;
+  logic        slot_period_access;
+  logic        drops_access;
+  logic        grant_errors_access;
+  ring_cfg_t   ring_read;
   logic [31:0] read_data;
   logic        file_write;
   logic        clk_register_file;
@@ -141,12 +148,22 @@ module tbm_register_port
     end
   end
 
-  // hold the request for the crossing
+  // Hold the request for the crossing, with the address decoded here so
+  // that the core reads its registers without a decoder in front.
   always_ff @(posedge clk_reg) begin
     if ((port_state == PORT_IDLE) && reg_req) begin
       request_we <= reg_we;
-      request_addr <= reg_addr;
+      request_addr <= reg_addr[13:0];
       request_wdata <= reg_wdata;
+      request_addr_decode[0] <= (reg_addr[15:11] == 5'b00010) || (reg_addr[15:11] == 5'b00100);
+      request_addr_decode[1] <= (reg_addr[15:8] == 8'h01) && (int'(reg_addr[7:0]) < RINGS);
+      request_addr_decode[2] <= (reg_addr[15:8] == 8'h02) && (int'(reg_addr[7:0]) < RINGS);
+      request_addr_decode[3] <= (reg_addr == ADDR_ID);
+      request_addr_decode[4] <= (reg_addr == ADDR_CONTROL);
+      request_addr_decode[5] <= (reg_addr == ADDR_STATUS);
+      request_addr_decode[6] <= (reg_addr == ADDR_SLOT_PERIOD);
+      request_addr_decode[7] <= (reg_addr == ADDR_DROPS);
+      request_addr_decode[8] <= (reg_addr == ADDR_GRANT_ERRORS);
     end
   end
 
@@ -175,8 +192,6 @@ module tbm_register_port
   // A request that falls before its acknowledge was abandoned by a reset of
   // the register side, so the core ends it without an acknowledge. A memory
   // access already sent still waits for its response first.
-  assign memory_access = (access_addr[15:11] == 5'b00010) || (access_addr[15:11] == 5'b00100);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_state <= CORE_IDLE;
@@ -236,6 +251,15 @@ module tbm_register_port
       access_we <= request_we;
       access_addr <= request_addr;
       access_wdata <= request_wdata;
+      memory_access <= request_addr_decode[0];
+      ring_words_access <= request_addr_decode[1];
+      ring_desc_access <= request_addr_decode[2];
+      id_access <= request_addr_decode[3];
+      control_access <= request_addr_decode[4];
+      status_access <= request_addr_decode[5];
+      slot_period_access <= request_addr_decode[6];
+      drops_access <= request_addr_decode[7];
+      grant_errors_access <= request_addr_decode[8];
     end
   end
 
@@ -247,30 +271,37 @@ module tbm_register_port
   assign mem_req_channel = access_addr[2:0];
   assign mem_req_wdata = access_wdata;
 
-  // decode the control registers
-  assign ring_words_access = (access_addr[15:8] == 8'h01);
-  assign ring_desc_access = (access_addr[15:8] == 8'h02);
-  assign ring_index = access_addr[7:0];
-  assign ring_present = (int'(ring_index) < RINGS);
+  // read the selected register, at most one flag is set
+  assign ring_index = access_addr[$clog2(RINGS)-1:0];
+  assign ring_read = ring_reg[ring_index];
 
   always_comb begin
     read_data = 32'd0;
-    if (ring_words_access && ring_present) begin
-      read_data[9:0] = ring_reg[ring_index].word_base;
-      read_data[26:16] = ring_reg[ring_index].word_size;
-    end else if (ring_desc_access && ring_present) begin
-      read_data[7:0] = ring_reg[ring_index].desc_base;
-      read_data[24:16] = ring_reg[ring_index].desc_size;
-    end else begin
-      case (access_addr)
-        ADDR_ID: read_data = BLOCK_ID;
-        ADDR_CONTROL: read_data[LANES-1:0] = control_enable;
-        ADDR_STATUS: read_data[0] = clear_done;
-        ADDR_SLOT_PERIOD: read_data[19:0] = slot_period_reg;
-        ADDR_DROPS: read_data = drop_count;
-        ADDR_GRANT_ERRORS: read_data = grant_error_count;
-        default: read_data = 32'd0;
-      endcase
+    if (ring_words_access) begin
+      read_data[9:0] = ring_read.word_base;
+      read_data[26:16] = ring_read.word_size;
+    end
+    if (ring_desc_access) begin
+      read_data[7:0] = ring_read.desc_base;
+      read_data[24:16] = ring_read.desc_size;
+    end
+    if (id_access) begin
+      read_data = read_data | BLOCK_ID;
+    end
+    if (control_access) begin
+      read_data[LANES-1:0] = read_data[LANES-1:0] | control_enable;
+    end
+    if (status_access) begin
+      read_data[0] = read_data[0] | clear_done;
+    end
+    if (slot_period_access) begin
+      read_data[19:0] = read_data[19:0] | slot_period_reg;
+    end
+    if (drops_access) begin
+      read_data = read_data | drop_count;
+    end
+    if (grant_errors_access) begin
+      read_data = read_data | grant_error_count;
     end
   end
 
@@ -304,17 +335,17 @@ module tbm_register_port
         ring_reg[r].desc_size <= 9'd32;
       end
     end else begin
-      if (access_addr == ADDR_CONTROL) begin
+      if (control_access) begin
         control_enable <= access_wdata[LANES-1:0];
       end
-      if (access_addr == ADDR_SLOT_PERIOD) begin
+      if (slot_period_access) begin
         slot_period_reg <= access_wdata[19:0];
       end
-      if (ring_words_access && ring_present) begin
+      if (ring_words_access) begin
         ring_reg[ring_index].word_base <= access_wdata[9:0];
         ring_reg[ring_index].word_size <= access_wdata[26:16];
       end
-      if (ring_desc_access && ring_present) begin
+      if (ring_desc_access) begin
         ring_reg[ring_index].desc_base <= access_wdata[7:0];
         ring_reg[ring_index].desc_size <= access_wdata[24:16];
       end
