@@ -264,12 +264,14 @@ limited to its depth.
 Closing sweep
 -------------
 
-After the last word of a block has been handed to the output buffer, the lane
-removes from the head of each of its eight rings every PDU of the granted UE,
+Once the loop has ended and the block's last store word has been requested, the
+lane removes from the head of each of its eight rings every PDU of the granted UE,
 until the ring is empty or its head belongs to another UE, and reports them as
 ``RETURNED``. The sweep stops on a head that ingress has not yet finished
-writing. A ring therefore never blocks on a UE that is not granted again, and the
-RLC stages the returned PDUs again when it wishes.
+writing. A ring therefore never blocks on a UE that is not granted again, and
+the RLC stages the returned PDUs again when it wishes. The status records of a
+block may reach the status port before its last word reaches the encoder
+stream.
 
 Latency and throughput
 ----------------------

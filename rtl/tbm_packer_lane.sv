@@ -60,11 +60,9 @@ module tbm_packer_lane
   localparam logic [1:0] MODE_B_ONLY = 2'd3;
 
   // block phases
-  localparam logic [2:0] PHASE_IDLE   = 3'd0;
-  localparam logic [2:0] PHASE_RUN    = 3'd1;
-  localparam logic [2:0] PHASE_SWEEP  = 3'd2;
-  localparam logic [2:0] PHASE_REPORT = 3'd3;
-  localparam logic [2:0] PHASE_FINISH = 3'd4;
+  localparam logic [1:0] PHASE_IDLE  = 2'd0;
+  localparam logic [1:0] PHASE_RUN   = 2'd1;
+  localparam logic [1:0] PHASE_CLOSE = 2'd2;
 
   // Ingress marks a UM PDU whose SI field is 00 in this spare descriptor bit,
   // because the SI field lies in the stored bytes, which the loop never sees.
@@ -92,16 +90,31 @@ module tbm_packer_lane
     logic [2:0]  free_channel;
   } step_t;
 
+  // loop input that one channel would give
+  typedef struct packed {
+    logic        held;
+    logic        pair;
+    logic [12:0] len_a;
+    logic [3:0]  len_b;
+    logic [1:0]  kind_a;
+    logic        split_ok;
+    logic [9:0]  word;
+    logic [1:0]  head_len;
+    logic [13:0] total1;
+    logic [5:0]  total2;
+    logic [8:0]  words;
+  } cand_t;
+
   logic        gclk;
-  logic [2:0]  phase;
+  logic [1:0]  phase;
   logic        run;
+  logic        closing;
   logic        plan_take;
 
   // block parameters
   logic [7:0]                ue_q;
   logic [17:0]               tb_q;
   logic [3:0]                harq_q;
-  logic [CHANNELS-1:0][2:0]  order_q;
   logic [CHANNELS-1:0][17:0] quota_q;
   logic [13:0]               words_q;
   logic [13:0]               last_index_q;
@@ -134,45 +147,43 @@ module tbm_packer_lane
   logic [CHANNELS-1:0][3:0]  held_len_q;
 
   // pick stage
+  logic [CHANNELS-1:0][2:0]         plan_rank;
+  logic [CHANNELS-1:0][CHANNELS-1:0] plan_ahead;
+  logic [CHANNELS-1:0][CHANNELS-1:0] ahead_q;
+  logic [CHANNELS-1:0]       passed_q;
   logic        pick_round2_q;
-  logic [2:0]  pick_rank_q;
   logic        pick_done_q;
-  logic [18:0] quota_left_q;
-  logic        quota_done_q;
+  logic [CHANNELS-1:0][18:0] quota_left_q;
+  logic [CHANNELS-1:0]       quota_done_q;
+  logic [CHANNELS-1:0]       quota_zero_q;
   logic [CHANNELS-1:0] head_mine;
   logic [CHANNELS-1:0] head_gone;
   logic [CHANNELS-1:0] chan_take;
-  logic [CHANNELS-1:0] chan_skip;
+  logic [CHANNELS-1:0] chan_pop;
   logic [CHANNELS-1:0] chan_skip_late;
-  logic [CHANNELS-1:0] rank_open;
-  logic [CHANNELS-1:0] rank_open_late;
-  logic        found_now;
-  logic [CHANNELS-1:0] rank_take;
+  logic [CHANNELS-1:0] chan_open;
+  logic [CHANNELS-1:0] chan_open_late;
   logic [CHANNELS-1:0] first_now;
   logic [CHANNELS-1:0] first_late;
   logic [CHANNELS-1:0] first_sel;
-  logic        pick_take;
-  logic [CHANNELS-1:0] rank_pop;
-  logic        pick_pop;
+  logic        found_now;
   logic        found_late;
+  logic        pick_take;
+  logic        pick_pop;
   logic        pick_enter_round2;
   logic        pick_in_round2;
   logic        pick_active;
   logic        pick_found;
-  logic [2:0]  pick_sel_rank;
   logic [2:0]  pick_sel_channel;
+  logic [CHANNELS-1:0] pick_passed;
   logic        pick_load;
-  logic        pick_from_held;
-  desc_t       pick_desc;
-  logic [CHANNELS-1:0][18:0] chan_quota;
   logic [CHANNELS-1:0]       chan_a_only;
   logic [CHANNELS-1:0][13:0] chan_used;
   logic [CHANNELS-1:0][18:0] chan_quota_next;
   logic [CHANNELS-1:0]       chan_quota_done;
-  logic        pick_quota_done;
   logic        pick_a_only;
-  logic [18:0] pick_quota_next;
-  logic [1:0]  pick_head_len;
+  cand_t [CHANNELS-1:0] cand;
+  cand_t       pick_cand;
 
   // loop input register
   logic        s_valid_q;
@@ -315,30 +326,59 @@ module tbm_packer_lane
   // close, sweep and report
   logic        close_valid_q;
   logic        close_pending_q;
+  logic        close_done_q;
   logic [CHANNELS-1:0][17:0] sent_bytes_q;
   close_t      close_q;
-  logic        run_end;
-  logic [2:0]  sweep_channel_q;
-  logic        sweep_first_q;
+  logic        loop_settled;
+  logic        steps_issued;
+  logic        report_start;
+  logic        close_start;
+  logic        sweep_idle;
+  logic        close_end;
+  logic        report_busy_q;
+  logic        report_begun_q;
+  logic [7:0]  report_ue_q;
+  logic [17:0] report_tb_q;
+  logic [3:0]  report_harq_q;
+  logic [CHANNELS-1:0] sweep_due_q;
+  logic        sweep_done_q;
+  logic [CHANNELS-1:0] sweep_act;
+  logic [CHANNELS-1:0] sweep_wait;
+  logic [CHANNELS-1:0] sweep_first;
+  logic [2:0]  sweep_channel;
+  logic [CHANNELS-1:0][1:0]  sweep_count;
+  logic [CHANNELS-1:0][13:0] sweep_bytes;
+  logic [CHANNELS-1:0][10:0] sweep_words;
+  logic [1:0]  sweep_pick_count;
+  logic [13:0] sweep_pick_bytes;
+  logic [10:0] sweep_pick_words;
+  logic        sweep_any;
+  logic        sweep_free;
   logic        sweep_pop;
+  logic        sweep_held;
   logic        free_valid_q;
   logic [2:0]  free_channel_q;
   logic [10:0] free_words_q;
-  logic [4:0]  report_index_q;
+  logic [16:0] report_sent_q;
+  logic [16:0] report_need;
+  logic [16:0] report_open;
+  logic [16:0] report_first;
+  logic        report_load;
   logic        sts_valid_q;
   sts_rec_t    sts_rec_q;
-  logic        report_need;
   sts_rec_t    report_rec;
 
-  // gate the lane clock while idle
+  // gate the lane clock while idle and drained
   tbm_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      ((phase != PHASE_IDLE) || plan_valid || !rst_n),
+    .enable      ((phase != PHASE_IDLE) || plan_valid || !rst_n || d3_valid_q || ob_valid || sts_valid_q
+                  || report_busy_q),
     .test_enable (scan_en),
     .gclk        (gclk)
   );
 
   assign run = (phase == PHASE_RUN);
+  assign closing = (phase == PHASE_CLOSE);
   assign plan_ready = (phase == PHASE_IDLE);
   assign plan_take = plan_valid && plan_ready;
 
@@ -405,7 +445,6 @@ module tbm_packer_lane
       ue_q <= plan.ue;
       tb_q <= plan.tb_bytes;
       harq_q <= plan.harq;
-      order_q <= plan.order;
       quota_q <= plan.quota;
       ce_due_q <= plan.ce_due;
       ta_q <= plan.ta;
@@ -419,78 +458,110 @@ module tbm_packer_lane
     end
   end
 
+  // rank of each channel and the channels ahead of it
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      plan_rank[c] = '0;
+      for (int k = 0; k < CHANNELS; k++) begin
+        if (plan.order[k] == 3'(c)) begin
+          plan_rank[c] = 3'(k);
+        end
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int j = 0; j < CHANNELS; j++) begin
+        plan_ahead[c][j] = (plan_rank[j] < plan_rank[c]);
+      end
+    end
+  end
+
   // classify each ring head
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       head_mine[c] = head_valid[c] && (head[c].ue == ue_q);
       head_gone[c] = head_valid[c] ? (head[c].ue != ue_q) : !head_pending[c];
       chan_take[c] = held_valid_q[c] || head_mine[c];
+      chan_pop[c] = head_mine[c] && !held_valid_q[c];
       chan_skip_late[c] = ended_q[c] || (!held_valid_q[c] && head_gone[c]);
-      chan_skip[c] = chan_skip_late[c] || (!pick_round2_q && (quota_q[c] == 18'd0));
+      chan_open[c] = !passed_q[c] && !chan_skip_late[c]
+                  && (pick_round2_q || (!quota_zero_q[c] && !quota_done_q[c]));
+      chan_open_late[c] = !chan_skip_late[c];
     end
   end
 
-  // find the first open rank, looking into round 2 when round 1 has none
+  // The choice works on channels rather than ranks, with the plan's order
+  // kept as a mask of the channels ahead of each, to keep the order
+  // multiplexers off the path from the ring heads.
   always_comb begin
-    for (int k = 0; k < CHANNELS; k++) begin
-      rank_open[k] = (3'(k) >= pick_rank_q) && !chan_skip[order_q[k]]
-                  && !(!pick_round2_q && (3'(k) == pick_rank_q) && quota_done_q);
-      rank_open_late[k] = !chan_skip_late[order_q[k]];
-      rank_take[k] = chan_take[order_q[k]];
-      rank_pop[k] = head_mine[order_q[k]] && !held_valid_q[order_q[k]];
+    for (int c = 0; c < CHANNELS; c++) begin
+      first_now[c] = chan_open[c] && !(|(chan_open & ahead_q[c]));
+      first_late[c] = chan_open_late[c] && !(|(chan_open_late & ahead_q[c]));
     end
-    for (int k = 0; k < CHANNELS; k++) begin
-      first_now[k] = rank_open[k];
-      first_late[k] = rank_open_late[k];
-      for (int j = 0; j < k; j++) begin
-        first_now[k] = first_now[k] && !rank_open[j];
-        first_late[k] = first_late[k] && !rank_open_late[j];
-      end
-    end
-    found_now = |rank_open;
-    found_late = |rank_open_late;
+    found_now = |chan_open;
+    found_late = |chan_open_late;
     pick_enter_round2 = !pick_round2_q && !found_now;
     pick_in_round2 = pick_round2_q || pick_enter_round2;
     pick_found = found_now || (pick_enter_round2 && found_late);
     first_sel = found_now ? first_now : first_late;
-    pick_take = |(first_sel & rank_take);
-    pick_pop = |(first_sel & rank_pop);
-    pick_sel_rank = '0;
+    pick_take = |(first_sel & chan_take);
+    pick_pop = |(first_sel & chan_pop);
     pick_sel_channel = '0;
-    for (int k = 0; k < CHANNELS; k++) begin
-      pick_sel_rank = pick_sel_rank | ({3{first_sel[k]}} & 3'(k));
-      pick_sel_channel = pick_sel_channel | ({3{first_sel[k]}} & order_q[k]);
+    pick_passed = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      pick_sel_channel = pick_sel_channel | ({3{first_sel[c]}} & 3'(c));
+      pick_passed = pick_passed | ({CHANNELS{first_sel[c]}} & ahead_q[c]);
     end
   end
 
   assign pick_active = run && !loop_done_q && !pick_done_q;
   assign pick_load = pick_active && pick_take && s_free;
-  assign pick_from_held = held_valid_q[pick_sel_channel];
-  assign pick_desc = head[pick_sel_channel];
 
-  // round-1 quota after each channel's head, ahead of the choice
+  // round-1 quota of each channel after its head
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      chan_quota[c] = (3'(c) == order_q[pick_rank_q]) ? quota_left_q : {1'b0, quota_q[c]};
-      chan_a_only[c] = head[c].pair && ($signed(chan_quota[c]) <= $signed({6'd0, head[c].len_a}));
+      chan_a_only[c] = head[c].pair && ($signed(quota_left_q[c]) <= $signed({6'd0, head[c].len_a}));
       if (head[c].pair && !chan_a_only[c]) begin
         chan_used[c] = {1'b0, head[c].len_a} + {10'd0, head[c].len_b};
       end else begin
         chan_used[c] = {1'b0, head[c].len_a};
       end
-      chan_quota_next[c] = chan_quota[c] - {5'd0, chan_used[c]};
-      chan_quota_done[c] = chan_quota[c] <= {5'd0, chan_used[c]};
+      chan_quota_next[c] = quota_left_q[c] - {5'd0, chan_used[c]};
+      chan_quota_done[c] = quota_left_q[c] <= {5'd0, chan_used[c]};
     end
-    pick_a_only = 1'b0;
-    pick_quota_done = 1'b0;
-    pick_quota_next = '0;
-    for (int k = 0; k < CHANNELS; k++) begin
-      pick_a_only = pick_a_only | (first_sel[k] && chan_a_only[order_q[k]]);
-      pick_quota_done = pick_quota_done | (first_sel[k] && chan_quota_done[order_q[k]]);
-      pick_quota_next = pick_quota_next | ({19{first_sel[k]}} & chan_quota_next[order_q[k]]);
+    pick_a_only = |(first_sel & chan_a_only) && !pick_in_round2;
+  end
+
+  // loop input of each channel, ahead of the choice
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      cand[c] = '0;
+      if (held_valid_q[c]) begin
+        cand[c].held = 1'b1;
+        cand[c].len_b = held_len_q[c];
+        cand[c].kind_a = KIND_TM;
+        cand[c].word = held_word_q[c];
+        cand[c].head_len = 2'd2;
+        cand[c].total1 = {10'd0, held_len_q[c]} + 14'd2;
+        cand[c].words = 9'd1;
+      end else begin
+        cand[c].pair = head[c].pair;
+        cand[c].len_a = head[c].len_a;
+        cand[c].len_b = head[c].len_b;
+        cand[c].kind_a = head[c].kind_a;
+        cand[c].split_ok = !head[c].pair
+                        && ((head[c].kind_a == KIND_AMD)
+                         || ((head[c].kind_a == KIND_UM) && !head[c].um_complete));
+        cand[c].word = head[c].first_word;
+        cand[c].head_len = (head[c].len_a > 13'd255) ? 2'd3 : 2'd2;
+        cand[c].total1 = {1'b0, head[c].len_a} + ((head[c].len_a > 13'd255) ? 14'd3 : 14'd2);
+        cand[c].total2 = head[c].len_a[5:0] + {2'd0, head[c].len_b} + 6'd4;
+        cand[c].words = head[c].pair ? 9'd1 : pdu_words(head[c].len_a);
+      end
     end
-    pick_a_only = pick_a_only && !pick_in_round2;
-    pick_head_len = (pick_desc.len_a > 13'd255) ? 2'd3 : 2'd2;
+    pick_cand = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      pick_cand = pick_cand | ({$bits(cand_t){first_sel[c]}} & cand[c]);
+    end
   end
 
   // pick state
@@ -499,24 +570,27 @@ module tbm_packer_lane
       pick_done_q <= 1'b0;
     end else if (plan_take) begin
       pick_round2_q <= 1'b0;
-      pick_rank_q <= '0;
+      passed_q <= '0;
       pick_done_q <= 1'b0;
-      quota_left_q <= {1'b0, plan.quota[plan.order[0]]};
-      quota_done_q <= 1'b0;
+      ahead_q <= plan_ahead;
+      for (int c = 0; c < CHANNELS; c++) begin
+        quota_left_q[c] <= {1'b0, plan.quota[c]};
+        quota_zero_q[c] <= (plan.quota[c] == 18'd0);
+      end
+      quota_done_q <= '0;
     end else if (pick_active) begin
       if (!pick_found) begin
         pick_done_q <= 1'b1;
       end else begin
-        pick_rank_q <= pick_sel_rank;
+        passed_q <= pick_passed;
         if (pick_enter_round2) begin
           pick_round2_q <= 1'b1;
         end
-        if (pick_load) begin
-          quota_left_q <= pick_quota_next;
-          quota_done_q <= pick_quota_done;
-        end else if (pick_sel_rank != pick_rank_q) begin
-          quota_left_q <= {1'b0, quota_q[pick_sel_channel]};
-          quota_done_q <= 1'b0;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (pick_load && first_sel[c]) begin
+          quota_left_q[c] <= chan_quota_next[c];
+          quota_done_q[c] <= chan_quota_done[c];
         end
       end
     end
@@ -527,15 +601,17 @@ module tbm_packer_lane
     if (!rst_n) begin
       held_valid_q <= '0;
     end else if (pick_load) begin
-      if (pick_from_held) begin
-        held_valid_q[pick_sel_channel] <= 1'b0;
-      end else if (pick_a_only) begin
-        held_valid_q[pick_sel_channel] <= 1'b1;
-        held_word_q[pick_sel_channel] <= pick_desc.first_word;
-        held_len_q[pick_sel_channel] <= pick_desc.len_b;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (first_sel[c] && held_valid_q[c]) begin
+          held_valid_q[c] <= 1'b0;
+        end else if (first_sel[c] && pick_a_only) begin
+          held_valid_q[c] <= 1'b1;
+          held_word_q[c] <= head[c].first_word;
+          held_len_q[c] <= head[c].len_b;
+        end
       end
-    end else if (phase == PHASE_SWEEP && sweep_first_q) begin
-      held_valid_q[sweep_channel_q] <= 1'b0;
+    end else if (sweep_free) begin
+      held_valid_q[sweep_channel] <= 1'b0;
     end
   end
 
@@ -553,37 +629,24 @@ module tbm_packer_lane
   always_ff @(posedge gclk) begin
     if (pick_load) begin
       s_channel_q <= pick_sel_channel;
-      if (pick_from_held) begin
+      if (pick_cand.held) begin
         s_mode_q <= MODE_B_ONLY;
-        s_len_a_q <= '0;
-        s_len_b_q <= held_len_q[pick_sel_channel];
-        s_kind_a_q <= KIND_TM;
-        s_split_ok_q <= 1'b0;
-        s_word_q <= held_word_q[pick_sel_channel];
-        s_head_len_q <= 2'd2;
-        s_total1_q <= {10'd0, held_len_q[pick_sel_channel]} + 14'd2;
-        s_total2_q <= '0;
-        s_words_q <= 9'd1;
+      end else if (!pick_cand.pair) begin
+        s_mode_q <= MODE_SINGLE;
+      end else if (pick_a_only) begin
+        s_mode_q <= MODE_A_ONLY;
       end else begin
-        if (!pick_desc.pair) begin
-          s_mode_q <= MODE_SINGLE;
-        end else if (pick_a_only) begin
-          s_mode_q <= MODE_A_ONLY;
-        end else begin
-          s_mode_q <= MODE_PAIR;
-        end
-        s_len_a_q <= pick_desc.len_a;
-        s_len_b_q <= pick_desc.len_b;
-        s_kind_a_q <= pick_desc.kind_a;
-        s_split_ok_q <= !pick_desc.pair
-                     && ((pick_desc.kind_a == KIND_AMD)
-                      || ((pick_desc.kind_a == KIND_UM) && !pick_desc.um_complete));
-        s_word_q <= pick_desc.first_word;
-        s_head_len_q <= pick_head_len;
-        s_total1_q <= {1'b0, pick_desc.len_a} + {12'd0, pick_head_len};
-        s_total2_q <= pick_desc.len_a[5:0] + {2'd0, pick_desc.len_b} + 6'd4;
-        s_words_q <= pick_desc.pair ? 9'd1 : pdu_words(pick_desc.len_a);
+        s_mode_q <= MODE_PAIR;
       end
+      s_len_a_q <= pick_cand.len_a;
+      s_len_b_q <= pick_cand.len_b;
+      s_kind_a_q <= pick_cand.kind_a;
+      s_split_ok_q <= pick_cand.split_ok;
+      s_word_q <= pick_cand.word;
+      s_head_len_q <= pick_cand.head_len;
+      s_total1_q <= pick_cand.total1;
+      s_total2_q <= pick_cand.total2;
+      s_words_q <= pick_cand.words;
     end
   end
 
@@ -591,9 +654,10 @@ module tbm_packer_lane
   assign remaining_short = (remaining_q < 18'd3);
   assign s_ended = ended_q[s_channel_q];
   assign queue_room = (queue_count_q != 2'd2);
-  assign loop_step = s_valid_q && run && !ce_pending_q && !loop_done_q && !remaining_short && !s_ended
+  assign loop_step = s_valid_q && run && !ce_pending_q && !report_busy_q && !loop_done_q && !remaining_short && !s_ended
                   && !cont_valid_q && queue_room;
-  assign loop_discard = s_valid_q && run && !ce_pending_q && (loop_done_q || remaining_short || s_ended);
+  assign loop_discard = s_valid_q && run && !ce_pending_q && !report_busy_q
+                     && (loop_done_q || remaining_short || s_ended);
   assign s_consume = loop_step || loop_discard;
   assign s_free = !s_valid_q || s_consume;
 
@@ -690,13 +754,12 @@ module tbm_packer_lane
     if (!rst_n) begin
       acct_valid_q <= 1'b0;
     end else begin
-      acct_valid_q <= loop_step || loop_discard || sweep_pop
-                   || ((phase == PHASE_SWEEP) && sweep_first_q && held_valid_q[sweep_channel_q]);
+      acct_valid_q <= loop_step || loop_discard || sweep_pop || sweep_held;
     end
   end
 
   always_ff @(posedge gclk) begin
-    acct_channel_q <= (phase == PHASE_SWEEP) ? sweep_channel_q : s_channel_q;
+    acct_channel_q <= closing ? sweep_channel : s_channel_q;
     acct_served_count_q <= '0;
     acct_served_bytes_q <= '0;
     acct_split_q <= '0;
@@ -704,15 +767,9 @@ module tbm_packer_lane
     acct_return_bytes_q <= '0;
     acct_return_words_q <= '0;
     acct_subpdus_q <= '0;
-    if (phase == PHASE_SWEEP) begin
-      if (sweep_first_q) begin
-        acct_return_count_q <= 2'd1;
-        acct_return_bytes_q <= {10'd0, held_len_q[sweep_channel_q]};
-      end else begin
-        acct_return_count_q <= head[sweep_channel_q].pair ? 2'd2 : 2'd1;
-        acct_return_bytes_q <= {1'b0, head[sweep_channel_q].len_a}
-                             + (head[sweep_channel_q].pair ? {10'd0, head[sweep_channel_q].len_b} : 14'd0);
-      end
+    if (closing) begin
+      acct_return_count_q <= sweep_pick_count;
+      acct_return_bytes_q <= sweep_pick_bytes;
     end else if (loop_discard || (loop_step && take_reject)) begin
       acct_return_count_q <= return_count;
       acct_return_bytes_q <= return_bytes;
@@ -740,7 +797,7 @@ module tbm_packer_lane
 
   // channel counters
   always_ff @(posedge gclk) begin
-    if (plan_take) begin
+    if ((report_load && report_first[16]) || (plan_take && !report_busy_q)) begin
       served_count_q <= '0;
       served_bytes_q <= '0;
       split_bytes_q <= '0;
@@ -949,7 +1006,7 @@ module tbm_packer_lane
   // loop step is requested before the loop decides and is left unused if no
   // read follows. Control element and padding steps need no grant.
   assign direct_open = run && (queue_count_q == 2'd0) && issue_open;
-  assign direct_request = direct_open && (cont_valid_q || (s_valid_q && !ce_pending_q && !loop_done_q));
+  assign direct_request = direct_open && (cont_valid_q || (s_valid_q && !ce_pending_q && !report_busy_q && !loop_done_q));
   assign direct_take = direct_open && queue_push && (!direct_request || rd_gnt);
   assign step_issue = queue_pop || direct_take;
   assign issue_op = (queue_count_q != 2'd0) ? head_op : push_op;
@@ -1067,43 +1124,115 @@ module tbm_packer_lane
     .ob_user       (ob_user)
   );
 
-  // block end once the last word has left
-  assign run_end = run && loop_done_q && !s_valid_q && !cont_valid_q && !ce_pending_q
-                && (emit_count_q == words_q) && (queue_count_q == 2'd0)
-                && !d1_valid_q && !d2_valid_q && !d3_valid_q && !ob_valid && !acct_valid_q;
+  // The records and the close report start once the loop has settled, and
+  // the sweep once the last step has been issued, so that they overlap the
+  // words still in the read line. The records of a block may still drain
+  // while the next block starts, whose loop waits for them.
+  assign loop_settled = run && loop_done_q && !s_valid_q && !ce_pending_q && !acct_valid_q;
+  assign steps_issued = !cont_valid_q && (emit_count_q == words_q) && (queue_count_q == 2'd0);
+  assign report_start = loop_settled && !report_begun_q && !report_busy_q;
+  assign close_start = loop_settled && report_begun_q && steps_issued;
 
-  // sweep pops
-  assign sweep_pop = (phase == PHASE_SWEEP) && !sweep_first_q && head_mine[sweep_channel_q];
-  assign pop_valid = (pick_active && s_free && pick_pop) || sweep_pop;
-  assign pop_channel = (phase == PHASE_SWEEP) ? sweep_channel_q : pick_sel_channel;
-
-  // status record for the report index
+  // what each ring would give back in this cycle
   always_comb begin
-    report_rec = '0;
-    report_rec.ue = ue_q;
-    report_rec.lane = 3'(LANE);
-    report_rec.channel = report_index_q[2:0];
-    if (report_index_q < 5'd8) begin
-      report_rec.kind = STS_SERVED;
-      report_rec.count = served_count_q[report_index_q[2:0]];
-      report_rec.bytes = served_bytes_q[report_index_q[2:0]];
-      report_rec.split_bytes = split_bytes_q[report_index_q[2:0]];
-      report_need = (served_count_q[report_index_q[2:0]] != 10'd0)
-                 || (split_bytes_q[report_index_q[2:0]] != 14'd0);
-    end else if (report_index_q < 5'd16) begin
-      report_rec.kind = STS_RETURNED;
-      report_rec.count = return_count_q[report_index_q[2:0]];
-      report_rec.bytes = return_bytes_q[report_index_q[2:0]];
-      report_need = (return_count_q[report_index_q[2:0]] != 10'd0);
-    end else begin
-      report_rec.kind = STS_BLOCK;
-      report_rec.channel = 3'd0;
-      report_rec.count = subpdus_q;
-      report_rec.bytes = tb_q;
-      report_rec.split_bytes = {10'd0, harq_q};
-      report_need = 1'b1;
+    for (int c = 0; c < CHANNELS; c++) begin
+      sweep_act[c] = sweep_due_q[c] || head_mine[c];
+      sweep_wait[c] = !head_valid[c] && head_pending[c];
+      if (sweep_due_q[c]) begin
+        sweep_count[c] = 2'd1;
+        sweep_bytes[c] = held_valid_q[c] ? {10'd0, held_len_q[c]} : 14'd0;
+        sweep_words[c] = return_words_q[c] + {10'd0, held_valid_q[c]};
+      end else begin
+        sweep_count[c] = head[c].pair ? 2'd2 : 2'd1;
+        sweep_bytes[c] = {1'b0, head[c].len_a} + (head[c].pair ? {10'd0, head[c].len_b} : 14'd0);
+        sweep_words[c] = head[c].pair ? 11'd1 : {2'd0, pdu_words(head[c].len_a)};
+      end
     end
   end
+
+  // choose one sweep action over all rings
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      sweep_first[c] = sweep_act[c];
+      for (int j = 0; j < c; j++) begin
+        sweep_first[c] = sweep_first[c] && !sweep_act[j];
+      end
+    end
+    sweep_channel = '0;
+    sweep_pick_count = '0;
+    sweep_pick_bytes = '0;
+    sweep_pick_words = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      sweep_channel = sweep_channel | ({3{sweep_first[c]}} & 3'(c));
+      sweep_pick_count = sweep_pick_count | ({2{sweep_first[c]}} & sweep_count[c]);
+      sweep_pick_bytes = sweep_pick_bytes | ({14{sweep_first[c]}} & sweep_bytes[c]);
+      sweep_pick_words = sweep_pick_words | ({11{sweep_first[c]}} & sweep_words[c]);
+    end
+  end
+
+  assign sweep_any = closing && !sweep_done_q && (|sweep_act);
+  assign sweep_free = sweep_any && (|(sweep_first & sweep_due_q));
+  assign sweep_held = sweep_any && (|(sweep_first & sweep_due_q & held_valid_q));
+  assign sweep_pop = sweep_any && !(|(sweep_first & sweep_due_q));
+  assign pop_valid = (pick_active && s_free && pick_pop) || sweep_pop;
+  assign pop_channel = closing ? sweep_channel : pick_sel_channel;
+
+  // records still owed, served first, then returned, then the block
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      report_need[c] = (served_count_q[c] != 10'd0) || (split_bytes_q[c] != 14'd0);
+      report_need[CHANNELS + c] = (return_count_q[c] != 10'd0);
+    end
+    report_need[16] = 1'b1;
+    report_open = report_need & ~report_sent_q;
+    for (int k = 0; k < 17; k++) begin
+      report_first[k] = report_open[k];
+      for (int j = 0; j < k; j++) begin
+        report_first[k] = report_first[k] && !report_open[j];
+      end
+    end
+  end
+
+  // Returned records and the block record wait until the sweep has settled.
+  assign report_load = report_busy_q && (|report_open) && (!sts_valid_q || sts_ready)
+                    && ((|report_first[7:0]) || (sweep_done_q && !acct_valid_q));
+
+  // status record of the first record owed
+  always_comb begin
+    report_rec = '0;
+    report_rec.ue = report_ue_q;
+    report_rec.lane = 3'(LANE);
+    if (|report_first[7:0]) begin
+      report_rec.kind = STS_SERVED;
+    end else if (|report_first[15:8]) begin
+      report_rec.kind = STS_RETURNED;
+    end else begin
+      report_rec.kind = STS_BLOCK;
+      report_rec.count = subpdus_q;
+      report_rec.bytes = report_tb_q;
+      report_rec.split_bytes = {10'd0, report_harq_q};
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (report_first[c]) begin
+        report_rec.channel = 3'(c);
+        report_rec.count = served_count_q[c];
+        report_rec.bytes = served_bytes_q[c];
+        report_rec.split_bytes = split_bytes_q[c];
+      end
+      if (report_first[CHANNELS + c]) begin
+        report_rec.channel = 3'(c);
+        report_rec.count = return_count_q[c];
+        report_rec.bytes = return_bytes_q[c];
+      end
+    end
+  end
+
+  // The next plan may enter once the last step has left the first read
+  // stage. The block registers that the shifter reads change one cycle after
+  // the plan is taken, when that step has passed the shifter.
+  assign sweep_idle = !(|sweep_act) && !(|sweep_wait);
+  assign close_end = closing && (sweep_done_q || sweep_idle)
+                  && (close_done_q || (close_valid_q && close_ready)) && !d1_valid_q;
 
   // block phases
   always_ff @(posedge gclk) begin
@@ -1113,19 +1242,44 @@ module tbm_packer_lane
       close_pending_q <= 1'b0;
       sts_valid_q <= 1'b0;
       free_valid_q <= 1'b0;
+      report_busy_q <= 1'b0;
+      report_begun_q <= 1'b0;
     end else begin
       free_valid_q <= 1'b0;
-      close_pending_q <= run_end;
+      close_pending_q <= report_start;
       if (close_pending_q) begin
         close_valid_q <= 1'b1;
       end
       if (close_valid_q && close_ready) begin
         close_valid_q <= 1'b0;
+        close_done_q <= 1'b1;
+      end
+      if (sts_valid_q && sts_ready) begin
+        sts_valid_q <= 1'b0;
+      end
+      if (report_start) begin
+        report_busy_q <= 1'b1;
+        report_begun_q <= 1'b1;
+        report_sent_q <= '0;
+        report_ue_q <= ue_q;
+        report_tb_q <= tb_q;
+        report_harq_q <= harq_q;
+        sweep_done_q <= 1'b0;
+        close_done_q <= 1'b0;
+      end
+      if (report_load) begin
+        sts_valid_q <= 1'b1;
+        sts_rec_q <= report_rec;
+        report_sent_q <= report_sent_q | report_first;
+        if (report_first[16]) begin
+          report_busy_q <= 1'b0;
+        end
       end
       case (phase)
         PHASE_IDLE: begin
           if (plan_take) begin
             phase <= PHASE_RUN;
+            report_begun_q <= 1'b0;
           end
         end
         PHASE_RUN: begin
@@ -1134,48 +1288,27 @@ module tbm_packer_lane
             free_channel_q <= issue_op.free_channel;
             free_words_q <= issue_op.free_words;
           end
-          if (run_end) begin
-            phase <= PHASE_SWEEP;
-            sweep_channel_q <= '0;
-            sweep_first_q <= 1'b1;
+          if (close_start) begin
+            phase <= PHASE_CLOSE;
+            for (int c = 0; c < CHANNELS; c++) begin
+              sweep_due_q[c] <= held_valid_q[c] || (return_words_q[c] != 11'd0);
+            end
           end
         end
-        PHASE_SWEEP: begin
-          if (sweep_first_q) begin
-            sweep_first_q <= 1'b0;
-            if (held_valid_q[sweep_channel_q] || return_words_q[sweep_channel_q] != 11'd0) begin
-              free_valid_q <= 1'b1;
-              free_channel_q <= sweep_channel_q;
-              free_words_q <= return_words_q[sweep_channel_q] + {10'd0, held_valid_q[sweep_channel_q]};
-            end
+        PHASE_CLOSE: begin
+          if (sweep_free) begin
+            sweep_due_q[sweep_channel] <= 1'b0;
+            free_valid_q <= 1'b1;
+            free_channel_q <= sweep_channel;
+            free_words_q <= sweep_pick_words;
           end else if (sweep_pop) begin
             free_valid_q <= 1'b1;
-            free_channel_q <= sweep_channel_q;
-            free_words_q <= head[sweep_channel_q].pair ? 11'd1 : {2'd0, pdu_words(head[sweep_channel_q].len_a)};
-          end else if (!head_valid[sweep_channel_q] && head_pending[sweep_channel_q]) begin
-            sweep_channel_q <= sweep_channel_q;
-          end else if (sweep_channel_q == 3'(CHANNELS - 1)) begin
-            phase <= PHASE_REPORT;
-            report_index_q <= '0;
-          end else begin
-            sweep_channel_q <= sweep_channel_q + 3'd1;
-            sweep_first_q <= 1'b1;
+            free_channel_q <= sweep_channel;
+            free_words_q <= sweep_pick_words;
+          end else if (!(|sweep_wait)) begin
+            sweep_done_q <= 1'b1;
           end
-        end
-        PHASE_REPORT: begin
-          if (!sts_valid_q || sts_ready) begin
-            if (report_index_q == 5'd17) begin
-              sts_valid_q <= 1'b0;
-              phase <= PHASE_FINISH;
-            end else begin
-              sts_valid_q <= report_need;
-              sts_rec_q <= report_rec;
-              report_index_q <= report_index_q + 5'd1;
-            end
-          end
-        end
-        PHASE_FINISH: begin
-          if (!close_valid_q || close_ready) begin
+          if (close_end) begin
             phase <= PHASE_IDLE;
           end
         end
@@ -1188,7 +1321,7 @@ module tbm_packer_lane
 
   // bucket corrections
   always_ff @(posedge gclk) begin
-    if (run_end) begin
+    if (report_start) begin
       for (int c = 0; c < CHANNELS; c++) begin
         sent_bytes_q[c] <= served_bytes_q[c] + {4'd0, split_bytes_q[c]};
       end
