@@ -273,6 +273,7 @@ module tbm_model_cases;
       $display("MODEL PASS");
     end else begin
       $display("MODEL FAIL");
+      $fatal(1, "model cases failed");
     end
     $finish;
   end
