@@ -64,14 +64,15 @@ if {[llength $gates]} {
 }
 
 # Keep the reset synchronizers' bypass cells as instantiated.
-set bypass [get_cells -hierarchical -filter "name =~ u_bypass_*"]
+set bypass [get_cells -hierarchical -filter "full_name =~ */u_bypass_*"]
 puts "synth: [llength $bypass] reset bypass cells kept"
 if {[llength $bypass] != 4} {
   error "synth: expected 4 reset bypass cells, found [llength $bypass]"
 }
 set_dont_touch $bypass
 
-synthesize
+# Write the inner stages, which guide the equivalence check.
+synthesize -stages $results/synth${tag}_stages
 report_results
 report_results > $reports/synth${tag}_results.txt
 report_checks -path_count 20 > $reports/synth${tag}_checks.txt
