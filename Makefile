@@ -27,7 +27,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: all synth synth-units floorplan place cts route final early check-floorplan images clean FORCE
+.PHONY: all synth synth-units floorplan place cts route final early check-floorplan images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -106,9 +106,13 @@ EARLY_OUT ?= build/signoff/$(DESIGN_NAME).early
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def --out $(EARLY_OUT) 2>&1 | tee $(LOGS)/early.log
 
-# pictures of the placement and its congestion
+# Draw the placement for runs/ and its congestion map under build/.
 images: $(BUILD)/placed.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_DIR=build openroad -exit flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_DIR=runs MAP_DIR=build openroad -exit flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+
+# Run the landing checks in order and count them.
+ci:
+	flow/ci.sh
 
 clean:
 	rm -rf $(BUILD)

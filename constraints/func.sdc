@@ -73,12 +73,15 @@ set_output_delay {*}$core 0 [get_ports {scan_out[*]}]
 set_false_path -from [get_ports {scan_in[*]}]
 set_false_path -to [get_ports {scan_out[*]}]
 
-# Bound the reset inputs at their synchronizers instead of timing them to a clock. Assertion is asynchronous and release is retimed by the synchronizer.
-set_max_delay -ignore_clock_latency 904.2245 -from [get_ports {rst_core_n rst_reg_n}] -to [all_registers -async_pins]
-set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+# Time the reset inputs from the clock source, not from the mean arrival at the
+# registers, because their bound below is absolute and holds no port budget.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 
-# Cut the reset inputs from the register data pins. With test_mode low they reach the core only through the synchronizers, but the glitch-free bypass mux keeps a consensus term that case analysis on test_mode cannot block.
-set_false_path -from [get_ports {rst_core_n rst_reg_n}] -to [all_registers -data_pins]
+# Bound each reset input at its synchronizer instead of timing it to a clock. Assertion is asynchronous and release is retimed by the synchronizer, so the bound is one period of the synchronizer's clock and hold does not apply.
+set_max_delay -ignore_clock_latency 904.2245 -from [get_ports rst_core_n] -to [all_registers -async_pins]
+set_max_delay -ignore_clock_latency 8000 -from [get_ports rst_reg_n] -to [all_registers -async_pins]
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # Bound the register-port handshake from clk_reg into the core. Each word is held until its request has passed a two-stage synchronizer, so one core period keeps every bit ahead of it.
 set_max_delay -ignore_clock_latency 904.2245 -from [get_clocks clk_reg] -to [get_clocks clk_core]

@@ -70,6 +70,11 @@ set_input_delay {*}$reg -max 3600 [get_ports {reg_req reg_we reg_addr[*] reg_wda
 set_output_delay {*}$reg -min 0 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg -max 3600 [get_ports {reg_ack reg_rdata[*]}]
 
-# Bound the reset inputs instead of timing them to a clock. The tester holds both resets steady during shift, and test_mode takes them around the synchronizers.
+# Time the reset inputs from the clock source, not from the mean arrival at the
+# registers, because their bound below is absolute and holds no port budget.
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
+
+# Bound the reset inputs instead of timing them to a clock. The tester holds both resets steady during shift, and test_mode takes them around the synchronizers, so hold does not apply.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_core_n rst_reg_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]

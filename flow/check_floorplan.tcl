@@ -592,6 +592,21 @@ foreach key [array names used] {
 verdict [expr {$worst > 0 && $worst <= $max_local_density}] local_density \
   [format "worst %.1f%% in the %.0f um window %s, limit %.0f%%" [expr {100 * $worst}] $step $worst_at [expr {100 * $max_local_density}]]
 
+# Check the share of SLVT cells, taps and fillers aside.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $master_name]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master_name]} {
+    incr slvt
+  }
+}
+set slvt_share [expr {$cells ? double($slvt) / $cells : 1.0}]
+verdict [expr {$cells > 0 && $slvt_share <= $max_slvt_share}] slvt_share \
+  [format "%d of %d cells are SLVT (%.1f%%), limit %.0f%%" $slvt $cells [expr {100 * $slvt_share}] [expr {100 * $max_slvt_share}]]
+
 if {$misses} {
   puts "check: $misses checks failed"
   exit 1

@@ -135,6 +135,24 @@ proc design_areas {} {
   return [list $cells $macros]
 }
 
+# Cells of each Vt, taps and fillers aside.
+proc vt_mix {} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [[db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  set total [expr {[dict get $counts L] + [dict get $counts R] + [dict get $counts SL]}]
+  set text ""
+  dict for {vt count} $counts {
+    append text [format "vt %-2s %7d cells %5.1f%%\n" $vt $count [expr {100.0 * $count / max($total, 1)}]]
+  }
+  return $text
+}
+
 proc report_stage {name} {
   set file $::reports_dir/$name.rpt
   report_design_area
@@ -152,7 +170,10 @@ proc report_stage {name} {
     report_worst_slack -max
     report_worst_slack -min
   }
+  set mix [vt_mix]
+  puts -nonewline $mix
   set out [open $file w]
   puts $out $text
+  puts -nonewline $out $mix
   close $out
 }

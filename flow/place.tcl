@@ -17,8 +17,13 @@ insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_bu
 
 # Place again with the chains and port buffers in.
 global_placement -timing_driven -density $place_density -incremental
+
+# Repair slews and loads, then setup, on the placement's wire estimate. The
+# constraints carry the sign-off derates and uncertainty.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+run_hook before_repair
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

@@ -99,12 +99,14 @@ proc trace_clock_port {inst net} {
   flow_fail "no clock port found for [$inst getName]"
 }
 
-# Stitch the scan flops into balanced chains by location. Flops are ordered by
-# clock, then in a snake over bands of the die from south to north, and the
-# list is cut into chains that differ by at most one flop. The core clock comes
-# first, so that its snake ends in the north band beside the register port's
-# flops. A lockup latch on the launching clock goes where a chain passes from
-# one clock to the other.
+# Stitch the scan flops into balanced chains by location. Flops are ordered in a
+# snake over bands of the die from north to south, and the list is cut into
+# chains that differ by at most one flop. Every chain must begin and end on a
+# core flop, because scan_in and scan_out are timed on the core clock in
+# functional mode and a register-clock flop at either end would make the port a
+# crossing. The register-clock flops therefore go as one group after the first
+# core flop, which lies in the north band beside them. A lockup latch on the
+# launching clock goes where a chain passes from one clock to the other.
 proc stitch_scan_chains {} {
   set block [db_block]
   set flops {}
@@ -118,20 +120,48 @@ proc stitch_scan_chains {} {
     flow_fail "$count scan flops for $::scan_chains chains"
   }
 
-  # Order by clock, then snake over bands 20 um tall.
+  # Order by clock, then snake from north to south over bands 20 um tall.
   set band 20.0
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set row [expr {int([to_um $y] / $band)}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list [flop_clock $inst] $row $along $inst]
+    set clock [flop_clock $inst]
+    set rank [lsearch -exact $::scan_clock_order $clock]
+    if {$rank < 0} {
+      flow_fail "flop [$inst getName] is on $clock, which the scan clock order lacks"
+    }
+    lappend keyed [list $rank $row $along $inst $clock]
   }
   set keyed [lsort -real -index 2 $keyed]
-  set keyed [lsort -integer -index 1 $keyed]
-  set keyed [lsort -index 0 $keyed]
+  set keyed [lsort -integer -decreasing -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+
+  # Put the other clocks' flops after the first core flop that is no
+  # synchronizer's first stage.
+  set main {}
+  set others {}
+  foreach item $keyed {
+    if {[lindex $item 0] == 0} {
+      lappend main $item
+    } else {
+      lappend others $item
+    }
+  }
+  set head 0
+  while {$head < [llength $main] && [regexp $::sync_first_stage [inst_name [lindex $main $head 3]]]} {
+    incr head
+  }
+  if {$head >= [llength $main]} {
+    flow_fail "no core flop can begin a chain"
+  }
+  if {[llength $others] + 2 > $count / $::scan_chains} {
+    flow_fail "[llength $others] flops of other clocks do not fit inside the first chain"
+  }
+  set keyed [concat [list [lindex $main $head]] $others [lreplace $main $head $head]]
   set ordered [lmap item $keyed { lindex $item 3 }]
-  set clocks [lmap item $keyed { lindex $item 0 }]
+  set clocks [lmap item $keyed { lindex $item 4 }]
 
   set lockup [[ord::get_db] findMaster $::lockup_latch]
   set latches 0

@@ -3,9 +3,9 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/orrisroot_tbm/1_synth.v"
-def = "build/orrisroot_tbm/6_final.def"
-gds = "build/orrisroot_tbm/6_final.gds"
+synth = "build/orrisroot_tbm/synth.v"
+def = "build/orrisroot_tbm/final.def"
+gds = "build/orrisroot_tbm/final.gds"
 
 [[mode]]
 name = "func"
@@ -14,6 +14,75 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# clocks, from the clock block below and the register-port master
+[[timing.port]]
+name = "clk_*"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# resets, asynchronous, bounded by set_max_delay
+[[timing.port]]
+name = "rst_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
+# scan ports, left untimed in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports from the tester in shift
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func", "shift"]
+driver = "BUFx4_ASAP7_75t_R"
+
+# functional ports in shift, at their functional budgets
+[[timing.port]]
+name = "grant_*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "enc*"
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rlc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -36,3 +105,42 @@ reason = "scan flops and chains are inserted after the floorplan and stitched af
 [[fault]]
 patch = "tests/faults/stall_lane.patch"
 fails = "bench"
+
+# resets, asserted asynchronously and released through their synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset reaches only its two-stage synchronizer in functional mode, where test_mode holds the bypass off"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "test_mode takes both resets around their synchronizers in shift, and the tester holds them steady"
+
+# register-port handshake, levels through two-stage synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port/request_level*"]
+to = ["u_register_port/u_sync_request/stage1*"]
+reason = "request level from clk_reg into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port/acknowledge_level*"]
+to = ["u_register_port/u_sync_acknowledge/stage1*"]
+reason = "acknowledge level from the core into clk_reg"
+
+# register-port words, held while their level is synchronized
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port/request_we*", "u_register_port/request_addr*", "u_register_port/request_wdata*"]
+gated_by = ["u_register_port/u_sync_request/stage2*"]
+reason = "request word held from the request until its acknowledge, taken into the core when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port/response_data*"]
+gated_by = ["u_register_port/u_sync_acknowledge/stage2*"]
+reason = "response word held while the acknowledge is high, taken on clk_reg when the synchronized acknowledge is seen"

@@ -28,6 +28,10 @@ set dont_use {
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
   DHL*_ASAP7_75t_* DLL*_ASAP7_75t_* ICG*_ASAP7_75t_*
 }
+
+# Bar SLVT buffers. Repeaters on long wires gain little from SLVT, and they
+# made up half of the SLVT cells after the first repairs.
+lappend dont_use BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL
 set port_buffer BUFx2_ASAP7_75t_L
 
 # outline
@@ -74,6 +78,11 @@ set tap_distance 25
 # placement
 set place_density 0.55
 set max_local_density 0.70
+set max_slvt_share 0.28
+
+# Keep slew and load margins for the wires that routing adds over the estimate.
+set slew_margin 10
+set cap_margin 10
 
 # scan
 set scan_chains 24
@@ -82,6 +91,7 @@ set scan_flops {
   DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+set scan_clock_order {clk_core clk_reg}
 set scan_master_pattern SDFH*
 set scan_excluded {^u_rst_(core|reg)[./]}
 set sync_first_stage {[./]stage1(_reg)?(\[[0-9]+\])?(\$|$)}

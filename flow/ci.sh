@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+set -u -o pipefail
+
+design=orrisroot_tbm
+config=signoff/$design.toml
+logs=build/ci
+mkdir -p "$logs"
+
+passed=0
+failed=0
+placed=0
+
+# Run one step, log it and count it.
+step() {
+  local name=$1
+  shift
+  local log=$logs/$name.log
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+    return 0
+  fi
+  failed=$((failed + 1))
+  echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
+  tail -n 15 "$log" | sed 's/^/    /'
+  return 1
+}
+
+# A step that depends on the placement fails without running when there is none.
+skip() {
+  failed=$((failed + 1))
+  echo "ci: $1 FAILED: not run, because the placement failed"
+}
+
+# Pass a sign-off run by its verdict. OPEN and PARTIAL pass, FAIL and ERROR fail.
+signoff_verdict() {
+  local output verdict
+  output=$(signoff "$@" 2>&1)
+  printf '%s\n' "$output"
+  verdict=$(printf '%s\n' "$output" | grep -E '^SIGNOFF [A-Z]+' | tail -n 1)
+  echo "ci: verdict: ${verdict:-none}"
+  case $verdict in
+    "SIGNOFF PASS"* | "SIGNOFF OPEN"* | "SIGNOFF PARTIAL"*) return 0 ;;
+    *) return 1 ;;
+  esac
+}
+
+# lock, design and testbench
+step bench signoff_verdict run "$config" --only lock,design,bench --out build/signoff/ci-bench
+
+# placement, floorplan check and early sign-off
+if step place make place; then
+  placed=1
+fi
+if [ $placed -eq 1 ]; then
+  step check-floorplan make check-floorplan
+  step early make early EARLY_OUT=build/signoff/ci-early
+else
+  skip check-floorplan
+  skip early
+fi
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow at full size, at ``LANES`` = 2. Slack is at SS
+in functional mode, from the stage's own report, with ideal clocks before the
+clock tree. Hold before the tree is only a guide. Overflow before global routing
+is the router's estimate at placement (tracks over 115% of what detailed routing
+fills with ease), and the DRC count there is its forecast of first-pass
+violations. Area is standard-cell area with the utilization of the core,
+macros included.
+
+================================== ============ ========= ========== ========= ============ ============= ==================
+Run                                Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow     DRC count     Area (um2)
+================================== ============ ========= ========== ========= ============ ============= ==================
+``01_first_synthesis``             synthesis    not timed not timed  not timed none         none          48,789 with macros
+first placement, no repair         placement    -1,244    -1,549,857 -9.2      2,039 (est.) 7,474 (est.)  53,956 (68%)
+``02_placement_repair``            placement    -521      -396,926   -15.9     2,126 (est.) 8,075 (est.)  53,495 (67%)
+``03_routability_and_reach``       placement    -447      -179,650   -20.4     4,553 (est.) 9,879 (est.)  53,708 (67%)
+``04_slvt_buffers_and_scan_order`` placement    -355      -156,974   -27.5     5,317 (est.) 9,896 (est.)  53,821 (67%)
+``05_ci_from_clean``               placement    -242      -70,447    -13.6     3,419 (est.) 10,262 (est.) 53,749 (67%)
+``06_scan_ends_on_core``           placement    -563      -121,107   -15.8     5,112 (est.) 11,334 (est.) 54,036 (67%)
+``07_clock_tree_and_global_route`` clock tree   -426      -239,216   +1.2      not routed   not routed    55,838 (69%)
+``07_clock_tree_and_global_route`` global route -517      -914,392   -22.0     none         not routed    55,838 (69%)
+================================== ============ ========= ========== ========= ============ ============= ==================
