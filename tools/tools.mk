@@ -12,3 +12,6 @@ SYNTH_COUNT = gatesyn counts --top $(DESIGN_NAME) --threads $(NUM_CORES) \
 
 # place and route
 PNR = laypnr -exit
+
+# four-state simulation
+FOUR_STATE_SIM = poppy sim
