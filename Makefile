@@ -27,7 +27,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: all synth synth-units floorplan place cts route final early check-floorplan images ci clean FORCE
+.PHONY: model-cases four-state all synth synth-units floorplan place cts route final early check-floorplan images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -113,6 +113,22 @@ images: $(BUILD)/placed.odb
 # Run the landing checks in order and count them.
 ci:
 	flow/ci.sh
+
+# Check the reference model against hand-derived blocks.
+CHECKS := $(CURDIR)/build/checks
+model-cases:
+	@mkdir -p $(CHECKS)
+	verilator --binary --timing -Wno-fatal -j 1 --top tbm_model_cases -Mdir $(CHECKS)/model \
+		rtl/tbm_pkg.sv model/tbm_model_pkg.sv tests/cases/tbm_model_cases.sv > $(CHECKS)/model_build.log 2>&1
+	$(CHECKS)/model/Vtbm_model_cases 2>&1 | tee $(CHECKS)/model_cases.log
+	grep -q '^MODEL PASS' $(CHECKS)/model_cases.log
+
+# Check in four states that no control output is unknown after reset.
+four-state:
+	@mkdir -p $(CHECKS)
+	printf '%s\n' $(RTL_FILES) $(sort $(wildcard $(CURDIR)/tb/models/*.sv)) $(CURDIR)/tb/tbm_xcheck_tb.sv > $(CHECKS)/four_state.f
+	$(FOUR_STATE_SIM) -f $(CHECKS)/four_state.f --top tbm_xcheck_tb 2>&1 | tee $(CHECKS)/four_state.log
+	grep -q '^XCHECK PASS' $(CHECKS)/four_state.log
 
 clean:
 	rm -rf $(BUILD)

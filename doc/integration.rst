@@ -3,7 +3,7 @@ Orrisroot-TBM integration notes
 
 Orrisroot-TBM is delivered as a hard block for the baseband SoC, which carries
 two instances, one per cell group. This page gives what you need to place, connect
-and time an instance. The behaviour at the ports is in :doc:`interface`.
+and time an instance. The behaviour at the ports is in ``doc/interface.rst``.
 
 Clocks and resets
 -----------------

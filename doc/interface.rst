@@ -9,7 +9,7 @@ page gives what is seen at the ports and registers, fully enough to verify the
 block from. Byte 0 of any word is bits 7:0, and a multi-byte field of a MAC or
 RLC header is big-endian, as in the 3GPP specifications.
 
-The block has two lanes (``LANES`` = 2, set by the sizing rule of :doc:`specification`) and eight logical channels per UE. All
+The block has two lanes (``LANES`` = 2, set by the sizing rule of ``doc/specification.rst``) and eight logical channels per UE. All
 ports except the register port are synchronous to ``clk_core``.
 
 Clocks and resets

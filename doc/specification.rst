@@ -10,7 +10,7 @@ LDPC encoder chain. The SoC carries two instances, one per cell group. The block
 is implemented flat on ASAP7 as one level, ``orrisroot_tbm``, at 1,105.92 MHz,
 nine times the 122.88 MHz carrier sample clock.
 
-What the block does at its ports and registers is given in :doc:`interface`. This
+What the block does at its ports and registers is given in ``doc/interface.rst``. This
 page gives how it is built: the units, the memories, the pipeline, the sizes and
 margins, the floorplan, the clock tree and the power grid.
 
@@ -175,35 +175,39 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle, long edges east and west, at 62% starting
-utilization (cells and macros over the core). The macros take 45,773 um2
-(24 x 1,556 + 4 x 1,404 + 4 x 702). With A the synthesized cell area, the core
-is W = sqrt((A + 45,773) / 0.62 / 2) wide and 2W tall. At A = 14,000 um2 that
-gives 220 x 440 um.
+utilization (cells and macros over the core). With A the synthesized cell area
+and M the macro area, the core is W = sqrt((A + M) / 0.62 / 2) wide and 2W tall.
+At two lanes the 26 macros take M = 38,144 um2 (20 x 1,556 + 4 x 1,404 +
+2 x 702), and the first synthesis at two lanes gave A = 11,463 um2, so the core
+is 199.8 x 399.6 um and the die 203.04 x 406.08 um (``runs/05_ci_from_clean.rst``).
 
 The data flows from west to east: RLC ingress enters on the west edge, crosses
 the west store column into the store channel, the lanes read the store through
 the crossbar, and each lane's stream leaves over its output buffers on the east
-edge. Lane N sits level with its bank group (rows 2N and 2N + 1 of both store
-columns) and its output buffers, so its common read path runs straight east.
+edge. Lane N sits level with its two bank groups (store rows 4N to 4N + 3 of
+both columns) and its output buffers, so its common read path runs straight
+east. Coordinates are in the die, as placed.
 
-===================== =============================== ==============================================
-Region                x (um, at the 220 um core)      Content
-===================== =============================== ==============================================
-south band            0 to 220, y 0 to 14             clock root and trunk, reset and scan ports
-ingress               0 to 31, y 14 to 104            RLC ingress and status registers
-prioritization column 0 to 16.72, y 104 to top        bucket and configuration SRAMs, pins east
-prioritization channel 16.72 to 31                    prioritization logic
-store column west     31 to 64.25                     eight store banks, pins east
-store channel         64.25 to 92                     write bus, bank control, crossbar
-store column east     92 to 125.25                    eight store banks, pins west
-lane strip            125.25 to 186.75                lanes 0 (south) to 3 (north), descriptor banks
-output buffer column  186.75 to 220                   output buffer banks, pins west
-north band            y 388.4 to 440                  grant input, prioritization pipeline, registers
-===================== =============================== ==============================================
+======================== ===================== =================================================
+Region                   x (um)                Content
+======================== ===================== =================================================
+south band               whole width, y < 16   clock root, reset and scan ports
+prioritization column    1.1 to 17.8           bucket and configuration SRAMs, y 68 to 404
+prioritization channel   17.8 to 32.1          prioritization logic and ingress below it
+store column west        32.1 to 65.4          eight store banks (even numbers)
+store channel            65.4 to 93.1          write bus, bank control, crossbar
+store column east        93.1 to 126.4         eight store banks (odd numbers)
+lane strip               126.4 to 168.7        lane 0 south, lane 1 north, descriptor banks
+output buffer column     168.7 to 202.0        each lane's two output buffer banks
+north band               y above 390.6         grant input, register port
+======================== ===================== =================================================
+
+The north band is 10 um high at this size, below the 14 um of the other
+channels. Its rows run along the band, so they keep their tap cells.
 
 Every channel that holds rows is at least 14 um wide, because narrower rows get
 no tap cells, and any narrower gap is blocked. The macros block M1 to M4 only, so
-M5 to M7 route over them. The store channel carries four 256-bit read buses and
+M5 to M7 route over them. The store channel carries two 256-bit read buses and
 the write bus, and is the routing hot spot. Its width is checked on the first
 placement's congestion map.
 
@@ -244,6 +248,11 @@ The SRAM clock pins hang one level above the register leaves, so that they lead
 by about 40 ps at SS and 20 ps at FF. That takes most of the SRAMs' 50 ps hold
 requirement off their input pins and gives the read paths the same time.
 ``clk_reg`` gets a small tree in the north band with the same limits.
+
+The trunk, the spines and the SRAM clock lead are not built yet. The first clock
+tree came from the tree builder alone, with a 60 ps skew bound, and reached the
+registers in 481 to 538 ps at SS, over the 380 ps limit
+(``runs/07_clock_tree_and_global_route.rst``).
 
 Power grid
 ----------

@@ -52,6 +52,10 @@ signoff_verdict() {
 # lock, design and testbench
 step bench signoff_verdict run "$config" --only lock,design,bench --out build/signoff/ci-bench
 
+# reference model cases and the four-state check
+step model-cases make model-cases
+step four-state make four-state
+
 # placement, floorplan check and early sign-off
 if step place make place; then
   placed=1

@@ -7,21 +7,21 @@ that the cells can be counted by unit. Both runs used 4 threads and the
 functional constraints. Slack figures at this stage use ideal clocks and
 fan-out wires and are not judged here.
 
-========================== ============ ============
-Unit                       LANES = 4    LANES = 2
-========================== ============ ============
-packer lane, each          19,714-20,114 19,976-20,180
-output buffer, each        4,078-9,441  9,426-9,490
-descriptor queues          16,264       8,244
-segment store              14,278       7,519
-prioritization             10,627       9,048
-ingress                    7,803        5,168
-register port              5,901        3,429
-status merge               1,836        1,317
-total cells                163,603      93,853
-registers                  31,361       18,799
-cell and macro area (um2)  64,512       48,789
-========================== ============ ============
+========================== ============== ==============
+Unit                       LANES = 4      LANES = 2
+========================== ============== ==============
+packer lane, each          19,714-20,114  19,976-20,180
+output buffer, each        4,078-9,441    9,426-9,490
+descriptor queues          16,264         8,244
+segment store              14,278         7,519
+prioritization             10,627         9,048
+ingress                    7,803          5,168
+register port              5,901          3,429
+status merge               1,836          1,317
+total cells                163,603        93,853
+registers                  31,361         18,799
+cell and macro area (um2)  64,512         48,789
+========================== ============== ==============
 
 The architecture's estimate was 82,000 synthesized cells and 18,600 flip-flops
 at four lanes. The RTL as written has about twice that: each lane carries two
