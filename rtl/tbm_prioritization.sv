@@ -124,6 +124,10 @@ module tbm_prioritization
   logic         config_known;
   logic [7:0]   config_write_ue;
   logic [CHANNELS-1:0][31:0] config_write_row;
+  logic [CHANNELS-1:0] bucket_forward;
+  logic [CHANNELS-1:0] config_forward;
+  logic         bucket_match;
+  logic         config_match;
   logic         bucket_wait_write;
   logic         config_wait_write;
   logic         bucket_write;
@@ -134,19 +138,37 @@ module tbm_prioritization
   logic         clk_config_row;
   logic         bucket_load;
   logic         config_load;
+  logic         bucket_row_load;
+
+  // modify stage
+  logic         modify_valid;
+  logic         modify_refill;
+  logic         modify_carry;
+  logic [CHANNELS-1:0][18:0] modify_addend;
+  logic [CHANNELS-1:0][13:0] modify_depth;
+  logic [CHANNELS-1:0][14:0] modify_limit;
+  logic [CHANNELS-1:0][14:0] refill_limit;
+  logic [CHANNELS-1:0][19:0] modify_low;
+  logic [CHANNELS-1:0][13:0] modify_base;
+  logic [CHANNELS-1:0][13:0] modify_high;
+  logic [CHANNELS-1:0][13:0] modify_high_up;
+  logic [CHANNELS-1:0][13:0] modify_high_down;
+  logic [CHANNELS-1:0]       modify_clamp;
+  logic [CHANNELS-1:0][31:0] bucket_operand;
+  logic [CHANNELS-1:0][18:0] bucket_addend;
+  logic [CHANNELS-1:0][31:0] modify_sum;
+  logic [CHANNELS-1:0][31:0] modify_result;
+  logic         clk_modify;
 
   // memory rows
   logic [255:0] bucket_rdata;
   logic [255:0] config_rdata;
   logic [CHANNELS-1:0][31:0] bucket_row;
   chan_cfg_t [CHANNELS-1:0]  config_row;
-  logic [CHANNELS-1:0][31:0] bucket_next;
   logic [CHANNELS-1:0][31:0] config_next;
   logic [CHANNELS-1:0][3:0]  priority_level;
   logic [CHANNELS-1:0][2:0]  order;
   logic [CHANNELS-1:0][17:0] quota;
-  logic [CHANNELS-1:0][32:0] refill_sum;
-  logic [CHANNELS-1:0][32:0] close_sum;
   logic [31:0]  access_rdata;
 
   // plan registers
@@ -399,12 +421,27 @@ module tbm_prioritization
     );
   end
 
-  // The pending rows always hold the newest value of their UE, so they may
-  // be forwarded whether or not they have been written yet.
-  assign bucket_row = (bucket_known && (bucket_write_ue == compute_ue)) ? bucket_write_row : bucket_rdata;
-  assign config_row = (config_known && (config_write_ue == compute_ue)) ? config_write_row : config_rdata;
+  // Register the forwarding select with the read address. No row is loaded
+  // in an issue cycle, so the pending UE seen here is the one at compute time.
+  assign bucket_match = bucket_known && (grant_fast ? (bucket_write_ue == grant_data[7:0]) : (bucket_write_ue == wait_ue));
+  assign config_match = config_known && (grant_fast ? (config_write_ue == grant_data[7:0]) : (config_write_ue == wait_ue));
 
-  // round-1 quotas and row updates per channel
+  always_ff @(posedge clk) begin
+    if (issue_valid) begin
+      bucket_forward <= {CHANNELS{bucket_match}};
+      config_forward <= {CHANNELS{config_match}};
+    end
+  end
+
+  // select the newest row per channel
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      bucket_row[c] = bucket_forward[c] ? bucket_write_row[c] : bucket_rdata[32*c +: 32];
+      config_row[c] = config_forward[c] ? chan_cfg_t'(config_write_row[c]) : chan_cfg_t'(config_rdata[32*c +: 32]);
+    end
+  end
+
+  // round-1 quotas and priorities
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (bucket_row[c][31]) begin
@@ -414,44 +451,81 @@ module tbm_prioritization
       end else begin
         quota[c] = bucket_row[c][17:0];
       end
-      refill_sum[c] = {bucket_row[c][31], bucket_row[c]} + {19'd0, config_row[c].rate};
-      close_sum[c] = {bucket_row[c][31], bucket_row[c]} + {{14{close_reg.correction[c][18]}}, close_reg.correction[c]};
       priority_level[c] = config_row[c].prio;
     end
   end
 
+  // Form one operand and one signed addend per channel for the modify cycle.
+  // A grant adds the inverted quota with a carry in, so its sum is the debit.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
+      bucket_operand[c] = bucket_row[c];
+      bucket_addend[c] = 19'd0;
       config_next[c] = config_row[c];
       case (compute_kind)
         OP_REFILL: begin
-          if (!refill_sum[c][32] && (refill_sum[c][31:0] > {18'd0, config_row[c].depth})) begin
-            bucket_next[c] = {18'd0, config_row[c].depth};
-          end else begin
-            bucket_next[c] = refill_sum[c][31:0];
-          end
+          bucket_addend[c] = {5'd0, config_row[c].rate};
         end
         OP_GRANT: begin
-          bucket_next[c] = bucket_row[c] - {14'd0, quota[c]};
+          bucket_addend[c] = ~{1'b0, quota[c]};
         end
         OP_CLOSE: begin
-          if (close_sum[c][32] != close_sum[c][31]) begin
-            bucket_next[c] = close_sum[c][32] ? 32'h8000_0000 : 32'h7fff_ffff;
-          end else begin
-            bucket_next[c] = close_sum[c][31:0];
-          end
+          bucket_addend[c] = close_reg.correction[c];
         end
         OP_ACCESS: begin
-          bucket_next[c] = bucket_row[c];
           if (access_channel == 3'(c)) begin
-            bucket_next[c] = access_wdata;
+            bucket_operand[c] = access_wdata;
             config_next[c] = access_wdata;
           end
         end
         default: begin
-          bucket_next[c] = 32'd0;
+          bucket_operand[c] = 32'd0;
         end
       endcase
+    end
+  end
+
+  // A refill that passes the depth lands on it. Compare the bucket with depth
+  // minus rate instead of the sum, so the test runs beside the adder. The
+  // limit lies within 15 bits, so a bucket outside them decides by its sign.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      refill_limit[c] = {1'b0, config_row[c].depth} - {1'b0, config_row[c].rate};
+    end
+  end
+
+  // Add the low 19 bits, then pick the high bits as one up, down or unchanged
+  // by the carry, so that only the short adder sits ahead of the limits.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      modify_low[c] = {1'b0, bucket_write_row[c][18:0]} + {1'b0, modify_addend[c]} + 20'(modify_carry);
+      modify_base[c] = {bucket_write_row[c][31], bucket_write_row[c][31:19]};
+      modify_high_up[c] = modify_base[c] + 14'd1;
+      modify_high_down[c] = modify_base[c] - 14'd1;
+      if (modify_addend[c][18] == modify_low[c][19]) begin
+        modify_high[c] = modify_base[c];
+      end else if (modify_low[c][19]) begin
+        modify_high[c] = modify_high_up[c];
+      end else begin
+        modify_high[c] = modify_high_down[c];
+      end
+      modify_sum[c] = {modify_high[c][12:0], modify_low[c][18:0]};
+      modify_clamp[c] = modify_refill && ((!bucket_write_row[c][31] && (bucket_write_row[c][30:14] != 17'd0))
+                                          || (((bucket_write_row[c][31:14] == 18'd0) || (bucket_write_row[c][31:14] == 18'h3ffff))
+                                              && ($signed(bucket_write_row[c][14:0]) > $signed(modify_limit[c]))));
+    end
+  end
+
+  // limit to the depth on refill and to the signed range otherwise
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (modify_clamp[c]) begin
+        modify_result[c] = {18'd0, modify_depth[c]};
+      end else if (modify_high[c][13] != modify_high[c][12]) begin
+        modify_result[c] = modify_high[c][13] ? 32'h8000_0000 : 32'h7fff_ffff;
+      end else begin
+        modify_result[c] = modify_sum[c];
+      end
     end
   end
 
@@ -464,10 +538,11 @@ module tbm_prioritization
   // pending rows
   assign bucket_load = compute_valid && ((compute_kind != OP_ACCESS) || (access_we && access_bucket));
   assign config_load = compute_valid && (compute_kind == OP_ACCESS) && access_we && !access_bucket;
+  assign bucket_row_load = bucket_load || modify_valid;
 
   tbm_clock_gate u_clock_gate_bucket_row (
     .clk         (clk),
-    .enable      (bucket_load),
+    .enable      (bucket_row_load),
     .test_enable (scan_en),
     .gclk        (clk_bucket_row)
   );
@@ -479,9 +554,32 @@ module tbm_prioritization
     .gclk        (clk_config_row)
   );
 
+  tbm_clock_gate u_clock_gate_modify (
+    .clk         (clk),
+    .enable      (bucket_load),
+    .test_enable (scan_en),
+    .gclk        (clk_modify)
+  );
+
+  // The bucket row holds the operand in the modify cycle and the result after
+  // it. Nothing reads or writes it back in that cycle, because it is an issue slot.
   always_ff @(posedge clk_bucket_row) begin
-    bucket_write_ue <= compute_ue;
-    bucket_write_row <= bucket_next;
+    if (modify_valid) begin
+      bucket_write_row <= modify_result;
+    end else begin
+      bucket_write_ue <= compute_ue;
+      bucket_write_row <= bucket_operand;
+    end
+  end
+
+  always_ff @(posedge clk_modify) begin
+    modify_refill <= (compute_kind == OP_REFILL);
+    modify_carry <= (compute_kind == OP_GRANT);
+    modify_addend <= bucket_addend;
+    modify_limit <= refill_limit;
+    for (int c = 0; c < CHANNELS; c++) begin
+      modify_depth[c] <= config_row[c].depth;
+    end
   end
 
   always_ff @(posedge clk_config_row) begin
@@ -491,14 +589,18 @@ module tbm_prioritization
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      modify_valid <= 1'b0;
       bucket_pending <= 1'b0;
       bucket_known <= 1'b0;
       config_pending <= 1'b0;
       config_known <= 1'b0;
     end else begin
+      modify_valid <= bucket_load;
       if (bucket_load) begin
-        bucket_pending <= 1'b1;
         bucket_known <= 1'b1;
+      end
+      if (modify_valid) begin
+        bucket_pending <= 1'b1;
       end else if (bucket_write) begin
         bucket_pending <= 1'b0;
       end
