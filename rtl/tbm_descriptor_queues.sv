@@ -27,16 +27,24 @@ module tbm_descriptor_queues
   localparam int RINGS = LANES * CHANNELS;
   localparam int ENTRY_BITS = 41;
 
-  // Per ring pointers and counts. A pop reaches the count a cycle later,
-  // through popped, and a read reaches avail a cycle later, through
-  // arriving, to keep them off the late pop.
+  // Per ring pointers and counts. A push and a pop reach the count a cycle
+  // later, through pushed and popped, and a read reaches avail and the fetch
+  // position a cycle later, through arriving, to keep them off the late push
+  // and pop.
   logic [RINGS-1:0][8:0] count;
+  logic [RINGS-1:0][8:0] count_total;
   logic [RINGS-1:0][8:0] avail;
+  logic [RINGS-1:0]      pushed;
   logic [RINGS-1:0]      popped;
   logic [RINGS-1:0]      avail_left;
   logic [RINGS-1:0][7:0] tail_offset;
   logic [RINGS-1:0][7:0] fetch_offset;
   logic [RINGS-1:0][7:0] fetch_addr;
+  logic [RINGS-1:0][7:0] fetch_offset_now;
+  logic [RINGS-1:0][7:0] fetch_addr_now;
+  logic [RINGS-1:0]      restart;
+  logic [RINGS-1:0][7:0] tail_start;
+  logic [RINGS-1:0][7:0] tail_next;
   logic [RINGS-1:0]      head_full;
   logic [RINGS-1:0]      next_full;
   logic [RINGS-1:0]      pending;
@@ -46,6 +54,8 @@ module tbm_descriptor_queues
   // push register
   logic                  write_pending;
   logic [4:0]            write_ring;
+  logic [7:0]            write_base;
+  logic [7:0]            write_offset;
   logic [7:0]            write_addr;
   logic [ENTRY_BITS-1:0] write_entry;
 
@@ -55,8 +65,8 @@ module tbm_descriptor_queues
   logic [LANES-1:0][CHANNELS-1:0]     idle_select;
   logic [LANES-1:0][7:0]              early_addr;
   logic [LANES-1:0][CHANNELS-1:0]     ready_to_refill;
+  logic [LANES-1:0][CHANNELS-1:0]     pop_select;
   logic [LANES-1:0]                   refill_select;
-  logic [LANES-1:0]                   refill;
   logic [LANES-1:0]                   bank_ce;
   logic [LANES-1:0][7:0]              bank_addr;
   logic [LANES-1:0][63:0]             bank_rdata;
@@ -76,25 +86,27 @@ module tbm_descriptor_queues
       avail_left[r] = (avail[r] != '0) && !((avail[r] == 9'd1) && arriving[r]);
       push_hit[r] = push_valid && (push_ring == 5'(r));
       write_hit[r] = write_pending && (write_ring == 5'(r));
-      pop_hit[r] = pop_valid[r / CHANNELS] && (pop_channel[r / CHANNELS] == 3'(r % CHANNELS)) && head_full[r];
-      read_hit[r] = (refill[r / CHANNELS] && (pop_channel[r / CHANNELS] == 3'(r % CHANNELS)))
-        || (idle_read[r / CHANNELS] && !refill_select[r / CHANNELS] && idle_select[r / CHANNELS][r % CHANNELS]);
+      pop_hit[r] = pop_select[r / CHANNELS][r % CHANNELS] && head_full[r];
+      read_hit[r] = (pop_select[r / CHANNELS][r % CHANNELS] && !bank_write[r / CHANNELS] && ready_to_refill[r / CHANNELS][r % CHANNELS])
+        || (idle_read[r / CHANNELS] && !pop_valid[r / CHANNELS] && idle_select[r / CHANNELS][r % CHANNELS]);
     end
   end
 
-  // Full flags count the push arriving now. The count sees a pop a cycle
-  // late, which only delays a free entry.
+  // Full flags count the push arriving now and the one before it. The count
+  // sees a pop a cycle late, which only delays a free entry.
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
+      count_total[r] = count[r] + 9'(pushed[r]);
       if (push_hit[r]) begin
-        ring_full[r] = ({1'b0, count[r]} + 10'd1) >= {1'b0, ring_cfg[r].desc_size};
+        ring_full[r] = ({1'b0, count_total[r]} + 10'd1) >= {1'b0, ring_cfg[r].desc_size};
       end else begin
-        ring_full[r] = count[r] >= ring_cfg[r].desc_size;
+        ring_full[r] = count_total[r] >= ring_cfg[r].desc_size;
       end
     end
   end
 
-  // register the push with its entry address
+  // Register the push with its ring base and offset, and add them in the
+  // write cycle, because the push ring arrives late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -106,8 +118,20 @@ module tbm_descriptor_queues
   always_ff @(posedge clk) begin
     if (push_valid) begin
       write_ring <= push_ring;
-      write_addr <= ring_cfg[push_ring].desc_base + tail_offset[push_ring];
+      write_base <= ring_cfg[push_ring].desc_base;
+      write_offset <= tail_start[push_ring];
       write_entry <= push_desc[ENTRY_BITS-1:0];
+    end
+  end
+
+  assign write_addr = write_base + write_offset;
+
+  // decode each lane's pop
+  always_comb begin
+    for (int n = 0; n < LANES; n++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        pop_select[n][c] = pop_valid[n] && (pop_channel[n] == 3'(c));
+      end
     end
   end
 
@@ -129,7 +153,7 @@ module tbm_descriptor_queues
         ready_to_refill[n][c] = head_full[n * CHANNELS + c] && avail_left[n * CHANNELS + c];
         idle_select[n][c] = want && !seen;
         if (idle_select[n][c]) begin
-          idle_addr = fetch_addr[n * CHANNELS + c];
+          idle_addr = fetch_addr_now[n * CHANNELS + c];
         end
         seen = seen || want;
       end
@@ -139,9 +163,8 @@ module tbm_descriptor_queues
       // A pop takes the bank even when its ring has nothing to fetch, so that
       // the late pop drives only the last mux. That read is then discarded.
       refill_select[n] = pop_valid[n] && !bank_write[n];
-      refill[n] = refill_select[n] && ready_to_refill[n][pop_channel[n]];
       bank_ce[n] = bank_write[n] || idle_read[n] || refill_select[n];
-      bank_addr[n] = refill_select[n] ? fetch_addr[n * CHANNELS + int'(pop_channel[n])] : early_addr[n];
+      bank_addr[n] = refill_select[n] ? fetch_addr_now[n * CHANNELS + int'(pop_channel[n])] : early_addr[n];
     end
   end
 
@@ -157,11 +180,38 @@ module tbm_descriptor_queues
     );
   end
 
+  // Restart an empty ring at its base, so that a new layout takes effect.
+  // A push into an empty ring lands at the base too, so that the restart
+  // needs no push term. The fetch registers lag the read issued in the
+  // previous cycle, which is added here from registers.
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      restart[r] = (count[r] == 9'(popped[r])) && !pushed[r];
+      tail_start[r] = restart[r] ? 8'd0 : tail_offset[r];
+      if ({1'b0, tail_start[r]} + 9'd1 == ring_cfg[r].desc_size) begin
+        tail_next[r] = '0;
+      end else begin
+        tail_next[r] = tail_start[r] + 8'd1;
+      end
+      if (!arriving[r]) begin
+        fetch_offset_now[r] = fetch_offset[r];
+        fetch_addr_now[r] = fetch_addr[r];
+      end else if ({1'b0, fetch_offset[r]} + 9'd1 == ring_cfg[r].desc_size) begin
+        fetch_offset_now[r] = '0;
+        fetch_addr_now[r] = ring_cfg[r].desc_base;
+      end else begin
+        fetch_offset_now[r] = fetch_offset[r] + 8'd1;
+        fetch_addr_now[r] = fetch_addr[r] + 8'd1;
+      end
+    end
+  end
+
   // ring counts, pointers and flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       avail <= '0;
+      pushed <= '0;
       popped <= '0;
       tail_offset <= '0;
       fetch_offset <= '0;
@@ -172,12 +222,12 @@ module tbm_descriptor_queues
       end
     end else begin
       arriving <= read_hit;
+      pushed <= push_hit;
       popped <= pop_hit;
       for (int r = 0; r < RINGS; r++) begin
-        logic [8:0] count_pushed;
         logic       head_after;
-        count_pushed = count[r] + 9'(push_hit[r]) - 9'(popped[r]);
-        count[r] <= count_pushed;
+
+        count[r] <= count[r] + 9'(pushed[r]) - 9'(popped[r]);
         avail[r] <= avail[r] + 9'(write_hit[r]) - 9'(arriving[r]);
 
         // An empty head has no entry behind it, so a descriptor is pending
@@ -185,28 +235,14 @@ module tbm_descriptor_queues
         head_after = pop_hit[r] ? (next_full[r] || arriving[r]) : (head_full[r] || arriving[r]);
         pending[r] <= !head_after && (push_hit[r] || write_hit[r] || avail_left[r] || read_hit[r]);
 
-        // restart an empty ring at its base so that a new layout takes effect
-        if (count[r] == 9'(popped[r]) && !push_hit[r]) begin
-          tail_offset[r] <= '0;
+        // move the tail and the fetch position
+        tail_offset[r] <= push_hit[r] ? tail_next[r] : tail_start[r];
+        if (restart[r]) begin
           fetch_offset[r] <= '0;
           fetch_addr[r] <= ring_cfg[r].desc_base;
         end else begin
-          if (push_hit[r]) begin
-            if ({1'b0, tail_offset[r]} + 9'd1 == ring_cfg[r].desc_size) begin
-              tail_offset[r] <= '0;
-            end else begin
-              tail_offset[r] <= tail_offset[r] + 8'd1;
-            end
-          end
-          if (read_hit[r]) begin
-            if ({1'b0, fetch_offset[r]} + 9'd1 == ring_cfg[r].desc_size) begin
-              fetch_offset[r] <= '0;
-              fetch_addr[r] <= ring_cfg[r].desc_base;
-            end else begin
-              fetch_offset[r] <= fetch_offset[r] + 8'd1;
-              fetch_addr[r] <= fetch_addr[r] + 8'd1;
-            end
-          end
+          fetch_offset[r] <= fetch_offset_now[r];
+          fetch_addr[r] <= fetch_addr_now[r];
         end
       end
     end

@@ -43,7 +43,7 @@ module tbm_ingress
 
   localparam int RINGS = LANES * CHANNELS;
   localparam int HOLD_CYCLES = 8;
-  localparam int DROP_DEPTH = 4;
+  localparam int DROP_DEPTH = 5;
   localparam int BEATS_MAX = 8191;
 
   typedef struct packed {
@@ -53,9 +53,19 @@ module tbm_ingress
     logic [7:0]  ue;
   } drop_entry_t;
 
-  // input register
+  // port register
   logic         ready_q;
   logic         accept;
+  logic         port_valid;
+  logic [255:0] port_data;
+  logic [31:0]  port_keep;
+  rlc_user_t    port_user;
+  logic         port_last;
+  logic         port_clk;
+  logic [4:0]   port_ring;
+  logic         port_forward;
+
+  // beat register
   logic         beat_valid;
   logic [255:0] beat_data;
   logic [31:0]  beat_keep;
@@ -70,17 +80,22 @@ module tbm_ingress
   logic [9:0]   look_offset;
   logic [9:0]   look_addr;
 
-  // the last commit, for a beat of the same ring right behind it
+  // the last commit, written to its ring a cycle later
   logic         last_commit;
   logic [4:0]   last_ring;
   logic [10:0]  last_used;
+  logic [9:0]   last_offset;
+  logic [9:0]   last_addr;
+  logic [10:0]  last_used_free;
   logic         forward;
+  logic [10:0]  used_now;
   logic [10:0]  used_first;
 
   // current PDU
   logic         in_pdu;
   logic         cur_drop;
   logic [12:0]  cur_beats;
+  logic [13:0]  cur_beats_plus;
   logic [12:0]  room_margin;
   logic [12:0]  margin_next;
   logic         out_of_room;
@@ -111,10 +126,15 @@ module tbm_ingress
   // drop queue
   logic [2:0]   drop_count;
   logic [2:0]   drop_count_next;
+  logic [2:0]   drop_write;
+  logic [2:0]   drop_read;
+  logic         drop_pop;
   drop_entry_t [DROP_DEPTH-1:0] drop_queue;
 
   // beat decode
   logic [4:0]   ring;
+  logic [RINGS-1:0] beat_select;
+  logic         desc_full;
   logic         lane_ok;
   logic         first;
   logic [10:0]  room_start;
@@ -122,14 +142,16 @@ module tbm_ingress
   logic         too_long;
   logic         beat_drop;
   logic [5:0]   last_len;
-  logic [18:0]  length_sum;
   logic [17:0]  length;
-  logic [9:0]   offset_now;
-  logic [10:0]  size_now;
-  logic [9:0]   base_now;
+  logic         use_look;
+  logic         look_wrap;
+  logic         cur_wrap;
+  logic [10:0]  cur_size_now;
+  logic [9:0]   cur_base_now;
   logic [9:0]   write_addr;
   logic [9:0]   offset_after;
   logic [9:0]   addr_after;
+  logic         beat_same;
   logic [10:0]  commit_words;
 
   // beat actions
@@ -150,6 +172,8 @@ module tbm_ingress
   logic [LANES-1:0]       freed_valid;
   logic [LANES-1:0][2:0]  freed_channel;
   logic [LANES-1:0][10:0] freed_words;
+  logic [LANES-1:0]       freed_beat;
+  logic [4:0]   beat_ring_next;
   logic [RINGS-1:0]       free_hit;
   logic [LANES-1:0][10:0] lane_used;
   logic [10:0]  ring_free;
@@ -157,13 +181,37 @@ module tbm_ingress
 
   logic         write_clk;
 
-  // accept beats
+  // Accept beats into a plain register first, because the stream arrives
+  // late in the cycle. Every lookup starts from this register.
   assign rlc_tready = ready_q;
   assign accept = rlc_tvalid && ready_q;
 
-  tbm_clock_gate u_clock_gate_beat (
+  tbm_clock_gate u_clock_gate_port (
     .clk         (clk),
     .enable      (accept),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge port_clk) begin
+    port_data <= rlc_tdata;
+    port_keep <= rlc_tkeep;
+    port_user <= rlc_user_t'(rlc_tuser);
+    port_last <= rlc_tlast;
+  end
+
+  // move the beat on
+  tbm_clock_gate u_clock_gate_beat (
+    .clk         (clk),
+    .enable      (port_valid),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );
@@ -172,28 +220,33 @@ module tbm_ingress
     if (!rst_n) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= accept;
+      beat_valid <= port_valid;
     end
   end
 
   always_ff @(posedge beat_clk) begin
-    beat_data <= rlc_tdata;
-    beat_keep <= rlc_tkeep;
-    beat_user <= rlc_user_t'(rlc_tuser);
-    beat_last <= rlc_tlast;
+    beat_data <= port_data;
+    beat_keep <= port_keep;
+    beat_user <= port_user;
+    beat_last <= port_last;
+    for (int r = 0; r < RINGS; r++) begin
+      beat_select[r] <= port_ring == 5'(r);
+    end
   end
 
   // The ring's word count, layout and tail are read here, a cycle ahead of
-  // their use, so the first-beat checks start from registers. A commit in
-  // that cycle is forwarded below, and a free in that cycle is seen late.
+  // their use, so the first-beat checks start from registers. The commit
+  // still waiting for its ring write is forwarded here, a commit in this
+  // cycle is forwarded at the beat, and a free in this cycle is seen late.
+  assign port_ring = {port_user.lane[1:0], port_user.channel};
+  assign port_forward = last_commit && (last_ring == port_ring);
+
   always_ff @(posedge clk) begin
-    logic [4:0] port_ring;
-    port_ring = {rlc_tuser[9:8], rlc_tuser[13:11]};
-    look_used <= used[port_ring];
+    look_used <= port_forward ? last_used_free : used[port_ring];
     look_size <= ring_cfg[port_ring].word_size;
     look_base <= ring_cfg[port_ring].word_base;
-    look_offset <= tail_offset[port_ring];
-    look_addr <= tail_addr[port_ring];
+    look_offset <= port_forward ? last_offset : tail_offset[port_ring];
+    look_addr <= port_forward ? last_addr : tail_addr[port_ring];
   end
 
   // look up the beat's ring
@@ -219,15 +272,17 @@ module tbm_ingress
     end
   end
 
-  assign length_sum = {1'b0, cur_beats, 5'd0} + 19'(last_len);
-
+  // Take the length from the beat count without an adder. Only a full last
+  // beat carries into the count, and cur_beats_plus holds that sum.
   always_comb begin
     if (first) begin
       length = 18'(last_len);
-    end else if (length_sum[18]) begin
+    end else if (!beat_keep[31]) begin
+      length = {cur_beats, last_len[4:0]};
+    end else if (cur_beats_plus[13]) begin
       length = '1;
     end else begin
-      length = length_sum[17:0];
+      length = {cur_beats_plus[12:0], 5'd0};
     end
   end
 
@@ -240,29 +295,53 @@ module tbm_ingress
     end
   end
 
+  // Load on every last beat, so that only last_commit waits for the drop
+  // decision, which depends on the late descriptor full flag.
   always_ff @(posedge clk) begin
-    if (commit) begin
+    if (normal_beat && beat_last) begin
       last_ring <= ring;
       last_used <= commit_used;
+      last_offset <= offset_after;
+      last_addr <= addr_after;
     end
   end
 
-  assign forward = last_commit && (last_ring == ring);
+  // Compare the rings a cycle early. The beat register keeps its ring when
+  // no beat moves in.
+  always_ff @(posedge clk) begin
+    beat_same <= !port_valid || (port_ring == ring);
+  end
+
+  assign forward = last_commit && beat_same;
   assign used_first = forward ? last_used : look_used;
 
   // check room, length and descriptor space
   assign room_start = look_size - used_first;
   assign no_room = first ? (forward ? (last_used >= look_size) : (look_used >= look_size)) : out_of_room;
   assign too_long = !first && (cur_beats == 13'd255) && (!beat_last || beat_keep[31]);
-  assign beat_drop = (first ? !lane_ok : cur_drop) || no_room || too_long || (beat_last && dq_ring_full[ring]);
+  // pick the late descriptor full flag with the decoded ring
+  assign desc_full = |(dq_ring_full & beat_select);
+  assign beat_drop = (first ? !lane_ok : cur_drop) || no_room || too_long || (beat_last && desc_full);
 
-  // word address and the ring position after it, kept as offset and address to avoid an adder here
-  assign offset_now = (first && !forward) ? look_offset : cur_offset;
-  assign size_now = first ? look_size : cur_size;
-  assign base_now = first ? look_base : cur_base;
-  assign write_addr = (first && !forward) ? look_addr : cur_addr;
-  assign offset_after = ({1'b0, offset_now} + 11'd1 == size_now) ? '0 : offset_now + 10'd1;
-  assign addr_after = ({1'b0, offset_now} + 11'd1 == size_now) ? base_now : write_addr + 10'd1;
+  // Find the word address and the ring position after it, kept as offset and
+  // address to avoid an adder here. Both sources are stepped before the
+  // late forward picks one.
+  assign use_look = first && !forward;
+  assign cur_size_now = first ? look_size : cur_size;
+  assign cur_base_now = first ? look_base : cur_base;
+  assign look_wrap = {1'b0, look_offset} + 11'd1 == look_size;
+  assign cur_wrap = {1'b0, cur_offset} + 11'd1 == cur_size_now;
+  assign write_addr = use_look ? look_addr : cur_addr;
+
+  always_comb begin
+    if (use_look) begin
+      offset_after = look_wrap ? '0 : look_offset + 10'd1;
+      addr_after = look_wrap ? look_base : look_addr + 10'd1;
+    end else begin
+      offset_after = cur_wrap ? '0 : cur_offset + 10'd1;
+      addr_after = cur_wrap ? cur_base_now : cur_addr + 10'd1;
+    end
+  end
   assign commit_words = first ? 11'd1 : cur_beats[10:0] + 11'd1;
 
   // classify the beat
@@ -275,13 +354,13 @@ module tbm_ingress
 
   // look ahead at the next beat for a partner
   assign partner_user = held ? held_user : beat_user[13:0];
-  assign next_partner = accept && rlc_tlast && !rlc_tkeep[PAIR_MAX_BYTES] && (rlc_tuser[13:0] == partner_user);
+  assign next_partner = port_valid && port_last && !port_keep[PAIR_MAX_BYTES] && (port_user[13:0] == partner_user);
 
   // hold a short PDU unless a beat of another PDU follows at once
-  assign hold_start = commit && short_pdu && !(accept && !next_partner);
+  assign hold_start = commit && short_pdu && !(port_valid && !next_partner);
   assign push_normal = commit && !hold_start;
   assign waiting = held && !pair_next;
-  assign flush = waiting && !next_partner && (accept || (hold_count == 3'(HOLD_CYCLES - 1)));
+  assign flush = waiting && !next_partner && (port_valid || (hold_count == 3'(HOLD_CYCLES - 1)));
 
   // current PDU state
   always_ff @(posedge clk) begin
@@ -326,8 +405,10 @@ module tbm_ingress
       cur_addr <= addr_after;
       if (first) begin
         cur_beats <= 13'd1;
+        cur_beats_plus <= 14'd2;
       end else if (cur_beats != 13'(BEATS_MAX)) begin
-        cur_beats <= cur_beats + 13'd1;
+        cur_beats <= cur_beats_plus[12:0];
+        cur_beats_plus <= cur_beats_plus + 14'd1;
       end
     end
   end
@@ -347,6 +428,16 @@ module tbm_ingress
     freed_words <= free_words;
   end
 
+  // Match each free against the ring the beat register holds next cycle,
+  // to keep the room check short.
+  assign beat_ring_next = port_valid ? port_ring : ring;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      freed_beat[l] <= free_valid[l] && (beat_ring_next == 5'(l * CHANNELS + int'(free_channel[l])));
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       free_hit[r] = freed_valid[r / CHANNELS] && (freed_channel[r / CHANNELS] == 3'(r % CHANNELS));
@@ -355,16 +446,25 @@ module tbm_ingress
       lane_used[l] = used[l * CHANNELS + int'(freed_channel[l])] - freed_words[l];
     end
     ring_free = '0;
+    for (int l = 0; l < LANES; l++) begin
+      if (freed_valid[l] && freed_beat[l]) begin
+        ring_free = freed_words[l];
+      end
+    end
+    last_used_free = last_used;
     for (int r = 0; r < RINGS; r++) begin
-      if (free_hit[r] && (ring == 5'(r))) begin
-        ring_free = freed_words[r / CHANNELS];
+      if (free_hit[r] && (last_ring == 5'(r))) begin
+        last_used_free = last_used - freed_words[r / CHANNELS];
       end
     end
   end
 
-  assign commit_used = used[ring] + commit_words - ring_free;
+  // the commit of the previous cycle has not reached its ring yet
+  assign used_now = forward ? last_used : used[ring];
+  assign commit_used = used_now + commit_words - ring_free;
 
-  // ring tails and word counts
+  // Write a commit to its ring a cycle late, from registers, to keep the
+  // late drop decision off the ring state. Lookups forward it meanwhile.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
@@ -374,10 +474,10 @@ module tbm_ingress
       end
     end else begin
       for (int r = 0; r < RINGS; r++) begin
-        if (commit && (ring == 5'(r))) begin
-          used[r] <= commit_used;
-          tail_offset[r] <= offset_after;
-          tail_addr[r] <= addr_after;
+        if (last_commit && (last_ring == 5'(r))) begin
+          used[r] <= last_used_free;
+          tail_offset[r] <= last_offset;
+          tail_addr[r] <= last_addr;
         end else begin
           if (free_hit[r]) begin
             used[r] <= lane_used[r / CHANNELS];
@@ -498,46 +598,77 @@ module tbm_ingress
     end
   end
 
-  // drop queue, head in entry 0
+  // drop queue, a ring of entries
   assign drop_valid = drop_count != '0;
+  assign drop_pop = drop_valid && drop_ready;
 
+  // Step the count from the register, so that the late drop and the
+  // status port's ready only select the result.
   always_comb begin
-    drop_count_next = drop_count + 3'(drop_pdu) - 3'(drop_valid && drop_ready);
+    if (drop_pdu && !drop_pop) begin
+      drop_count_next = drop_count + 3'd1;
+    end else if (!drop_pdu && drop_pop) begin
+      drop_count_next = drop_count - 3'd1;
+    end else begin
+      drop_count_next = drop_count;
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drop_count <= '0;
+      drop_write <= '0;
+      drop_read <= '0;
       ready_q <= 1'b0;
     end else begin
       drop_count <= drop_count_next;
-      // two beats in flight may still drop, so stop with two free entries
-      ready_q <= drop_count_next <= 3'(DROP_DEPTH - 2);
+      if (drop_pdu) begin
+        drop_write <= (drop_write == 3'(DROP_DEPTH - 1)) ? '0 : drop_write + 3'd1;
+      end
+      if (drop_pop) begin
+        drop_read <= (drop_read == 3'(DROP_DEPTH - 1)) ? '0 : drop_read + 3'd1;
+      end
+      // three beats in flight may still drop, so stop with three free entries
+      if (drop_pdu && !drop_pop) begin
+        ready_q <= drop_count <= 3'(DROP_DEPTH - 4);
+      end else if (!drop_pdu && drop_pop) begin
+        ready_q <= drop_count <= 3'(DROP_DEPTH - 2);
+      end else begin
+        ready_q <= drop_count <= 3'(DROP_DEPTH - 3);
+      end
     end
   end
 
+  // Fill the free entry on every last beat and let only the write pointer
+  // wait for the drop decision. The queue is never full while a beat is in
+  // flight, so the entry is free.
   always_ff @(posedge clk) begin
     for (int k = 0; k < DROP_DEPTH; k++) begin
-      if (drop_pdu && (drop_count_next == 3'(k + 1))) begin
+      if (normal_beat && beat_last && (drop_write == 3'(k))) begin
         drop_queue[k].ue <= beat_user.ue;
         drop_queue[k].lane <= beat_user.lane;
         drop_queue[k].channel <= beat_user.channel;
         drop_queue[k].bytes <= length;
-      end else if (drop_valid && drop_ready) begin
-        drop_queue[k] <= drop_queue[(k + 1 < DROP_DEPTH) ? k + 1 : k];
       end
     end
   end
 
   // drop record
   always_comb begin
+    drop_entry_t head_entry;
+    head_entry = drop_queue[0];
+    for (int k = 1; k < DROP_DEPTH; k++) begin
+      if (drop_read == 3'(k)) begin
+        head_entry = drop_queue[k];
+      end
+    end
     drop_rec = '0;
     drop_rec.kind = STS_DROPPED;
-    drop_rec.ue = drop_queue[0].ue;
-    drop_rec.lane = drop_queue[0].lane;
-    drop_rec.channel = drop_queue[0].channel;
+    drop_rec.ue = head_entry.ue;
+    drop_rec.lane = head_entry.lane;
+    drop_rec.channel = head_entry.channel;
     drop_rec.count = 10'd1;
-    drop_rec.bytes = drop_queue[0].bytes;
+    drop_rec.bytes = head_entry.bytes;
   end
 
 endmodule
