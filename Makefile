@@ -17,6 +17,7 @@ export MACROS := fakeram7_64x256 fakeram_256x128 fakeram_256x64
 export FLOW_HOOKS := tools/hooks
 
 include tools/tools.mk
+include tools/eqcheck.mk
 
 BUILD := $(RESULTS_DIR)
 SUMS := $(BUILD)/sums
@@ -27,7 +28,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: model-cases four-state all synth synth-units floorplan place cts route final early check-floorplan images ci clean FORCE
+.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts route final early check-floorplan images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -113,6 +114,14 @@ images: $(BUILD)/placed.odb
 # Run the landing checks in order and count them.
 ci:
 	flow/ci.sh
+
+# The placed netlist is written with the placed database.
+$(BUILD)/placed.v: $(BUILD)/placed.odb ;
+
+# Prove the placed netlist equal to the RTL.
+eqcheck: $(BUILD)/placed.v
+	@mkdir -p $(LOGS)
+	$(EQCHECK) $< $(EQCHECK_STAGES) $(EQCHECK_WORK) 2>&1 | tee $(LOGS)/eqcheck.log
 
 # Check the reference model against hand-derived blocks.
 CHECKS := $(CURDIR)/build/checks

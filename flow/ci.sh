@@ -63,9 +63,11 @@ fi
 if [ $placed -eq 1 ]; then
   step check-floorplan make check-floorplan
   step early make early EARLY_OUT=build/signoff/ci-early
+  step eqcheck make eqcheck
 else
   skip check-floorplan
   skip early
+  skip eqcheck
 fi
 
 echo "$passed passed, $failed failed"
