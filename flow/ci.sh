@@ -70,5 +70,28 @@ else
   skip eqcheck
 fi
 
+# Negative slack after placement passes only while signoff/pending lists it.
+placed_slack() {
+  local report=build/$design/reports/place.rpt
+  local wns
+  wns=$(awk '/^wns max/ {print $3}' "$report")
+  if [ -z "$wns" ]; then
+    echo "ci: no wns line in $report"
+    return 1
+  fi
+  echo "ci: placed WNS at SS $wns ps"
+  if awk -v wns="$wns" 'BEGIN {exit !(wns < 0)}'; then
+    grep -q '^place_setup ' signoff/pending || { echo "ci: negative slack that signoff/pending does not list"; return 1; }
+    echo "ci: negative slack listed in signoff/pending: $(grep '^place_setup ' signoff/pending)"
+  fi
+  return 0
+}
+
+if [ $placed -eq 1 ]; then
+  step placed-slack placed_slack
+else
+  skip placed-slack
+fi
+
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

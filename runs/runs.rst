@@ -21,4 +21,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``06_scan_ends_on_core``           placement    -563      -121,107   -15.8     5,112 (est.) 11,334 (est.) 54,036 (67%)
 ``07_clock_tree_and_global_route`` clock tree   -426      -239,216   +1.2      not routed   not routed    55,838 (69%)
 ``07_clock_tree_and_global_route`` global route -517      -914,392   -22.0     none         not routed    55,838 (69%)
+``09_pipelined_units``             placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
