@@ -188,6 +188,7 @@ module tbm_packer_lane
   // loop input register
   logic        s_valid_q;
   logic [2:0]  s_channel_q;
+  logic [CHANNELS-1:0] s_select_q;
   logic [1:0]  s_mode_q;
   logic [12:0] s_len_a_q;
   logic [3:0]  s_len_b_q;
@@ -243,6 +244,9 @@ module tbm_packer_lane
   logic [CHANNELS-1:0][17:0] return_bytes_q;
   logic [CHANNELS-1:0][10:0] return_words_q;
   logic [9:0]  subpdus_q;
+  logic [CHANNELS-1:0]       served_any_q;
+  logic [CHANNELS-1:0]       returned_any_q;
+  logic        counts_clear_q;
 
   // first step of a segment
   logic [5:0]  lcid;
@@ -253,6 +257,7 @@ module tbm_packer_lane
   logic [5:0]  seg_first_bytes;
   logic [5:0]  seg_at_data;
   logic        seg_header_alone;
+  logic        seg_short;
   logic [5:0]  pair_at_data;
   logic [5:0]  pair_at_b;
   logic [23:0] pair_header_a;
@@ -261,6 +266,9 @@ module tbm_packer_lane
   logic [6:0]  pair_end_both;
   step_t       loop_op;
   logic [9:0]  s_next_word;
+  logic [9:0]  s_ring_base;
+  logic [10:0] s_ring_last;
+  logic [CHANNELS-1:0][10:0] ring_last_q;
 
   // continuation words
   logic        cont_valid_q;
@@ -327,7 +335,7 @@ module tbm_packer_lane
   logic        close_valid_q;
   logic        close_pending_q;
   logic        close_done_q;
-  logic [CHANNELS-1:0][17:0] sent_bytes_q;
+  logic [CHANNELS-1:0][18:0] correction_q;
   close_t      close_q;
   logic        loop_settled;
   logic        steps_issued;
@@ -383,13 +391,18 @@ module tbm_packer_lane
   assign plan_take = plan_valid && plan_ready;
 
   // next word of a ring
-  function automatic logic [9:0] ring_next(input logic [9:0] addr, input ring_cfg_t cfg);
-    logic [10:0] bumped;
-    logic [10:0] limit;
-    bumped = {1'b0, addr} + 11'd1;
-    limit = {1'b0, cfg.word_base} + cfg.word_size;
-    return (bumped == limit) ? cfg.word_base : bumped[9:0];
+  function automatic logic [9:0] ring_next(input logic [9:0] addr, input logic [9:0] base, input logic [10:0] last);
+    return ({1'b0, addr} == last) ? base : addr + 10'd1;
   endfunction
+
+  // The last word of each ring is registered here, so that the ring adder
+  // stays off the loop's word paths. The ring registers change only while
+  // the block is idle.
+  always_ff @(posedge gclk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      ring_last_q[c] <= {1'b0, ring_cfg[c].word_base} + ring_cfg[c].word_size - 11'd1;
+    end
+  end
 
   // store words of a PDU
   function automatic logic [8:0] pdu_words(input logic [12:0] length);
@@ -443,8 +456,12 @@ module tbm_packer_lane
   always_ff @(posedge gclk) begin
     if (plan_take) begin
       ue_q <= plan.ue;
-      tb_q <= plan.tb_bytes;
       harq_q <= plan.harq;
+    end
+    // Load the fields that no step in flight reads on every idle cycle,
+    // which keeps plan_valid off their enables.
+    if (plan_ready) begin
+      tb_q <= plan.tb_bytes;
       quota_q <= plan.quota;
       ce_due_q <= plan.ce_due;
       ta_q <= plan.ta;
@@ -629,6 +646,7 @@ module tbm_packer_lane
   always_ff @(posedge gclk) begin
     if (pick_load) begin
       s_channel_q <= pick_sel_channel;
+      s_select_q <= first_sel;
       if (pick_cand.held) begin
         s_mode_q <= MODE_B_ONLY;
       end else if (!pick_cand.pair) begin
@@ -652,7 +670,7 @@ module tbm_packer_lane
 
   // loop conditions
   assign remaining_short = (remaining_q < 18'd3);
-  assign s_ended = ended_q[s_channel_q];
+  assign s_ended = |(ended_q & s_select_q);
   assign queue_room = (queue_count_q != 2'd2);
   assign loop_step = s_valid_q && run && !ce_pending_q && !report_busy_q && !loop_done_q && !remaining_short && !s_ended
                   && !cont_valid_q && queue_room;
@@ -795,9 +813,20 @@ module tbm_packer_lane
     end
   end
 
+  // The counters clear in the cycle after the block record is loaded, to
+  // keep the record choice off their enables. No step is recorded in that
+  // cycle, because the next block's loop waits for the records.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      counts_clear_q <= 1'b0;
+    end else begin
+      counts_clear_q <= report_load && report_first[16];
+    end
+  end
+
   // channel counters
   always_ff @(posedge gclk) begin
-    if ((report_load && report_first[16]) || (plan_take && !report_busy_q)) begin
+    if (counts_clear_q || (plan_take && !report_busy_q)) begin
       served_count_q <= '0;
       served_bytes_q <= '0;
       split_bytes_q <= '0;
@@ -805,7 +834,15 @@ module tbm_packer_lane
       return_bytes_q <= '0;
       return_words_q <= '0;
       subpdus_q <= '0;
+      served_any_q <= '0;
+      returned_any_q <= '0;
     end else if (acct_valid_q) begin
+      if ((acct_served_count_q != 2'd0) || (acct_split_q != 14'd0)) begin
+        served_any_q[acct_channel_q] <= 1'b1;
+      end
+      if (acct_return_count_q != 2'd0) begin
+        returned_any_q[acct_channel_q] <= 1'b1;
+      end
       served_count_q[acct_channel_q] <= (served_count_q[acct_channel_q] > 10'd1021)
                                       ? 10'd1023 : served_count_q[acct_channel_q] + {8'd0, acct_served_count_q};
       served_bytes_q[acct_channel_q] <= served_bytes_q[acct_channel_q] + {4'd0, acct_served_bytes_q};
@@ -833,6 +870,9 @@ module tbm_packer_lane
       seg_header = {8'd0, seg_len[7:0], 2'b00, lcid};
     end
     seg_first_bytes = (seg_len >= 13'd32) ? 6'd32 : seg_len[5:0];
+    // A split piece fits one word exactly when it leaves at most 34 bytes of
+    // grant, which takes the piece's subtraction off the freed-words path.
+    seg_short = take_split ? (remaining_q <= 18'd34) : (s_len_a_q <= 13'd32);
     seg_at_data = {1'b0, align_q} + {4'd0, seg_head};
     seg_header_alone = (7'(seg_at_data) + 7'(seg_first_bytes)) >= 7'd64;
     pair_at_data = {1'b0, align_q} + 6'd2;
@@ -841,7 +881,13 @@ module tbm_packer_lane
     pair_header_b = {4'd0, s_len_b_q, 2'b00, lcid};
     pair_end_first = {2'd0, align_q} + s_total1_q[6:0];
     pair_end_both = {2'd0, align_q} + {1'b0, s_total2_q};
-    s_next_word = ring_next(s_word_q, ring_cfg[s_channel_q]);
+    s_ring_base = '0;
+    s_ring_last = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      s_ring_base = s_ring_base | ({10{s_select_q[c]}} & ring_cfg[c].word_base);
+      s_ring_last = s_ring_last | ({11{s_select_q[c]}} & ring_last_q[c]);
+    end
+    s_next_word = ring_next(s_word_q, s_ring_base, s_ring_last);
   end
 
   // first packing step of the loop's choice
@@ -861,7 +907,7 @@ module tbm_packer_lane
         loop_op.data_a = seg_at_data;
         loop_op.bytes_a = seg_first_bytes;
         loop_op.emit = (7'(seg_at_data) + 7'(seg_first_bytes)) >= 7'd32;
-        loop_op.free_words = (seg_len <= 13'd32) ? {2'd0, s_words_q} : 11'd0;
+        loop_op.free_words = seg_short ? {2'd0, s_words_q} : 11'd0;
       end
     end else if (s_mode_q == MODE_B_ONLY) begin
       loop_op.read = 1'b1;
@@ -896,7 +942,7 @@ module tbm_packer_lane
   always_comb begin
     cont_bytes = (cont_rest_q >= 13'd32) ? 6'd32 : cont_rest_q[5:0];
     cont_final = (cont_rest_q <= 13'd32);
-    cont_next_word = ring_next(cont_addr_q, ring_cfg[cont_channel_q]);
+    cont_next_word = ring_next(cont_addr_q, ring_cfg[cont_channel_q].word_base, ring_last_q[cont_channel_q]);
     cont_op = '0;
     cont_op.read = 1'b1;
     cont_op.addr = cont_addr_q;
@@ -1180,8 +1226,8 @@ module tbm_packer_lane
   // records still owed, served first, then returned, then the block
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      report_need[c] = (served_count_q[c] != 10'd0) || (split_bytes_q[c] != 14'd0);
-      report_need[CHANNELS + c] = (return_count_q[c] != 10'd0);
+      report_need[c] = served_any_q[c];
+      report_need[CHANNELS + c] = returned_any_q[c];
     end
     report_need[16] = 1'b1;
     report_open = report_need & ~report_sent_q;
@@ -1319,18 +1365,23 @@ module tbm_packer_lane
     end
   end
 
-  // bucket corrections
+  // Compute the bucket corrections inside the lane and copy them into the
+  // report a cycle later, which leaves that cycle to the wires towards
+  // prioritization. A block without steps can start its report while the
+  // last block's counters are still clearing, and then nothing was sent.
   always_ff @(posedge gclk) begin
     if (report_start) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        sent_bytes_q[c] <= served_bytes_q[c] + {4'd0, split_bytes_q[c]};
+        if (counts_clear_q) begin
+          correction_q[c] <= {1'b0, quota_q[c]};
+        end else begin
+          correction_q[c] <= {1'b0, quota_q[c]} - {1'b0, served_bytes_q[c]} - {5'd0, split_bytes_q[c]};
+        end
       end
     end
     if (close_pending_q) begin
       close_q.ue <= ue_q;
-      for (int c = 0; c < CHANNELS; c++) begin
-        close_q.correction[c] <= {1'b0, quota_q[c]} - {1'b0, sent_bytes_q[c]};
-      end
+      close_q.correction <= correction_q;
     end
   end
 
