@@ -10,12 +10,12 @@ read_stage floorplan
 global_placement -timing_driven -density $place_density
 stitch_scan_chains
 
-# Buffer the ports. Those under case analysis are skipped by buffer_ports, so
-# test_mode gets its buffer by hand.
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Leave the timed ports unbuffered. The repairs left port buffers weak, and one
+# HB1xp67 cost an output 190 ps. test_mode, held by case analysis, still
+# gets a buffer ahead of its wide fanout.
 insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-# Place again with the chains and port buffers in.
+# Place again with the chains in.
 global_placement -timing_driven -density $place_density -incremental
 
 # Repair slews and loads, then setup, on the placement's wire estimate. The
