@@ -25,6 +25,16 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 run_hook before_repair
 repair_timing -setup
 detailed_placement
+
+# Repair again on the legal placement. Legalizing moves some cells of late
+# paths far (34 um at most), and their drivers were sized for the old place.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Let the timer move the cells of late paths.
+estimate_parasitics -placement
+improve_placement -timing_only
 check_placement -verbose
 
 estimate_parasitics -placement
