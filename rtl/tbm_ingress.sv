@@ -114,7 +114,7 @@ module tbm_ingress
 
   // short PDU held for a partner
   logic         held;
-  logic         pair_next;
+  logic         pair_store;
   logic [2:0]   hold_count;
   logic [9:0]   held_addr;
   logic [111:0] held_data;
@@ -156,17 +156,27 @@ module tbm_ingress
 
   // beat actions
   logic         pair_beat;
+  logic         pair_start;
   logic         normal_beat;
   logic         write_beat;
   logic         commit;
   logic         drop_pdu;
   logic         short_pdu;
-  logic [13:0]  partner_user;
   logic         next_partner;
   logic         hold_start;
   logic         push_normal;
   logic         waiting;
   logic         flush;
+
+  // descriptor push register
+  logic         push_held;
+  logic         push_pair;
+  logic [7:0]   push_ue;
+  logic [12:0]  push_len;
+  logic [1:0]   push_kind;
+  logic [9:0]   push_first_word;
+  logic         push_um_complete;
+  logic         held_um_complete;
 
   // frees
   logic [LANES-1:0]       freed_valid;
@@ -295,10 +305,10 @@ module tbm_ingress
     end
   end
 
-  // Load on every last beat, so that only last_commit waits for the drop
-  // decision, which depends on the late descriptor full flag.
+  // Load on every last beat, pair beats too, so that only last_commit waits
+  // for the drop decision, which depends on the late descriptor full flag.
   always_ff @(posedge clk) begin
-    if (normal_beat && beat_last) begin
+    if (beat_valid && beat_last) begin
       last_ring <= ring;
       last_used <= commit_used;
       last_offset <= offset_after;
@@ -345,29 +355,31 @@ module tbm_ingress
   assign commit_words = first ? 11'd1 : cur_beats[10:0] + 11'd1;
 
   // classify the beat
-  assign pair_beat = beat_valid && held && pair_next;
   assign normal_beat = beat_valid && !pair_beat;
   assign write_beat = normal_beat && !beat_drop;
   assign commit = write_beat && beat_last;
   assign drop_pdu = normal_beat && beat_last && beat_drop;
   assign short_pdu = first && beat_last && !beat_keep[PAIR_MAX_BYTES];
 
-  // look ahead at the next beat for a partner
-  assign partner_user = held ? held_user : beat_user[13:0];
-  assign next_partner = port_valid && port_last && !port_keep[PAIR_MAX_BYTES] && (port_user[13:0] == partner_user);
+  // Look ahead at the next beat for a partner. While a PDU is held, the
+  // beat register still holds its beat or its partner, because any other
+  // beat flushes it, so the partner is matched against the beat register.
+  assign next_partner = port_valid && port_last && !port_keep[PAIR_MAX_BYTES] && (port_user[13:0] == beat_user[13:0]);
 
   // hold a short PDU unless a beat of another PDU follows at once
   assign hold_start = commit && short_pdu && !(port_valid && !next_partner);
   assign push_normal = commit && !hold_start;
-  assign waiting = held && !pair_next;
+  assign waiting = held && !pair_beat;
   assign flush = waiting && !next_partner && (port_valid || (hold_count == 3'(HOLD_CYCLES - 1)));
 
-  // current PDU state
+  // Load the PDU state on every beat. A pair beat is a whole PDU of one
+  // beat, so what it loads is replaced at the next first beat, and the
+  // wide loads stay off the late pair flag.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_pdu <= 1'b0;
       cur_drop <= 1'b0;
-    end else if (normal_beat) begin
+    end else if (beat_valid) begin
       in_pdu <= !beat_last;
       cur_drop <= beat_drop;
     end
@@ -377,9 +389,9 @@ module tbm_ingress
   // beat's room check is a register. It may wrap only after the PDU has
   // been dropped, and a drop holds to the last beat.
   always_comb begin
-    if (normal_beat && first) begin
+    if (beat_valid && first) begin
       margin_next = {2'd0, room_start} - 13'd1;
-    end else if (normal_beat) begin
+    end else if (beat_valid) begin
       margin_next = room_margin + {2'd0, ring_free} - 13'd1;
     end else begin
       margin_next = room_margin + {2'd0, ring_free};
@@ -388,19 +400,19 @@ module tbm_ingress
 
   always_ff @(posedge clk) begin
     room_margin <= margin_next;
-    if (normal_beat && first) begin
+    if (beat_valid && first) begin
       out_of_room <= forward ? ({1'b0, last_used} + 12'd1 >= {1'b0, look_size})
                              : ({1'b0, look_used} + 12'd1 >= {1'b0, look_size});
     end else begin
       out_of_room <= margin_next[12] || (margin_next == '0);
     end
-    if (normal_beat && first) begin
+    if (beat_valid && first) begin
       cur_base <= look_base;
       cur_size <= look_size;
       cur_first <= write_addr;
       cur_um_complete <= beat_um_complete;
     end
-    if (normal_beat) begin
+    if (beat_valid) begin
       cur_offset <= offset_after;
       cur_addr <= addr_after;
       if (first) begin
@@ -496,23 +508,33 @@ module tbm_ingress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
-      pair_next <= 1'b0;
       hold_count <= '0;
     end else if (hold_start) begin
       held <= 1'b1;
-      pair_next <= next_partner;
       hold_count <= '0;
     end else if (pair_beat) begin
       held <= 1'b0;
-      pair_next <= 1'b0;
     end else if (waiting) begin
-      if (next_partner) begin
-        pair_next <= 1'b1;
-      end else if (flush) begin
+      if (flush) begin
         held <= 1'b0;
-      end else begin
+      end else if (!next_partner) begin
         hold_count <= hold_count + 3'd1;
       end
+    end
+  end
+
+  // Flag the partner's beat a cycle ahead, when it enters the beat register.
+  // The store write keeps its own copy, because the flag selects all of its
+  // data bits.
+  assign pair_start = next_partner && (hold_start || waiting);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_beat <= 1'b0;
+      pair_store <= 1'b0;
+    end else begin
+      pair_beat <= pair_start;
+      pair_store <= pair_start;
     end
   end
 
@@ -552,7 +574,7 @@ module tbm_ingress
 
   // a pair puts the second PDU at byte 16
   always_ff @(posedge write_clk) begin
-    if (pair_beat) begin
+    if (pair_store) begin
       st_wr_addr <= held_addr;
       st_wr_data <= {beat_data[127:0], 16'd0, held_data};
     end else begin
@@ -573,28 +595,40 @@ module tbm_ingress
     end
   end
 
+  // Register the beat's fields and the held flags, and take the held PDU's
+  // fields after the register, so that the late held flags drive no wide
+  // select. A held PDU is pushed with the beat of its partner, or with its
+  // own beat still in the register on a flush, so the ring and UE come from
+  // the beat. The held fields keep their values into the next cycle,
+  // because no normal beat comes in a pair or flush cycle.
   always_ff @(posedge clk) begin
-    dq_push_desc.reserved <= '0;
-    if (pair_beat || flush) begin
-      dq_push_ring <= {held_user[9:8], held_user[13:11]};
-      dq_push_desc.ue <= held_user[7:0];
-      dq_push_desc.len_a <= 13'(held_len);
-      dq_push_desc.kind_a <= held_kind;
-      dq_push_desc.first_word <= held_addr;
-      dq_push_desc.pair <= pair_beat;
-      dq_push_desc.um_complete <= (held_kind == KIND_UM) && (held_data[7:6] == 2'b00);
-      dq_push_desc.len_b <= pair_beat ? last_len[3:0] : 4'd0;
-      dq_push_desc.kind_b <= pair_beat ? beat_user.kind : 2'd0;
+    push_held <= pair_beat || flush;
+    push_pair <= pair_beat;
+    dq_push_ring <= ring;
+    push_ue <= beat_user.ue;
+    push_len <= length[12:0];
+    push_kind <= beat_user.kind;
+    push_first_word <= first ? write_addr : cur_first;
+    push_um_complete <= first ? beat_um_complete : cur_um_complete;
+  end
+
+  assign held_um_complete = (held_kind == KIND_UM) && (held_data[7:6] == 2'b00);
+
+  always_comb begin
+    dq_push_desc = '0;
+    dq_push_desc.ue = push_ue;
+    dq_push_desc.first_word = push_held ? held_addr : push_first_word;
+    dq_push_desc.pair = push_pair;
+    if (push_pair) begin
+      dq_push_desc.len_a = 13'(held_len);
+      dq_push_desc.kind_a = held_kind;
+      dq_push_desc.um_complete = held_um_complete;
+      dq_push_desc.len_b = push_len[3:0];
+      dq_push_desc.kind_b = push_kind;
     end else begin
-      dq_push_ring <= ring;
-      dq_push_desc.ue <= beat_user.ue;
-      dq_push_desc.len_a <= length[12:0];
-      dq_push_desc.kind_a <= beat_user.kind;
-      dq_push_desc.first_word <= first ? write_addr : cur_first;
-      dq_push_desc.pair <= 1'b0;
-      dq_push_desc.um_complete <= first ? beat_um_complete : cur_um_complete;
-      dq_push_desc.len_b <= '0;
-      dq_push_desc.kind_b <= '0;
+      dq_push_desc.len_a = push_len;
+      dq_push_desc.kind_a = push_kind;
+      dq_push_desc.um_complete = push_um_complete;
     end
   end
 
@@ -644,7 +678,7 @@ module tbm_ingress
   // flight, so the entry is free.
   always_ff @(posedge clk) begin
     for (int k = 0; k < DROP_DEPTH; k++) begin
-      if (normal_beat && beat_last && (drop_write == 3'(k))) begin
+      if (beat_valid && beat_last && (drop_write == 3'(k))) begin
         drop_queue[k].ue <= beat_user.ue;
         drop_queue[k].lane <= beat_user.lane;
         drop_queue[k].channel <= beat_user.channel;

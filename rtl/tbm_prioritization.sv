@@ -148,6 +148,8 @@ module tbm_prioritization
   logic [CHANNELS-1:0][13:0] modify_depth;
   logic [CHANNELS-1:0][14:0] modify_limit;
   logic [CHANNELS-1:0][14:0] refill_limit;
+  logic [CHANNELS-1:0][14:0] read_limit;
+  logic [CHANNELS-1:0][14:0] pending_limit;
   logic [CHANNELS-1:0][19:0] modify_low;
   logic [CHANNELS-1:0][13:0] modify_base;
   logic [CHANNELS-1:0][13:0] modify_high;
@@ -174,6 +176,7 @@ module tbm_prioritization
   // plan registers
   logic [LANES-1:0] plan_load;
   logic [LANES-1:0] clk_plan;
+  logic [LANES-1:0] plan_busy;
 
   // grant input register
   assign grant_ready = clear_done && !grant_held;
@@ -295,7 +298,7 @@ module tbm_prioritization
   // free for the write-back, so single-port rows never see a read and a
   // write together and a pending write is always gone before the next one.
   assign issue_read = !compute_valid;
-  assign grant_room = grant_held && !grant_error && !plan_valid[LANE_BITS'(grant_reg.lane)];
+  assign grant_room = grant_held && !grant_error && !plan_busy[LANE_BITS'(grant_reg.lane)];
 
   // Read the rows of a grant in the cycle it is accepted when the slot is
   // free and no clear or urgent refill is due, and issue it then unless its
@@ -303,7 +306,7 @@ module tbm_prioritization
   // unused and waits in its register, so that the row address depends on
   // the late grant port through one gate alone.
   assign grant_slot = grant_valid && grant_ready && issue_read && !clearing && !refill_urgent;
-  assign grant_fast = grant_slot && !grant_new_error && !plan_valid[LANE_BITS'(grant_data[28:26])];
+  assign grant_fast = grant_slot && !grant_new_error && !plan_busy[LANE_BITS'(grant_data[28:26])];
 
   // pick among the operations that wait in their registers
   always_comb begin
@@ -488,9 +491,18 @@ module tbm_prioritization
   // A refill that passes the depth lands on it. Compare the bucket with depth
   // minus rate instead of the sum, so the test runs beside the adder. The
   // limit lies within 15 bits, so a bucket outside them decides by its sign.
+  // Subtract on the memory row and on the pending row apart, and forward
+  // after the subtractor, to keep the forwarding select off the memory's
+  // late read data.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      refill_limit[c] = {1'b0, config_row[c].depth} - {1'b0, config_row[c].rate};
+      chan_cfg_t read_config;
+      chan_cfg_t pending_config;
+      read_config = chan_cfg_t'(config_rdata[32*c +: 32]);
+      pending_config = chan_cfg_t'(config_write_row[c]);
+      read_limit[c] = {1'b0, read_config.depth} - {1'b0, read_config.rate};
+      pending_limit[c] = {1'b0, pending_config.depth} - {1'b0, pending_config.rate};
+      refill_limit[c] = config_forward[c] ? pending_limit[c] : read_limit[c];
     end
   end
 
@@ -657,13 +669,19 @@ module tbm_prioritization
 
     assign plan[lane] = plan_reg;
 
+    // Keep a copy of the plan flag, plan_busy, for the issue choice and the
+    // row address, so that it can sit beside the row memories while the
+    // flag itself sits at the lanes.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         plan_valid[lane] <= 1'b0;
+        plan_busy[lane] <= 1'b0;
       end else if (plan_load[lane]) begin
         plan_valid[lane] <= 1'b1;
+        plan_busy[lane] <= 1'b1;
       end else if (plan_ready[lane]) begin
         plan_valid[lane] <= 1'b0;
+        plan_busy[lane] <= 1'b0;
       end
     end
   end
