@@ -37,6 +37,9 @@ module tbm_descriptor_queues
   logic [RINGS-1:0]      pushed;
   logic [RINGS-1:0]      popped;
   logic [RINGS-1:0]      avail_left;
+  logic [RINGS-1:0]      avail_some;
+  logic [RINGS-1:0]      avail_one;
+  logic [RINGS-1:0][8:0] avail_next;
   logic [RINGS-1:0][7:0] tail_offset;
   logic [RINGS-1:0][7:0] fetch_offset;
   logic [RINGS-1:0][7:0] fetch_addr;
@@ -66,7 +69,7 @@ module tbm_descriptor_queues
   logic [LANES-1:0][7:0]              early_addr;
   logic [LANES-1:0][CHANNELS-1:0]     ready_to_refill;
   logic [LANES-1:0][CHANNELS-1:0]     pop_select;
-  logic [LANES-1:0]                   refill_select;
+  logic [LANES-1:0][CHANNELS-1:0][7:0] refill_addr;
   logic [LANES-1:0]                   bank_ce;
   logic [LANES-1:0][7:0]              bank_addr;
   logic [LANES-1:0][63:0]             bank_rdata;
@@ -83,7 +86,7 @@ module tbm_descriptor_queues
   // decode events per ring
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
-      avail_left[r] = (avail[r] != '0) && !((avail[r] == 9'd1) && arriving[r]);
+      avail_left[r] = avail_some[r] && !(avail_one[r] && arriving[r]);
       push_hit[r] = push_valid && (push_ring == 5'(r));
       write_hit[r] = write_pending && (write_ring == 5'(r));
       pop_hit[r] = pop_select[r / CHANNELS][r % CHANNELS] && head_full[r];
@@ -162,9 +165,13 @@ module tbm_descriptor_queues
 
       // A pop takes the bank even when its ring has nothing to fetch, so that
       // the late pop drives only the last mux. That read is then discarded.
-      refill_select[n] = pop_valid[n] && !bank_write[n];
-      bank_ce[n] = bank_write[n] || idle_read[n] || refill_select[n];
-      bank_addr[n] = refill_select[n] ? fetch_addr_now[n * CHANNELS + int'(pop_channel[n])] : early_addr[n];
+      // The push write wins over the pop, so each ring's refill address is
+      // settled against it before the pop arrives.
+      for (int c = 0; c < CHANNELS; c++) begin
+        refill_addr[n][c] = bank_write[n] ? write_addr : fetch_addr_now[n * CHANNELS + c];
+      end
+      bank_ce[n] = bank_write[n] || idle_read[n] || pop_valid[n];
+      bank_addr[n] = pop_valid[n] ? refill_addr[n][pop_channel[n]] : early_addr[n];
     end
   end
 
@@ -206,6 +213,14 @@ module tbm_descriptor_queues
     end
   end
 
+  // Keep the entries left to fetch with flags for none and one, so that the
+  // fetch choice starts from registers.
+  always_comb begin
+    for (int r = 0; r < RINGS; r++) begin
+      avail_next[r] = avail[r] + 9'(write_hit[r]) - 9'(arriving[r]);
+    end
+  end
+
   // ring counts, pointers and flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -217,6 +232,8 @@ module tbm_descriptor_queues
       fetch_offset <= '0;
       arriving <= '0;
       pending <= '0;
+      avail_some <= '0;
+      avail_one <= '0;
       for (int r = 0; r < RINGS; r++) begin
         fetch_addr[r] <= ring_cfg[r].desc_base;
       end
@@ -228,7 +245,9 @@ module tbm_descriptor_queues
         logic       head_after;
 
         count[r] <= count[r] + 9'(pushed[r]) - 9'(popped[r]);
-        avail[r] <= avail[r] + 9'(write_hit[r]) - 9'(arriving[r]);
+        avail[r] <= avail_next[r];
+        avail_some[r] <= avail_next[r] != '0;
+        avail_one[r] <= avail_next[r] == 9'd1;
 
         // An empty head has no entry behind it, so a descriptor is pending
         // when one waits in the push register, the bank or the read.

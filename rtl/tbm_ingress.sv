@@ -141,6 +141,7 @@ module tbm_ingress
   logic         no_room;
   logic         too_long;
   logic         beat_drop;
+  logic [5:0]   port_len;
   logic [5:0]   last_len;
   logic [17:0]  length;
   logic         use_look;
@@ -237,6 +238,7 @@ module tbm_ingress
   always_ff @(posedge beat_clk) begin
     beat_data <= port_data;
     beat_keep <= port_keep;
+    last_len <= port_len;
     beat_user <= port_user;
     beat_last <= port_last;
     for (int r = 0; r < RINGS; r++) begin
@@ -272,12 +274,13 @@ module tbm_ingress
     end
   end
 
-  // length of the last beat from its contiguous keep
+  // Find the length of a last beat from its contiguous keep while the beat
+  // moves on, so that the PDU length starts from a register.
   always_comb begin
-    last_len = '0;
+    port_len = '0;
     for (int k = 0; k < 32; k++) begin
-      if (beat_keep[k]) begin
-        last_len = 6'(k + 1);
+      if (port_keep[k]) begin
+        port_len = 6'(k + 1);
       end
     end
   end
