@@ -63,6 +63,7 @@ module tbm_ingress
   logic         port_last;
   logic         port_clk;
   logic [4:0]   port_ring;
+  logic [RINGS-1:0] port_select;
   logic         port_forward;
 
   // beat register
@@ -74,6 +75,11 @@ module tbm_ingress
   logic         beat_clk;
 
   // ring state looked up while the beat is taken
+  logic [10:0]  pick_used;
+  logic [10:0]  pick_size;
+  logic [9:0]   pick_base;
+  logic [9:0]   pick_offset;
+  logic [9:0]   pick_addr;
   logic [10:0]  look_used;
   logic [10:0]  look_size;
   logic [9:0]   look_base;
@@ -212,11 +218,18 @@ module tbm_ingress
     end
   end
 
+  // Decode the ring on entry, which the stream's budget leaves room for, so
+  // that the lookups below select with single register bits. The decode
+  // reads the port itself, as the other port registers do, because the
+  // simulator orders a separate net after the gated clock's edge.
   always_ff @(posedge port_clk) begin
     port_data <= rlc_tdata;
     port_keep <= rlc_tkeep;
     port_user <= rlc_user_t'(rlc_tuser);
     port_last <= rlc_tlast;
+    for (int r = 0; r < RINGS; r++) begin
+      port_select[r] <= {rlc_tuser[9:8], rlc_tuser[13:11]} == 5'(r);
+    end
   end
 
   // move the beat on
@@ -241,9 +254,7 @@ module tbm_ingress
     last_len <= port_len;
     beat_user <= port_user;
     beat_last <= port_last;
-    for (int r = 0; r < RINGS; r++) begin
-      beat_select[r] <= port_ring == 5'(r);
-    end
+    beat_select <= port_select;
   end
 
   // The ring's word count, layout and tail are read here, a cycle ahead of
@@ -253,12 +264,27 @@ module tbm_ingress
   assign port_ring = {port_user.lane[1:0], port_user.channel};
   assign port_forward = last_commit && (last_ring == port_ring);
 
+  always_comb begin
+    pick_used = '0;
+    pick_size = '0;
+    pick_base = '0;
+    pick_offset = '0;
+    pick_addr = '0;
+    for (int r = 0; r < RINGS; r++) begin
+      pick_used = pick_used | ({11{port_select[r]}} & used[r]);
+      pick_size = pick_size | ({11{port_select[r]}} & ring_cfg[r].word_size);
+      pick_base = pick_base | ({10{port_select[r]}} & ring_cfg[r].word_base);
+      pick_offset = pick_offset | ({10{port_select[r]}} & tail_offset[r]);
+      pick_addr = pick_addr | ({10{port_select[r]}} & tail_addr[r]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    look_used <= port_forward ? last_used_free : used[port_ring];
-    look_size <= ring_cfg[port_ring].word_size;
-    look_base <= ring_cfg[port_ring].word_base;
-    look_offset <= port_forward ? last_offset : tail_offset[port_ring];
-    look_addr <= port_forward ? last_addr : tail_addr[port_ring];
+    look_used <= port_forward ? last_used_free : pick_used;
+    look_size <= pick_size;
+    look_base <= pick_base;
+    look_offset <= port_forward ? last_offset : pick_offset;
+    look_addr <= port_forward ? last_addr : pick_addr;
   end
 
   // look up the beat's ring
