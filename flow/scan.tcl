@@ -163,6 +163,11 @@ proc stitch_scan_chains {} {
   set ordered [lmap item $keyed { lindex $item 3 }]
   set clocks [lmap item $keyed { lindex $item 4 }]
 
+  # Write the chain order for the shift simulation.
+  set chain_list $::results_dir/scan_chains.txt
+  set list_out [open $chain_list w]
+  puts $list_out "# chain kind instance clock"
+
   set lockup [[ord::get_db] findMaster $::lockup_latch]
   set latches 0
   set start 0
@@ -181,16 +186,19 @@ proc stitch_scan_chains {} {
       set clock [flop_clock $inst]
       if {$previous_clock ne "" && $clock ne $previous_clock} {
         set previous [insert_lockup $lockup $previous $previous_inst $chain $latches]
+        puts $list_out "$chain latch scan_lockup_${chain}_$latches $previous_clock"
         incr latches
       }
       [$inst findITerm SI] connect $previous
+      puts $list_out "$chain flop [inst_name $inst] $clock"
       set previous [scan_output_net $inst]
       set previous_inst $inst
       set previous_clock $clock
     }
     connect_scan_out $chain $previous
   }
-  flow_log "stitched $count flops into $::scan_chains chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], with $latches lockup latches"
+  close $list_out
+  flow_log "stitched $count flops into $::scan_chains chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end], with $latches lockup latches, order in $chain_list"
 }
 
 # Move a synchronizer's first stage away from either end of a chain.
