@@ -15,3 +15,6 @@ PNR = laypnr -exit
 
 # four-state simulation
 FOUR_STATE_SIM = poppy sim
+
+# scan shift simulation
+SCAN_SIM = poppy sim --threads 1 --build-threads 2
