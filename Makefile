@@ -28,7 +28,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts route final early check-floorplan images ci clean FORCE
+.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts route final early check-floorplan scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -101,6 +101,13 @@ $(BUILD)/final.odb: $(SUMS)/final.sum
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/placed.def openroad -exit flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Shift a pattern through every scan chain of a netlist, placed by default.
+SCAN_NETLIST ?= $(BUILD)/placed.v
+SCAN_CHAIN_LIST ?= $(BUILD)/scan_chains.txt
+SCAN_WORK ?= $(BUILD)/scan_shift
+scan-shift: $(SCAN_NETLIST)
+	SCAN_SIM="$(SCAN_SIM)" tb/scan/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(SCAN_WORK)
 
 # Judge the constraints and taps of the placed design.
 EARLY_OUT ?= build/signoff/$(DESIGN_NAME).early

@@ -62,10 +62,12 @@ if step place make place; then
 fi
 if [ $placed -eq 1 ]; then
   step check-floorplan make check-floorplan
+  step scan-shift make scan-shift
   step early make early EARLY_OUT=build/signoff/ci-early
   step eqcheck make eqcheck
 else
   skip check-floorplan
+  skip scan-shift
   skip early
   skip eqcheck
 fi
