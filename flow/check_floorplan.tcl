@@ -468,6 +468,18 @@ foreach inst [$block getInsts] {
     incr scan_total
   }
 }
+# Check the scan ports: one input and one output for each chain.
+set scan_ports {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName] -> direction]} {
+    dict incr scan_ports $direction
+  }
+}
+set scan_in_count [expr {[dict exists $scan_ports in] ? [dict get $scan_ports in] : 0}]
+set scan_out_count [expr {[dict exists $scan_ports out] ? [dict get $scan_ports out] : 0}]
+verdict [expr {$scan_in_count == $scan_chains && $scan_out_count == $scan_chains}] scan_ports \
+  "$scan_in_count scan inputs and $scan_out_count scan outputs for $scan_chains chains"
+
 set lengths {}
 set chain_faults 0
 set seen 0
@@ -475,12 +487,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     incr chain_faults
+    puts "check:   chain $chain has no connected scan_in\[$chain\]"
     continue
   }
   set net [$bterm getNet]
   set length 0
   set previous_clock ""
-  set latch_open 0
+  set latch_clock ""
   set first ""
   set last ""
   set ended 0
@@ -493,16 +506,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {$kind eq ""} break
     set inst [$next getInst]
     if {$kind eq "latch"} {
-      set latch_open 1
+      set latch_clock [clock_port $inst]
       set net [[$inst findITerm Q] getNet]
       continue
     }
     set clock [clock_port $inst]
-    if {$previous_clock ne "" && $clock ne $previous_clock && !$latch_open} {
+    if {$clock eq ""} {
       incr chain_faults
-      puts "check:   chain $chain passes from $previous_clock to $clock without a lockup latch"
+      puts "check:   chain $chain holds [inst_name $inst], whose clock reaches no port"
     }
-    set latch_open 0
+
+    # A crossing needs a lockup latch on the launching clock.
+    if {$previous_clock ne "" && $clock ne $previous_clock && $latch_clock ne $previous_clock} {
+      incr chain_faults
+      if {$latch_clock eq ""} {
+        puts "check:   chain $chain passes from $previous_clock to $clock without a lockup latch"
+      } else {
+        puts "check:   chain $chain passes from $previous_clock to $clock through a latch on $latch_clock"
+      }
+    }
+    set latch_clock ""
     set previous_clock $clock
     if {$first eq ""} {
       set first $inst
