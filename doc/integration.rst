@@ -55,7 +55,9 @@ In shift mode drive ``scan_en`` and ``test_mode`` high and clock both clocks at 
 100 MHz from one tester edge. There are 24 chains from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have only an inverted output, so each chain
 inverts or passes its data depending on the number of inversions along it, which
-the test program takes from the chain listing of the hand-off.
+the test program takes from the chain listing of the hand-off. Stitching writes
+that listing as ``scan_chains.txt``, one line for each flop and lockup latch in
+shift order with its clock, and a chain of n flops inverts when n is odd.
 
 Hand-off views
 --------------
