@@ -17,4 +17,4 @@ PNR = laypnr -exit
 FOUR_STATE_SIM = poppy sim
 
 # scan shift simulation
-SCAN_SIM = poppy sim --threads 1 --build-threads 2
+SCAN_SIM = poppy sim -nospecify --threads 1 --build-threads 2
