@@ -11,17 +11,20 @@ as those of ``09_pipelined_units``. The stitch log reads:
 
    flow: stitched 20347 flops into 24 chains of 847 to 848, with 2 lockup latches, order in .../scan_chains.txt
 
-``make scan-shift`` then simulated the placed netlist in shift mode, with both
-clocks at 100 MHz from one edge. A random pattern of 1,696 bits went through
-each chain. Every flop was compared with its place in the list once the chains
-were full, and each chain's output was compared bit by bit. It took 58 s on two
-threads:
+``make scan-shift`` then simulated the placed netlist with the kit's cell
+models in shift mode, with both clocks at 100 MHz from one edge. A random
+pattern of 1,696 bits went through each chain. Every flop was compared with its
+place in the list once the chains were full, and each chain's output was
+compared bit by bit. It took 9 s on two threads:
 
 .. code-block:: text
 
    scan: chain 0 passed, 848 flops, 849 bits compared at scan_out
    scan: chain 23 passed, 847 flops, 850 bits compared at scan_out
    SCAN PASS: 24 chains shifted
+
+The netlist of ``make cts`` on this placement (16 minutes on two threads), with
+its clock tree and hold buffers, passed the same way in 8 s.
 
 ``make check-floorplan`` passed all 25 checks in 54 s. The scan and Vt lines
 read:
@@ -71,6 +74,5 @@ The simulation has no delays, and both clocks come from one net, so it shows
 the order and polarity of the chains but neither hold across the lockup
 latches nor shift timing, which the shift mode of sign-off times. It runs no
 capture cycle, so the paths into D and the clock gates' functional enables
-are not exercised. It has run on the placed netlist only. The routed netlist
-will carry clock buffers and hold buffers and still needs its own run with
-``SCAN_NETLIST``.
+are not exercised. It has run on the placed and clock-tree netlists, and the
+routed netlist still needs its own run with ``SCAN_NETLIST``.

@@ -25,18 +25,15 @@ for file in "$netlist" "$chains"; do
 done
 mkdir -p "$work/models"
 
-# Copy the kit's combinational and filler models for the LVT and SLVT names.
-# The project's sequential models replace the kit's, whose zero-delay
-# primitives can change a flop's output before a gated or buffered clock edge
-# reaches the next flop.
+# Copy the kit's cell models for the LVT and SLVT names.
 echo "scan: preparing cell models in $work/models"
-combinational=()
-for source_file in "$cells"/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$cells/empty.v"; do
-  combinational+=("$source_file")
+models=()
+for source_file in "$cells"/asap7sc7p5t_*_RVT_TT_*.v "$cells/empty.v"; do
+  models+=("$source_file")
   for vt in L SL; do
     copy=$work/models/$(basename "$source_file" .v)_$vt.v
     sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$vt/g" "$source_file" > "$copy"
-    combinational+=("$copy")
+    models+=("$copy")
   done
 done
 
@@ -54,10 +51,8 @@ awk '
 # List the sources.
 list=$work/sources.f
 {
-  printf '%s\n' "${combinational[@]}"
-  echo "$root/tb/models/ICGx1_ASAP7_75t_R.sv"
+  printf '%s\n' "${models[@]}"
   ls "$root"/tb/models/fakeram*.sv
-  echo "$root/tb/scan/tbm_sequential_cells.sv"
   echo "$netlist"
   echo "$root/tb/scan/tbm_scan_shift_tb.sv"
 } > "$list"
