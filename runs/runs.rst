@@ -23,4 +23,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``07_clock_tree_and_global_route`` global route -517      -914,392   -22.0     none         not routed    55,838 (69%)
 ``09_pipelined_units``             placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
 ``10_scan_shift``                  placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
+``11_placement_met``               placement    +9.4      0          -15.7     2,257 (est.) 7,930 (est.)  54,031 (67%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
