@@ -4,11 +4,15 @@ Routability-driven placement and repair within reach
 The repaired placement of ``02_placement_repair`` left three findings in its
 logs, and this run took one fix for each:
 
-.. code-block:: text
+* 3,750 nets met their slew or load limits too narrowly for the wire that
+  routing adds.
+* The repair went by the worst endpoint alone, while some of the 2,295
+  failing endpoints were within reach.
+* The routing estimate put 23% of the die over 100% of what detailed routing
+  fills with ease, and 2,126 tracks over 115%.
 
-   [INFO RSZ-9914] 3750 nets meet their limits too narrowly for what routing may add.
-   [INFO RSZ-9945] The repair goes by the worst end, so some of the 2295 ends that miss may be within reach.
-   [INFO GRT-9041] ... 23% of the die asks for over 100%, and what passes 115% adds up to 2126 tracks.
+The placement tool's own lines for these are kept with its other log excerpts
+in ``tools/log_excerpts.rst``.
 
 ``repair_design`` now keeps 10% of each slew and capacitance limit in hand.
 Setup repair closes every endpoint within reach, not only the worst, so that the

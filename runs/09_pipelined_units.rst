@@ -15,7 +15,7 @@ close and pick stage were rebuilt before this run as well (``08``).
    tns max -34232.52
    wns max -331.20
    vt SL   19650 cells  16.1%
-   [INFO GRT-9041] The design will route. A first detailed routing leaves 7685 violations among 128914 nets
+   routing estimate: 7685 violations forecast among 128914 nets
 
 Worst paths now:
 

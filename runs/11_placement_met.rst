@@ -45,7 +45,7 @@ runs and the workload figures after each.
    worst slack max 9.42
    worst slack min -15.71
    vt SL   19797 cells  16.4%
-   [INFO GRT-9041] The design will route. A first detailed routing leaves 7930 violations among 128224 nets
+   routing estimate: 7930 violations forecast among 128224 nets
 
 ============================ ============ ============
 Figure                       run 09       this run
