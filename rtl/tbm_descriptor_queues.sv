@@ -28,10 +28,9 @@ module tbm_descriptor_queues
   localparam int ENTRY_BITS = 41;
 
   // Per ring pointers and counts. A push and a pop reach the count a cycle
-  // later, through pushed and popped, and a read reaches avail a cycle
-  // later, through arriving, to keep them off the late push and pop. The
-  // fetch position moves with the read itself, so that the bank address
-  // comes from a register.
+  // later, through pushed and popped, and a read reaches avail and the fetch
+  // position a cycle later, through arriving, to keep them off the late push
+  // and pop.
   logic [RINGS-1:0][8:0] count;
   logic [RINGS-1:0][8:0] count_total;
   logic [RINGS-1:0][8:0] avail;
@@ -44,10 +43,8 @@ module tbm_descriptor_queues
   logic [RINGS-1:0][7:0] tail_offset;
   logic [RINGS-1:0][7:0] fetch_offset;
   logic [RINGS-1:0][7:0] fetch_addr;
-  logic [RINGS-1:0][7:0] fetch_offset_start;
-  logic [RINGS-1:0][7:0] fetch_addr_start;
-  logic [RINGS-1:0][7:0] fetch_offset_step;
-  logic [RINGS-1:0][7:0] fetch_addr_step;
+  logic [RINGS-1:0][7:0] fetch_offset_now;
+  logic [RINGS-1:0][7:0] fetch_addr_now;
   logic [RINGS-1:0]      restart;
   logic [RINGS-1:0][7:0] tail_start;
   logic [RINGS-1:0][7:0] tail_next;
@@ -159,7 +156,7 @@ module tbm_descriptor_queues
         ready_to_refill[n][c] = head_full[n * CHANNELS + c] && avail_left[n * CHANNELS + c];
         idle_select[n][c] = want && !seen;
         if (idle_select[n][c]) begin
-          idle_addr = fetch_addr[n * CHANNELS + c];
+          idle_addr = fetch_addr_now[n * CHANNELS + c];
         end
         seen = seen || want;
       end
@@ -171,7 +168,7 @@ module tbm_descriptor_queues
       // The push write wins over the pop, so each ring's refill address is
       // settled against it before the pop arrives.
       for (int c = 0; c < CHANNELS; c++) begin
-        refill_addr[n][c] = bank_write[n] ? write_addr : fetch_addr[n * CHANNELS + c];
+        refill_addr[n][c] = bank_write[n] ? write_addr : fetch_addr_now[n * CHANNELS + c];
       end
       bank_ce[n] = bank_write[n] || idle_read[n] || pop_valid[n];
       bank_addr[n] = pop_valid[n] ? refill_addr[n][pop_channel[n]] : early_addr[n];
@@ -192,8 +189,8 @@ module tbm_descriptor_queues
 
   // Restart an empty ring at its base, so that a new layout takes effect.
   // A push into an empty ring lands at the base too, so that the restart
-  // needs no push term. Both next fetch positions are formed here from
-  // registers, so that the late read only selects one.
+  // needs no push term. The fetch registers lag the read issued in the
+  // previous cycle, which is added here from registers.
   always_comb begin
     for (int r = 0; r < RINGS; r++) begin
       restart[r] = (count[r] == 9'(popped[r])) && !pushed[r];
@@ -203,14 +200,15 @@ module tbm_descriptor_queues
       end else begin
         tail_next[r] = tail_start[r] + 8'd1;
       end
-      fetch_offset_start[r] = restart[r] ? 8'd0 : fetch_offset[r];
-      fetch_addr_start[r] = restart[r] ? ring_cfg[r].desc_base : fetch_addr[r];
-      if ({1'b0, fetch_offset_start[r]} + 9'd1 == ring_cfg[r].desc_size) begin
-        fetch_offset_step[r] = '0;
-        fetch_addr_step[r] = ring_cfg[r].desc_base;
+      if (!arriving[r]) begin
+        fetch_offset_now[r] = fetch_offset[r];
+        fetch_addr_now[r] = fetch_addr[r];
+      end else if ({1'b0, fetch_offset[r]} + 9'd1 == ring_cfg[r].desc_size) begin
+        fetch_offset_now[r] = '0;
+        fetch_addr_now[r] = ring_cfg[r].desc_base;
       end else begin
-        fetch_offset_step[r] = fetch_offset_start[r] + 8'd1;
-        fetch_addr_step[r] = fetch_addr_start[r] + 8'd1;
+        fetch_offset_now[r] = fetch_offset[r] + 8'd1;
+        fetch_addr_now[r] = fetch_addr[r] + 8'd1;
       end
     end
   end
@@ -258,8 +256,13 @@ module tbm_descriptor_queues
 
         // move the tail and the fetch position
         tail_offset[r] <= push_hit[r] ? tail_next[r] : tail_start[r];
-        fetch_offset[r] <= read_hit[r] ? fetch_offset_step[r] : fetch_offset_start[r];
-        fetch_addr[r] <= read_hit[r] ? fetch_addr_step[r] : fetch_addr_start[r];
+        if (restart[r]) begin
+          fetch_offset[r] <= '0;
+          fetch_addr[r] <= ring_cfg[r].desc_base;
+        end else begin
+          fetch_offset[r] <= fetch_offset_now[r];
+          fetch_addr[r] <= fetch_addr_now[r];
+        end
       end
     end
   end
