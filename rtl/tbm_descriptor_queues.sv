@@ -45,6 +45,8 @@ module tbm_descriptor_queues
   logic [RINGS-1:0][7:0] fetch_addr;
   logic [RINGS-1:0][7:0] fetch_offset_now;
   logic [RINGS-1:0][7:0] fetch_addr_now;
+  logic [RINGS-1:0][7:0] fetch_offset_next;
+  logic [RINGS-1:0]      fetch_wrap;
   logic [RINGS-1:0]      restart;
   logic [RINGS-1:0][7:0] tail_start;
   logic [RINGS-1:0][7:0] tail_next;
@@ -203,13 +205,14 @@ module tbm_descriptor_queues
       if (!arriving[r]) begin
         fetch_offset_now[r] = fetch_offset[r];
         fetch_addr_now[r] = fetch_addr[r];
-      end else if ({1'b0, fetch_offset[r]} + 9'd1 == ring_cfg[r].desc_size) begin
+      end else if (fetch_wrap[r]) begin
         fetch_offset_now[r] = '0;
         fetch_addr_now[r] = ring_cfg[r].desc_base;
       end else begin
         fetch_offset_now[r] = fetch_offset[r] + 8'd1;
         fetch_addr_now[r] = fetch_addr[r] + 8'd1;
       end
+      fetch_offset_next[r] = restart[r] ? 8'd0 : fetch_offset_now[r];
     end
   end
 
@@ -236,6 +239,7 @@ module tbm_descriptor_queues
       avail_one <= '0;
       for (int r = 0; r < RINGS; r++) begin
         fetch_addr[r] <= ring_cfg[r].desc_base;
+        fetch_wrap[r] <= ring_cfg[r].desc_size == 9'd1;
       end
     end else begin
       arriving <= read_hit;
@@ -256,11 +260,15 @@ module tbm_descriptor_queues
 
         // move the tail and the fetch position
         tail_offset[r] <= push_hit[r] ? tail_next[r] : tail_start[r];
+        // Compare the fetch position with the ring's end a cycle ahead, so
+        // that the bank address waits for no compare. The compare takes the
+        // layout a cycle early, which matters only for a ring in use, whose
+        // layout must not change.
+        fetch_offset[r] <= fetch_offset_next[r];
+        fetch_wrap[r] <= {1'b0, fetch_offset_next[r]} + 9'd1 == ring_cfg[r].desc_size;
         if (restart[r]) begin
-          fetch_offset[r] <= '0;
           fetch_addr[r] <= ring_cfg[r].desc_base;
         end else begin
-          fetch_offset[r] <= fetch_offset_now[r];
           fetch_addr[r] <= fetch_addr_now[r];
         end
       end
