@@ -312,8 +312,7 @@ module tbm_packer_lane
   // read latency line
   logic        d1_valid_q;
   step_t       d1_op_q;
-  logic        d2_valid_q;
-  step_t       d2_op_q;
+  step_t       read_op;
   logic        d3_valid_q;
   logic        d3_read_q;
   logic        d3_ce_q;
@@ -1094,14 +1093,12 @@ module tbm_packer_lane
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       d1_valid_q <= 1'b0;
-      d2_valid_q <= 1'b0;
       d3_valid_q <= 1'b0;
       direct_last_q <= 1'b0;
     end else begin
       d1_valid_q <= step_issue;
       direct_last_q <= direct_take;
-      d2_valid_q <= d1_valid_q;
-      d3_valid_q <= d2_valid_q;
+      d3_valid_q <= d1_valid_q;
     end
   end
 
@@ -1109,34 +1106,35 @@ module tbm_packer_lane
   // first read stage, so that the loop outputs load no further register.
   always_ff @(posedge gclk) begin
     d1_op_q <= head_op;
-    d2_op_q <= direct_last_q ? queue_q[0] : d1_op_q;
   end
+
+  assign read_op = direct_last_q ? queue_q[0] : d1_op_q;
 
   // prepare masks and subheader positions
   always_ff @(posedge gclk) begin
-    d3_read_q <= d2_op_q.read;
-    d3_ce_q <= d2_op_q.ce;
-    d3_si_q <= d2_op_q.si;
-    d3_shift_a_q <= d2_op_q.data_a[4:0];
-    d3_shift_b_q <= d2_op_q.data_b[4:0];
+    d3_read_q <= read_op.read;
+    d3_ce_q <= read_op.ce;
+    d3_si_q <= read_op.si;
+    d3_shift_a_q <= read_op.data_a[4:0];
+    d3_shift_b_q <= read_op.data_b[4:0];
     for (int i = 0; i < 64; i++) begin
-      d3_mask_a_q[i] <= (7'(i) >= 7'(d2_op_q.data_a))
-                     && (7'(i) < 7'(d2_op_q.data_a) + 7'(d2_op_q.bytes_a));
-      d3_mask_b_q[i] <= (7'(i) >= 7'(d2_op_q.data_b))
-                     && (7'(i) < 7'(d2_op_q.data_b) + 7'(d2_op_q.bytes_b));
+      d3_mask_a_q[i] <= (7'(i) >= 7'(read_op.data_a))
+                     && (7'(i) < 7'(read_op.data_a) + 7'(read_op.bytes_a));
+      d3_mask_b_q[i] <= (7'(i) >= 7'(read_op.data_b))
+                     && (7'(i) < 7'(read_op.data_b) + 7'(read_op.bytes_b));
     end
     for (int i = 0; i < 32; i++) begin
-      d3_start_a_q[i] <= (5'(i) == d2_op_q.at_a);
+      d3_start_a_q[i] <= (5'(i) == read_op.at_a);
     end
     for (int i = 0; i < 48; i++) begin
-      d3_start_b_q[i] <= d2_op_q.head_b && (6'(i) == d2_op_q.at_b);
+      d3_start_b_q[i] <= read_op.head_b && (6'(i) == read_op.at_b);
     end
-    d3_enable_a_q <= {d2_op_q.head_a == 2'd3, d2_op_q.head_a >= 2'd2, d2_op_q.head_a >= 2'd1};
-    d3_header_a_q <= d2_op_q.header_a;
-    d3_header_b_q <= d2_op_q.header_b;
-    d3_emit_q <= d2_op_q.emit;
-    d3_last_q <= d2_op_q.last;
-    d3_first_q <= d2_op_q.first;
+    d3_enable_a_q <= {read_op.head_a == 2'd3, read_op.head_a >= 2'd2, read_op.head_a >= 2'd1};
+    d3_header_a_q <= read_op.header_a;
+    d3_header_b_q <= read_op.header_b;
+    d3_emit_q <= read_op.emit;
+    d3_last_q <= read_op.last;
+    d3_first_q <= read_op.first;
   end
 
   tbm_lane_shifter u_shifter (

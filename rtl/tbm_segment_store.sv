@@ -33,14 +33,13 @@ module tbm_segment_store
   logic [STORE_BANKS-1:0][LANE_BITS-1:0] rr_first;
   logic [STORE_BANKS-1:0][LANE_BITS-1:0] rr_next;
 
-  logic [STORE_BANKS-1:0]             bank_ce;
-  logic [STORE_BANKS-1:0]             bank_we;
-  logic [STORE_BANKS-1:0][5:0]        bank_row;
+  logic [STORE_BANKS-1:0]             write_pending;
+  logic [5:0]                         write_row;
   logic [255:0]                       write_data;
+  logic [STORE_BANKS-1:0]             bank_ce;
+  logic [STORE_BANKS-1:0][5:0]        bank_row;
   logic [STORE_BANKS-1:0][255:0]      bank_rdata;
 
-  logic [LANES-1:0]                   read_issued;
-  logic [LANES-1:0][3:0]              issued_bank;
   logic [LANES-1:0]                   read_active;
   logic [LANES-1:0][STORE_BANKS-1:0]  active_select;
   logic [LANES-1:0][255:0]            crossbar;
@@ -57,12 +56,34 @@ module tbm_segment_store
     end
   end
 
-  // collect requests per bank, the ingress write blocks its bank
+  // Register the ingress write once, with its data, and let it block its bank
+  // in the next cycle. A lane reads in its request cycle, so a read of a word
+  // that is still pending meets this block and waits for the write.
   always_comb begin
     for (int b = 0; b < STORE_BANKS; b++) begin
       bank_write[b] = wr_valid && (write_bank == 4'(b));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= '0;
+    end else begin
+      write_pending <= bank_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wr_valid) begin
+      write_row <= wr_addr[7:2];
+    end
+  end
+
+  // collect requests per bank
+  always_comb begin
+    for (int b = 0; b < STORE_BANKS; b++) begin
       for (int n = 0; n < LANES; n++) begin
-        bank_request[b][n] = rd_req[n] && (read_bank[n] == 4'(b)) && !bank_write[b];
+        bank_request[b][n] = rd_req[n] && (read_bank[n] == 4'(b)) && !write_pending[b];
       end
     end
   end
@@ -99,10 +120,12 @@ module tbm_segment_store
     end
   end
 
-  // select the winning row and the next round-robin start
+  // Select the winning row and the next round-robin start. Lane 0's row is
+  // the default, because the row does not matter without a read, and that
+  // keeps the row select on the SRAM pins one grant term deep per lane.
   always_comb begin
     for (int b = 0; b < STORE_BANKS; b++) begin
-      read_row[b] = '0;
+      read_row[b] = rd_addr[0][7:2];
       rr_next[b] = rr_first[b];
       for (int n = 0; n < LANES; n++) begin
         if (bank_grant[b][n]) begin
@@ -113,26 +136,20 @@ module tbm_segment_store
     end
   end
 
-  // bank control registers
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_ce <= '0;
-      bank_we <= '0;
-      rr_first <= '0;
-    end else begin
-      bank_ce <= bank_write | bank_read;
-      bank_we <= bank_write;
-      rr_first <= rr_next;
+  // The granted read drives its bank in the request cycle. The pending write
+  // comes from registers, so the lane's request only selects the read row.
+  always_comb begin
+    for (int b = 0; b < STORE_BANKS; b++) begin
+      bank_ce[b] = write_pending[b] || bank_read[b];
+      bank_row[b] = write_pending[b] ? write_row : read_row[b];
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < STORE_BANKS; b++) begin
-      if (bank_write[b]) begin
-        bank_row[b] <= wr_addr[7:2];
-      end else if (bank_read[b]) begin
-        bank_row[b] <= read_row[b];
-      end
+    if (!rst_n) begin
+      rr_first <= '0;
+    end else begin
+      rr_first <= rr_next;
     end
   end
 
@@ -153,7 +170,7 @@ module tbm_segment_store
     tbm_sram_64x256 u_bank (
       .clk   (clk),
       .ce    (bank_ce[i]),
-      .we    (bank_we[i]),
+      .we    (write_pending[i]),
       .addr  (bank_row[i]),
       .wdata (write_data),
       .rdata (bank_rdata[i])
@@ -163,21 +180,18 @@ module tbm_segment_store
   // track each lane's read up to the crossbar
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_issued <= '0;
       read_active <= '0;
       rd_valid <= '0;
     end else begin
-      read_issued <= rd_gnt;
-      read_active <= read_issued;
+      read_active <= rd_gnt;
       rd_valid <= read_active;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < LANES; n++) begin
-      issued_bank[n] <= read_bank[n];
       for (int b = 0; b < STORE_BANKS; b++) begin
-        active_select[n][b] <= (issued_bank[n] == 4'(b));
+        active_select[n][b] <= (read_bank[n] == 4'(b));
       end
     end
   end
