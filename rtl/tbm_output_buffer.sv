@@ -111,6 +111,19 @@ module tbm_output_buffer
   logic tail_load;
   logic out_load;
 
+  // output register and bypass
+  logic         out_valid;
+  logic [255:0] out_data;
+  logic [31:0]  out_keep;
+  logic [15:0]  out_user;
+  logic         out_last;
+  logic         pass;
+  logic [7:0]   held_words;
+  logic         in_through;
+  logic         in_stored;
+  logic         out_taken;
+  logic         in_taken;
+
   // output register sources
   logic out_free;
   logic take_pair;
@@ -195,25 +208,53 @@ module tbm_output_buffer
     .gclk        (clk_out)
   );
 
+  // Drive the encoder port straight from the lane's word while the buffer
+  // holds none, so that an empty buffer adds no cycle. The select is a
+  // register, which keeps a single mux between the lane and the port.
+  assign enc_tvalid = pass ? in_valid : out_valid;
+  assign enc_tdata = pass ? in_data : out_data;
+  assign enc_tkeep = pass ? in_keep : out_keep;
+  assign enc_tuser = pass ? in_user : out_user;
+  assign enc_tlast = pass ? in_last : out_last;
+
+  // A word that the encoder refuses in the bypass enters the output
+  // register and stays on the port from there. Every stored word leaves
+  // through the output register, so a count of the stored words tells when
+  // the bypass may open again.
+  assign in_through = pass && in_valid && enc_tready;
+  assign in_stored = in_valid && !in_through;
+  assign out_taken = out_valid && enc_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_words <= 8'd0;
+      pass <= 1'b1;
+    end else begin
+      held_words <= held_words + 8'(in_stored) - 8'(out_taken);
+      pass <= !in_stored && ((held_words == 8'd0) || ((held_words == 8'd1) && out_taken));
+    end
+  end
+
   // Pick the output word, oldest first. The source is chosen from registered
   // state and the late tready only enables the load.
   assign memory_empty = (committed == 8'd0) && !write_valid;
-  assign out_free = !enc_tvalid || enc_tready;
+  assign out_free = !out_valid || enc_tready;
   assign use_pair = (pair_count != 2'd0);
   assign use_gather = !use_pair && memory_empty && gather_valid;
   assign take_pair = out_free && use_pair;
   assign take_gather = out_free && use_gather;
-  assign take_input = out_free && !use_pair && memory_empty && !gather_valid && in_valid;
+  assign take_input = out_free && !use_pair && memory_empty && !gather_valid && in_valid && !in_through;
   assign out_load = take_pair || take_gather || take_input;
+  assign in_taken = take_input || in_through;
 
   // Word w lies in bank w mod 2 at row w / 2. The two words of a pair are
   // always in different banks, so a pair may start at an odd word and then
   // spans two rows. A last word without a partner is written alone.
   assign hold_gather = gather_valid && !take_gather;
-  assign form_pair = in_valid && !take_input && hold_gather;
-  assign form_lone = in_valid && !take_input && !hold_gather && in_last;
+  assign form_pair = in_valid && !in_taken && hold_gather;
+  assign form_lone = in_valid && !in_taken && !hold_gather && in_last;
   assign form_write = form_pair || form_lone;
-  assign gather_load = in_valid && !take_input && !hold_gather && !in_last;
+  assign gather_load = in_valid && !in_taken && !hold_gather && !in_last;
   assign even_load = form_pair || (form_lone && !assign_pointer[0]);
   assign odd_load = form_pair || (form_lone && assign_pointer[0]);
 
@@ -514,21 +555,21 @@ module tbm_output_buffer
   // output register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enc_tvalid <= 1'b0;
-      enc_tlast <= 1'b0;
+      out_valid <= 1'b0;
+      out_last <= 1'b0;
     end else begin
       if (out_load) begin
-        enc_tvalid <= 1'b1;
+        out_valid <= 1'b1;
       end else if (out_free) begin
-        enc_tvalid <= 1'b0;
+        out_valid <= 1'b0;
       end
       if (out_load) begin
         if (use_pair) begin
-          enc_tlast <= pair_last[0];
+          out_last <= pair_last[0];
         end else if (use_gather) begin
-          enc_tlast <= 1'b0;
+          out_last <= 1'b0;
         end else begin
-          enc_tlast <= in_last;
+          out_last <= in_last;
         end
       end
     end
@@ -536,28 +577,28 @@ module tbm_output_buffer
 
   always_ff @(posedge clk_out) begin
     if (use_pair) begin
-      enc_tdata <= pair_data[0];
-      enc_tuser <= pair_user[0];
+      out_data <= pair_data[0];
+      out_user <= pair_user[0];
     end else if (use_gather) begin
-      enc_tdata <= gather_data;
-      enc_tuser <= gather_user;
+      out_data <= gather_data;
+      out_user <= gather_user;
     end else begin
-      enc_tdata <= in_data;
-      enc_tuser <= in_user;
+      out_data <= in_data;
+      out_user <= in_user;
     end
   end
 
   // keep is reset so that it is never unknown while tvalid is low
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enc_tkeep <= '0;
+      out_keep <= '0;
     end else if (out_load) begin
       if (use_pair) begin
-        enc_tkeep <= pair_keep[0];
+        out_keep <= pair_keep[0];
       end else if (use_gather) begin
-        enc_tkeep <= '1;
+        out_keep <= '1;
       end else begin
-        enc_tkeep <= in_keep;
+        out_keep <= in_keep;
       end
     end
   end
