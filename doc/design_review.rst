@@ -79,7 +79,7 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        close in one step, and the first head word is requested when the plan
        arrives.
      - ``grant_latency_cycles`` in the workload run. Pairs on one channel give
-       14 cycles, but unpaired 1-byte PDUs still need 19 (see S4).
+       12 cycles, but eleven unpaired 1-byte PDUs still need 17 (see S4).
    * - R9
      - Below a hand-built trunk the tree builder does not balance gated against
        ungated branches (84 ps against 25 ps).
@@ -133,8 +133,11 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - One 1-byte PDU on each of seven channels and four on the eighth need nine
        loop steps, so the first word is out after 16 cycles.
      - high
-     - Open. Two cycles were taken out of the pipeline, so this case now needs
-       17 cycles and unpaired 1-byte PDUs 19. Closing it needs short heads' words
-       read ahead of the plan or two heads per step. The miss stands in
-       ``signoff/pending``.
+     - The first word now comes 6 + k cycles after the grant, since the
+       store's bank control register and the output buffer's bypass register
+       were removed. The workload run measures 15 cycles for this case and at
+       most 16 over every PDU size (commit 6000215). Eleven unpaired 1-byte
+       PDUs still need 17 cycles by the pipeline's count, and the workload run
+       does not stage them. Closing that needs a cycle out of the plan
+       hand-off and first pick, or two heads per step, and is open.
      - ``grant_latency_cycles`` in the workload run

@@ -279,10 +279,10 @@ Latency and throughput
 From the cycle in which a grant is accepted to the cycle in which the first word
 of its block is valid on ``encN_tvalid`` must take at most 16 cycles when nothing
 contends (the lane is idle, the buckets and rings are ready, and no other lane
-or ingress uses the lane's banks). The present design takes 8 + k cycles, where k
+or ingress uses the lane's banks). The present design takes 6 + k cycles, where k
 is the number of store words behind the first 32 bytes of the block. That meets
-the limit except for very short unpaired PDUs, which need up to 19 cycles. This
-miss is open.
+the limit except for eleven unpaired 1-byte PDUs ahead of the first word, which
+take 17 cycles. This miss is open.
 
 With PDUs of 32 bytes or more, the block packs one 32-byte ingress word per
 cycle. With PDUs of 1 to 30 bytes staged before the grants in the default ring

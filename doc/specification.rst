@@ -93,8 +93,9 @@ The crossbar still lets any lane read any bank, for other layouts.
 Each output buffer is used as one 64 x 512 memory. A gather register pairs the
 incoming words, and pair writes alternate with pair reads, so that one word per
 cycle moves each way on single-port banks. A block's odd last word is written
-alone. A bypass register serves an empty buffer. Using the two banks as even and
-odd words instead loses a word on a two-cycle encoder stall (design review R3).
+alone. An empty buffer passes the lane's word straight to the encoder port.
+Using the two banks as even and odd words instead loses a word on a two-cycle
+encoder stall (design review R3).
 
 Pipeline and latency
 --------------------
@@ -108,26 +109,41 @@ Cycle Step
 1     channels sorted by priority, round-1 quotas, buckets debited, plan register loaded
 2     plan taken by the lane
 3     first segment picked from the prefetched heads, CE subPDUs set up
-4     remaining-grant loop closes the step and requests its store word
-5     bank control register next to the bank
-6     SRAM read
-7     crossbar register at the lane's input
-8     byte rotation and merge into the lane's output register
-9     output buffer's bypass register drives ``encN_tvalid``
+4     remaining-grant loop closes the step, and its granted request addresses the bank
+5     SRAM read and crossbar into the register at the lane's input
+6     byte rotation and merge into the lane's output register
+7     lane's output register drives ``encN_tvalid`` through the output buffer's bypass
 ===== ===============================================================================
 
-A first word that one step fills is out in 9 cycles, and in general the first
-word is out 8 + k cycles after the grant, where k is the number of loop steps
+A first word that one step fills is out in 7 cycles, and in general the first
+word is out 6 + k cycles after the grant, where k is the number of loop steps
 that fill it. A lane reads one store word and pops one descriptor per cycle, so
 k is the number of store words behind the first 32 bytes. Pairs of PDUs of up to
 14 bytes for one ring and UE share a word and close in one step. One channel of
-1-byte pairs fills the word in 6 steps (14 cycles). The worst case is unpaired
-1-byte PDUs, whose 3-byte subPDUs need 11 steps (19 cycles), and seven 1-byte
-PDUs on seven channels with two pairs on the eighth need 9 (17 cycles). Both are
-over the 16-cycle limit. Meeting it for them needs the head words of short PDUs
-read while the lane waits for the plan, or two heads closed per step, and
-neither is built. The measured figure stands in the README and
-``signoff/pending``.
+1-byte pairs fills the word in 6 steps (12 cycles), and seven 1-byte PDUs on
+seven channels with two pairs on the eighth need 9 (15 cycles). The workload run
+measures at most 16 cycles over every PDU size, the most being fourteen 1-byte
+PDUs on random channels, of which one pair forms ahead of the first word.
+
+The worst case is eleven unpaired 1-byte PDUs, whose 3-byte subPDUs need 11
+steps, so their first word is out in 17 cycles, one over the 16-cycle limit. The
+workload run does not stage that case. Meeting the limit there needs one more
+cycle out of the plan hand-off and the first pick (cycles 2 and 3), or two heads
+closed per step, and neither is built.
+
+To meet this latency, the store and the output buffer leave out two registers.
+The store has no bank control register, so a granted lane request drives the SRAM's address and
+enables through the bank arbitration in its own cycle. Only the ingress write is
+registered, with its data, in the store channel. The pending write blocks its
+bank for the lanes' reads, so a read of a word that is still being written waits
+for it. The output buffer's bypass is a mux instead of a register. While the
+buffer holds no word, the encoder port shows the lane's output register through
+one mux whose select is a register. A word that the encoder refuses moves into
+the output buffer's own output register and stays on the port from there. Both
+paths now end at a fixed pin in the cycle in which they start. The SRAM inputs
+will lose the SRAM clock lead of about 40 ps once the clock tree is built, and
+the port paths must fit the lane's register, the mux and the port buffer into
+the 360 ps output budget.
 
 Remaining-grant loop
 --------------------
@@ -195,7 +211,7 @@ south band               whole width, y < 16   clock root, reset and scan ports
 prioritization column    1.1 to 17.8           bucket and configuration SRAMs, y 68 to 404
 prioritization channel   17.8 to 32.1          prioritization logic and ingress below it
 store column west        32.1 to 65.4          eight store banks (even numbers)
-store channel            65.4 to 93.1          write bus, bank control, crossbar
+store channel            65.4 to 93.1          write bus, bank arbitration, crossbar
 store column east        93.1 to 126.4         eight store banks (odd numbers)
 lane strip               126.4 to 168.7        lane 0 south, lane 1 north, descriptor banks
 output buffer column     168.7 to 202.0        each lane's two output buffer banks
