@@ -24,4 +24,6 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``09_pipelined_units``             placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
 ``10_scan_shift``                  placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
 ``11_placement_met``               placement    +9.4      0          -15.7     2,257 (est.) 7,930 (est.)  54,031 (67%)
+``12_latency_stages``, store only placement    -281      -3,753     -20.0     2,041 (est.) 8,258 (est.)  53,853 (67%)
+``12_latency_stages``              placement    -173      -61,319    -20.0     3,377 (est.) 8,678 (est.)  54,060 (67%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
