@@ -258,9 +258,12 @@ block_narrow_gaps
 # clock trunk's buffers find room there along the M6 trunk.
 create_blockage -soft -region [list $store_west $y0 $x1 [expr {$row0 - 0.5}]]
 
-# rows, taps and end caps
+# Rows, taps and end caps. Stop the rows short of each macro's side, because
+# their M1 and M2 rails would otherwise end on the macro's obstruction, closer
+# than the spacing rules allow.
+set row_halo 0.216
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 0 -halo_width_y 0
+  -halo_width_x $row_halo -halo_width_y $row_halo
 set_routing_layers -signal $signal_layers
 
 # Put each lane's stream on M6 in its own band of the east edge, over its output banks.
