@@ -572,6 +572,35 @@ class tbm_tests;
     env.regs.read(16'h0100 + 8 * LANES - 1, value);
     env.regs.read(16'h0200 + 8 * LANES - 1, value);
 
+    // a pair in every ring, returned by the sweep of a block too short for a subPDU
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < 8; c++) begin
+        void'(env.stage(60 + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 3 + c));
+        void'(env.stage(60 + lane, lane, c, tbm_pdu_factory::FORMAT_UM6, 14 - c, 1));
+      end
+    end
+    env.settle_ingress();
+    for (lane = 0; lane < LANES; lane++) begin
+      env.grant(60 + lane, lane, 2);
+    end
+    env.wait_quiet();
+
+    // every ring filled to its size after that sweep, so the next PDU is dropped
+    for (lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < 8; c++) begin
+        fill = env.model.rings[lane * 8 + c].word_size / 4 + 1;
+        for (int i = 0; i < fill; i++) begin
+          env.ingress.push(env.factory.make(62 + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 97 + (7 * i + c) % 32), 0, 1);
+        end
+      end
+    end
+    env.settle_ingress();
+    env.regs.read(16'h0004, value);
+    for (lane = 0; lane < LANES; lane++) begin
+      env.grant(62 + lane, lane, 2);
+    end
+    env.wait_quiet();
+
     // lanes out of range and a disabled lane
     env.ingress.push(env.factory.make(60, LANES, 2, tbm_pdu_factory::FORMAT_TM, 40), 0, 1);
     env.ingress.push(env.factory.make(60, 5, 2, tbm_pdu_factory::FORMAT_TM, 40), 0, 1);
@@ -639,6 +668,7 @@ class tbm_tests;
     int prio[8];
     int value;
     int lane;
+    longint refilled;
     int sizes[$];
     bring_up(60, 6);
 
@@ -646,12 +676,28 @@ class tbm_tests;
     prio = '{0, 1, 2, 3, 4, 5, 6, 7};
     env.configure_ue(50, prio, 100, 1000);
     env.set_bucket(50, 2, -250);
+
+    // negative buckets below a depth under the rate: far ones keep counting, near ones land on the depth
+    env.configure_ue(49, prio, 100, 50);
+    for (int c = 0; c < 8; c++) begin
+      env.set_bucket(49, c, c % 2 ? -10 - 4 * c : 32'hDFFF_FFF6 - 4 * c);
+    end
     env.regs.write(16'h0003, 400);
     ctx.core_cycles(1300);
     env.regs.write(16'h0003, 0);
     env.regs.read_expect_any(16'h2000 + 8 * 50 + 2, value);
     ctx.check(value >= -250 + 100 && value <= -250 + 500 && (value + 250) % 100 == 0,
               $sformatf("bucket after about three slots is %0d", value));
+    for (int c = 0; c < 8; c++) begin
+      env.regs.read_expect_any(16'h2000 + 8 * 49 + c, value);
+      if (c % 2) begin
+        ctx.check(value == 50, $sformatf("bucket of -%0d with rate 100 and depth 50 refilled to %0d", 10 + 4 * c, value));
+      end else begin
+        refilled = longint'(value) - longint'(32'shDFFF_FFF6 - 4 * c);
+        ctx.check(refilled >= 100 && refilled <= 500 && refilled % 100 == 0,
+                  $sformatf("bucket 0x%08h gained %0d after about three slots of rate 100", 32'hDFFF_FFF6 - 4 * c, refilled));
+      end
+    end
     env.regs.write(16'h0003, 300);
     ctx.core_cycles(6000);
     env.regs.write(16'h0003, 0);
@@ -763,6 +809,8 @@ class tbm_tests;
     int lane;
     int ue;
     int left;
+    int value;
+    int equal_prio[8] = '{5, 5, 5, 5, 5, 5, 5, 5};
     bring_up(60, 4);
     formats = '{0, 1, 2, 2, 2, 3, 3, 3, 4, 4, 4, 4, 5, 5, 6};
     si      = '{0, 0, 1, 2, 3, 1, 2, 3, 0, 1, 2, 3, 0, 2, 0};
@@ -811,6 +859,38 @@ class tbm_tests;
       env.wait_ue_settled(101);
       env.grant(101, 1, 14 + 12);
       env.wait_quiet();
+    end
+
+    // a pair whose first PDU uses up the quota on every channel: the second
+    // waits for round 2 and is sent, or does not fit and is returned, after
+    // one or two PDUs of another channel
+    for (lane = 0; lane < LANES; lane++) begin
+      env.configure_ue(104 + lane, equal_prio);
+    end
+    for (int extra = 0; extra < 2; extra++) begin
+      for (int c = 0; c < 8; c++) begin
+        for (lane = 0; lane < LANES; lane++) begin
+          ue = 104 + lane;
+          env.set_bucket(ue, c, 6);
+          env.set_bucket(ue, (c + 3) % 8, 40);
+          void'(env.stage(ue, lane, c, tbm_pdu_factory::FORMAT_TM, 10));
+          void'(env.stage(ue, lane, c, tbm_pdu_factory::FORMAT_AMD12, 12));
+          void'(env.stage(ue, lane, (c + 3) % 8, tbm_pdu_factory::FORMAT_AMD12, 30));
+          if (extra) begin
+            void'(env.stage(ue, lane, (c + 3) % 8, tbm_pdu_factory::FORMAT_UM12, 20, 3));
+          end
+        end
+        env.settle_ingress();
+        for (lane = 0; lane < LANES; lane++) begin
+          env.wait_ue_settled(104 + lane);
+          env.grant(104 + lane, lane, 12 + 32 + 22 * extra + ((c + lane + extra) % 2 ? 14 + 5 : 10));
+        end
+        env.wait_quiet();
+      end
+    end
+    for (lane = 0; lane < LANES; lane++) begin
+      env.wait_ue_settled(104 + lane);
+      env.regs.read(16'h2000 + 8 * (104 + lane) + 7, value);
     end
 
     traffic.max_grant = 400;
