@@ -49,8 +49,8 @@ signoff_verdict() {
   esac
 }
 
-# lock, design and testbench
-step bench signoff_verdict run "$config" --only lock,design,bench --out build/signoff/ci-bench
+# lock, design, testbench, coverage and mutants
+step bench signoff_verdict run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 # reference model cases and the four-state check
 step model-cases make model-cases
