@@ -79,9 +79,10 @@ $(BUILD)/placed.odb: $(SUMS)/place.sum
 
 # clock tree
 $(SUMS)/cts.sum: FORCE $(BUILD)/placed.odb
-	$(call content_sum,$(BUILD)/placed.odb flow/cts.tcl flow/$(DESIGN_NAME)/clock.tcl $(FLOW_COMMON),$(PNR))
+	$(call content_sum,$(BUILD)/placed.odb flow/cts.tcl flow/$(DESIGN_NAME)/clock.tcl $(wildcard $(FLOW_HOOKS)/cts/*.tcl) $(FLOW_COMMON),$(PNR))
 
 $(BUILD)/cts.odb: $(SUMS)/cts.sum
+	@mkdir -p $(LOGS)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
 # routing
