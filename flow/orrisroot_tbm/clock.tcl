@@ -56,10 +56,13 @@ proc is_clock_gate {inst} {
 # Split a group of clock pins in halves across its longer side until each
 # part has at most the given count and span, so that no leaf tree grows deep.
 proc split_pins {iterms limit reach} {
+  if {[llength $iterms] < 2} {
+    return [expr {[llength $iterms] == 0 ? {} : [list $iterms]}]
+  }
   set xy [lmap iterm $iterms { pin_xy $iterm }]
   lassign [span [lmap p $xy { lindex $p 0 }]] x0 x1
   lassign [span [lmap p $xy { lindex $p 1 }]] y0 y1
-  if {[llength $iterms] <= $limit && max($x1 - $x0, $y1 - $y0) <= $reach || [llength $iterms] < 2} {
+  if {[llength $iterms] <= $limit && max($x1 - $x0, $y1 - $y0) <= $reach} {
     return [list $iterms]
   }
   set axis [expr {$x1 - $x0 > $y1 - $y0 ? 0 : 1}]
@@ -121,11 +124,14 @@ set spine_x [list \
   [expr {($west_x1 + $east_x0) / 2}] \
   [expr {($descriptor_x1 + $output_x0) / 2}]]
 set spine_names {prioritization store lane}
-set clock_band_height 100.0
+set clock_band_height 50.0
+set clock_repeater_pitch 100.0
 set spine_bounds [list [expr {($west_x0 + $west_x1) / 2}] [expr {($east_x0 + $east_x1) / 2}]]
 set bands [expr {max(1, round(($core_y1 - $core_y0) / $clock_band_height))}]
 set band_height [expr {($core_y1 - $core_y0) / $bands}]
-flow_log [format "spines at x %s, %d bands of %.1f um" [lmap x $spine_x { format %.2f $x }] $bands $band_height]
+set repeater_step [expr {max(1, round($clock_repeater_pitch / $band_height))}]
+flow_log [format "spines at x %s, %d bands of %.1f um, a repeater every %d bands" \
+  [lmap x $spine_x { format %.2f $x }] $bands $band_height $repeater_step]
 
 proc region_of {x y} {
   set spine 0
@@ -144,7 +150,6 @@ proc region_of {x y} {
 # that a gate whose registers spread over several regions gets a copy in each.
 set core_net [[$block findBTerm clk_core] getNet]
 set core_gates {}
-set macro_pins {}
 set region_sinks [dict create]
 foreach iterm [$core_net getITerms] {
   if {[$iterm isOutputSignal]} continue
@@ -158,7 +163,6 @@ foreach iterm [$core_net getITerms] {
       dict lappend region_sinks $region [list gated $load $inst]
     }
   } elseif {[[$inst getMaster] isBlock]} {
-    lappend macro_pins $iterm
     dict lappend region_sinks [region_of {*}[pin_xy $iterm]] [list macro $iterm {}]
   } else {
     dict lappend region_sinks [region_of {*}[pin_xy $iterm]] [list free $iterm {}]
@@ -181,15 +185,37 @@ set trunk_net [tree_net clock_trunk]
 set trunk_cells [list $root]
 set trunk_nets [list $trunk_net]
 
+# Create an always-enabled gate on a tap net and return its output net. Its
+# enable is tied high and its test enable low, as synthesis ties such a gate,
+# and dont_touch keeps repair from taking it out.
+proc always_gate {name xy tap_net} {
+  lassign $xy x y
+  set gate [tree_cell $::gate_master $name $x $y]
+  set high [tree_cell $::tie_high_master ${name}_enable $x $y]
+  set low [tree_cell $::tie_low_master ${name}_test $x $y]
+  set enable [odb::dbNet_create [db_block] ${name}_enable]
+  set test [odb::dbNet_create [db_block] ${name}_test]
+  [$high findITerm H] connect $enable
+  [$low findITerm L] connect $test
+  [$gate findITerm ENA] connect $enable
+  [$gate findITerm SE] connect $test
+  [$gate findITerm CLK] connect $tap_net
+  set gclk [tree_net ${name}_gclk]
+  [$gate findITerm GCLK] connect $gclk
+  lappend ::always_gates $gate $high $low
+  return $gclk
+}
+
 # Give each region a tap at its load centre, fed by its spine.
 set tap_nets {}
 set gated_nets {}
 set always_gates {}
+set sram_gates {}
 set taps 0
 set clones 0
 set gate_loads [dict create]
-set clock_gate_loads 300
-set clock_gate_reach 50.0
+set clock_gate_loads 150
+set clock_gate_reach 40.0
 foreach spine {0 1 2} {
   set x [lindex $spine_x $spine]
   set name [lindex $spine_names $spine]
@@ -201,10 +227,10 @@ foreach spine {0 1 2} {
   }
   if {$top < 0} continue
 
-  # repeaters up the spine, one at the foot of each band
+  # repeaters up the spine, at the foot of every few bands
   set feed $trunk_net
   set spine_nets {}
-  for {set band 0} {$band <= $top} {incr band} {
+  for {set band 0} {$band <= $top} {incr band $repeater_step} {
     set y [expr {$band == 0 ? $trunk_y : $core_y0 + $band * $band_height}]
     set repeater [tree_cell $trunk_master clock_spine_${name}_$band $x $y]
     [$repeater findITerm A] connect $feed
@@ -221,7 +247,7 @@ foreach spine {0 1 2} {
     set sinks [dict get $region_sinks $region]
     set ys [lmap sink $sinks { lindex [pin_xy [lindex $sink 1]] 1 }]
     set tap [tree_cell $trunk_master clock_tap_${name}_$band $x [median $ys]]
-    [$tap findITerm A] connect [lindex $spine_nets $band]
+    [$tap findITerm A] connect [lindex $spine_nets [expr {$band / $repeater_step}]]
     set tap_net [tree_net clock_tap_${name}_$band]
     [$tap findITerm Y] connect $tap_net
     lappend trunk_cells $tap
@@ -232,12 +258,15 @@ foreach spine {0 1 2} {
     # with the enable and test enable of the original.
     set by_gate [dict create]
     set free {}
+    set macros {}
     foreach sink $sinks {
       lassign $sink kind iterm gate
       if {$kind eq "gated"} {
         dict lappend by_gate [$gate getName] $iterm
       } elseif {$kind eq "free"} {
         lappend free $iterm
+      } else {
+        lappend macros $iterm
       }
     }
     dict for {gate_name loads} $by_gate {
@@ -260,32 +289,24 @@ foreach spine {0 1 2} {
       }
     }
 
-    # Head the region's ungated registers with an always-enabled
-    # gate of the same cell, so that every leaf tree has one gate level. Its
-    # enable is tied high and its test enable low, as synthesis ties such a
-    # gate, and dont_touch keeps repair from taking it out.
+    # Head the region's ungated registers with an always-enabled gate of the
+    # same cell, so that every leaf tree has one gate level.
     set part 0
     foreach group [split_pins $free $clock_gate_loads $clock_gate_reach] {
-      lassign [centre $group] cx cy
-      set gate_name clock_gate_free_${name}_${band}_$part
-      set gate [tree_cell $gate_master $gate_name $cx $cy]
-      set high [tree_cell $tie_high_master ${gate_name}_enable $cx $cy]
-      set low [tree_cell $tie_low_master ${gate_name}_test $cx $cy]
-      set enable [odb::dbNet_create $block ${gate_name}_enable]
-      set test [odb::dbNet_create $block ${gate_name}_test]
-      [$high findITerm H] connect $enable
-      [$low findITerm L] connect $test
-      [$gate findITerm ENA] connect $enable
-      [$gate findITerm SE] connect $test
-      [$gate findITerm CLK] connect $tap_net
-      set gclk [tree_net ${gate_name}_gclk]
-      [$gate findITerm GCLK] connect $gclk
+      set gclk [always_gate clock_gate_free_${name}_${band}_$part [centre $group] $tap_net]
       foreach iterm $group {
         $iterm connect $gclk
       }
       lappend gated_nets $gclk
-      lappend always_gates $gate $high $low
-      dict set gate_loads $gate $group
+      dict set gate_loads [[$gclk getFirstOutput] getInst] $group
+      incr part
+    }
+
+    # Give each SRAM a gate of its own beside its clock pin.
+    foreach iterm $macros {
+      set gclk [always_gate clock_gate_sram_${name}_${band}_$part [pin_xy $iterm] $tap_net]
+      $iterm connect $gclk
+      lappend sram_gates [[$gclk getFirstOutput] getInst] $iterm
       incr part
     }
   }
@@ -332,6 +353,7 @@ lappend trunk_cells $reg_root
 detailed_placement
 
 set clock_delay_buffer BUFx2_ASAP7_75t_L
+set sram_lead 40.0
 
 # Build the leaf trees below the taps and the register clock's tree.
 set leaf_nets [concat $tap_nets $gated_nets [list $reg_tree]]
@@ -340,7 +362,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # Balance the leaf trees to the latest one. Each gate whose registers are
 # reached early gets delay buffers ahead of its clock pin, because the builder
-# balances each listed net alone and not the trees against each other.
+# balances each listed net alone and not the trees against each other. The
+# SRAMs' gates are balanced to lead the registers' mean arrival by one leaf
+# buffer's delay.
 proc pin_of {iterm} {
   return [get_pins "[inst_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
 }
@@ -372,9 +396,17 @@ for {set pass 0} {$pass < 3} {incr pass} {
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
   flow_log [format "leaf trees reached from %.1f to %.1f ps" $earliest $latest]
-  set added 0
+  set targets [dict create]
   dict for {gate arrival} $arrivals {
-    set count [expr {int(($latest - $arrival) / $delay_step + 0.5)}]
+    dict set targets $gate [list $arrival $latest]
+  }
+  foreach {gate iterm} $sram_gates {
+    dict set targets $gate [list [get_property [pin_of $iterm] arrival_max_rise] [expr {$latest - $sram_lead}]]
+  }
+  set added 0
+  dict for {gate target} $targets {
+    lassign $target arrival aim
+    set count [expr {int(($aim - $arrival) / $delay_step + 0.5)}]
     set clock_pin [pin_of [$gate findITerm CLK]]
     lassign [centre [list [$gate findITerm CLK]]] x y
     for {set i 0} {$i < $count} {incr i} {
@@ -391,50 +423,5 @@ flow_log "added $delays delay buffers ahead of the gates"
 # Keep the trunk and the always-enabled gates through repair.
 set_dont_touch [get_cells [lmap inst [concat $trunk_cells $always_gates] { $inst getName }]]
 
-# Hang each SRAM one level above the register leaves, on the input net of the
-# nearest leaf buffer of an always-enabled gate's tree, so that it is clocked
-# one buffer ahead of the registers. The SRAMs stay out of the builder's trees,
-# which would otherwise balance their internal clock delay.
-proc is_tree_buffer {inst} {
-  return [expr {[[$inst getMaster] getName] in [concat $::clock_buffers [list $::clock_root_buffer]]}]
-}
-
-set leaves {}
-foreach {gate high low} $always_gates {
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || ![is_tree_buffer [$iterm getInst]]} continue
-      set output [[[$iterm getInst] findITerm Y] getNet]
-      lappend nets $output
-      foreach load [$output getITerms] {
-        if {![$load isOutputSignal] && ![is_tree_buffer [$load getInst]]} {
-          lappend leaves [concat [pin_xy $iterm] [list $net]]
-          break
-        }
-      }
-    }
-  }
-}
-foreach iterm $macro_pins {
-  lassign [pin_xy $iterm] x y
-  set nearest ""
-  set best 1e9
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $net
-    }
-  }
-  if {$nearest eq ""} {
-    flow_fail "no leaf buffer of an always-enabled tree for [inst_name [$iterm getInst]]"
-  }
-  $iterm connect $nearest
-}
-flow_log "hung [llength $macro_pins] SRAM clock pins above [llength $leaves] register leaves"
 repair_clock_nets
 detailed_placement
