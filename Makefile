@@ -28,7 +28,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts route final early check-floorplan scan-shift images ci clean FORCE
+.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final early check-floorplan scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -84,6 +84,17 @@ $(SUMS)/cts.sum: FORCE $(BUILD)/placed.odb
 $(BUILD)/cts.odb: $(SUMS)/cts.sum
 	@mkdir -p $(LOGS)
 	$(PNR) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+# Measure skew, insertion and the SRAM lead of the built tree at every corner
+# and mode, and fail over a limit. CHECK_DB checks another database.
+CHECK_CORNERS := SS TT FF
+CHECK_MODES := func shift
+check-clock: $(BUILD)/cts.odb
+	@mkdir -p $(LOGS)
+	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
+	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PNR) flow/check_clock.tcl > $(LOGS)/check_clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep '^flow: ' $(LOGS)/check_clock_$${mode}_$${corner}.log | grep -v 'flow: found\|flow: hook'; \
+	done; done; exit $$status
 
 # routing
 $(SUMS)/route.sum: FORCE $(BUILD)/cts.odb
