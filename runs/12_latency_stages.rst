@@ -83,4 +83,4 @@ clock tree, hold at FF and routing were not run on these placements.
 
 These two placements were made with the flow of commit 5815ace, which buffered
 the ports and repaired once. ``11_placement_met`` changed both, and the next
-placement of the whole RTL is ``13_latency_in_placed``.
+placement of the whole RTL is ``14_whole_rtl_placed``.
