@@ -26,7 +26,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``11_placement_met``               placement    +9.4      0          -15.7     2,257 (est.) 7,930 (est.)  54,031 (67%)
 ``12_latency_stages``, store only placement    -281      -3,753     -20.0     2,041 (est.) 8,258 (est.)  53,853 (67%)
 ``12_latency_stages``              placement    -173      -61,319    -20.0     3,377 (est.) 8,678 (est.)  54,060 (67%)
-``14_whole_rtl_placed``            placement    +5.6      0          -18.2     2,436 (est.) 6,613 (est.)  54,260 (67%)
 ``13_clock_trunk_and_spines``      clock tree   -329      -201,403   -16.5     not routed   not routed    56,730 (70%)
 ``13_clock_trunk_and_spines``      global route -376      -544,536   -43.4     none         not routed    56,730 (70%)
+``14_whole_rtl_placed``            placement    +5.6      0          -18.2     2,436 (est.) 6,613 (est.)  54,260 (67%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
