@@ -7,10 +7,17 @@ read_stage routed
 set ::clock_tree_built 1
 read_constraints
 
-filler_placement $filler_cells
+# Fill the rows with plain fillers. Decap cells carry M1 shapes that can break
+# spacing to wires routed before them, so they stay out after routing.
+filler_placement [lsearch -all -inline $filler_cells FILLER*]
 global_connect
 check_placement -verbose
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-report_stage final
+# Save ahead of extraction, which drops the router's patches
 save_stage final
+
+# Extract and time at the slow corner
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/final.spef
+read_spef $results_dir/final.spef
+report_stage final

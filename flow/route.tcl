@@ -7,14 +7,66 @@ read_stage cts
 set ::clock_tree_built 1
 read_constraints
 
-global_route -congestion_report_file $reports_dir/route_congestion.rpt
+# Route globally on the signal layers
+lassign [split $signal_layers -] bottom_layer top_layer
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set congestion_report [file normalize $reports_dir/route_congestion.rpt]
+file delete -force $congestion_report
+global_route -congestion_report_file $congestion_report
+
+# Stop on a congestion report, since the router writes one only for overflow
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  flow_fail "global route left overflow, see $congestion_report"
+}
+flow_log "global route without overflow"
+
+# Repair on global-route parasitics
 estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
 
-detailed_route -output_drc $reports_dir/route_drc.rpt
-report_stage route
+# Legalize and route the moved nets again
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  flow_fail "incremental global route left overflow, see $congestion_report"
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+report_stage global_route
+
+# Route in detail
+set drc_report [file normalize $reports_dir/route_drc.rpt]
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+
+# Count the router's violations and the nets left without wire
+if {![file exists $drc_report]} {
+  flow_fail "the router wrote no violation report"
+}
+set violations 0
+set in [open $drc_report]
+foreach line [split [read $in] \n] {
+  if {[string match "violation type:*" [string trimleft $line]]} {
+    incr violations
+  }
+}
+close $in
+set unrouted 0
+foreach net [[db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+    flow_log "unrouted net [$net getName]"
+  }
+}
+flow_log "router violations $violations, unrouted nets $unrouted"
+
+# Time the routed design on the final stage's extraction, not here
 save_stage routed
+
+if {$violations > 0 || $unrouted > 0} {
+  flow_fail "routing left $violations violations and $unrouted unrouted nets"
+}
