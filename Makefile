@@ -28,7 +28,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final early check-floorplan scan-shift images ci clean FORCE
+.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final gds views signoff early check-floorplan scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -110,6 +110,47 @@ $(SUMS)/final.sum: FORCE $(BUILD)/routed.odb
 $(BUILD)/final.odb: $(SUMS)/final.sum
 	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb ;
+
+# GDS of the final database, with the cells' layouts merged in and the SRAMs
+# left as black boxes, since the kit draws none
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(BUILD)/final.gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_NAME) --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box '^fakeram' \
+		$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach file,$(GDS_CELLS),--gds $(file)) 2>&1 | tee $(LOGS)/gds.log
+
+# hand-off views: GDS, abstract, netlist, constraints by mode, and Liberty and
+# SPEF by corner, each corner in a session of its own
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES := func shift
+
+views: $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+
+$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/final.odb flow/abstract.tcl
+	MODE=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME)_func.sdc ;
+
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl
+	CORNER=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+
+$(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS)/$(DESIGN_NAME)_%.lib ;
+
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/placed.def openroad -exit flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -157,6 +198,20 @@ four-state:
 	printf '%s\n' $(RTL_FILES) $(sort $(wildcard $(CURDIR)/tb/models/*.sv)) $(CURDIR)/tb/tbm_xcheck_tb.sv > $(CHECKS)/four_state.f
 	$(FOUR_STATE_SIM) -f $(CHECKS)/four_state.f --top tbm_xcheck_tb 2>&1 | tee $(CHECKS)/four_state.log
 	grep -q '^XCHECK PASS' $(CHECKS)/four_state.log
+
+# Rebuild from a clean build folder to GDS and the views, then run sign-off
+# and the project's own checks. Every check runs, and the target fails if any
+# of them fails.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+signoff:
+	$(MAKE) clean
+	$(MAKE) views
+	@status=0; \
+	for check in check-floorplan four-state model-cases eqcheck; do \
+		$(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)
