@@ -179,7 +179,8 @@ ci:
 $(BUILD)/placed.v: $(BUILD)/placed.odb ;
 
 # Prove the placed netlist equal to the RTL.
-eqcheck: $(BUILD)/placed.v
+EQ_NETLIST ?= $(BUILD)/placed.v
+eqcheck: $(EQ_NETLIST)
 	@mkdir -p $(LOGS)
 	$(EQCHECK) $< $(EQCHECK_STAGES) $(EQCHECK_WORK) 2>&1 | tee $(LOGS)/eqcheck.log
 
@@ -207,9 +208,12 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	@status=0; \
-	for check in check-floorplan four-state model-cases eqcheck; do \
+	for check in check-floorplan four-state model-cases; do \
 		$(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
+	$(MAKE) check-clock CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || { echo "signoff: check-clock FAILED"; status=1; }; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || { echo "signoff: scan-shift FAILED"; status=1; }; \
+	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/final.v || { echo "signoff: eqcheck FAILED"; status=1; }; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	exit $$status
 

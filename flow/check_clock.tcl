@@ -26,8 +26,15 @@ read_sdc constraints/$mode.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-flow_log "read $db_file, mode $mode, corner $corner"
+
+# Read the routed design's extraction where one is given, else estimate.
+set spef_file [flow_env CHECK_SPEF none]
+if {$spef_file ne "none"} {
+  read_spef $spef_file
+} else {
+  estimate_parasitics -placement
+}
+flow_log "read $db_file, mode $mode, corner $corner, parasitics [expr {$spef_file eq {none} ? {estimated} : $spef_file}]"
 
 proc is_macro_pin {pin} {
   set inst [[db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
