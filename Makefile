@@ -79,7 +79,7 @@ $(BUILD)/placed.odb: $(SUMS)/place.sum
 
 # clock tree
 $(SUMS)/cts.sum: FORCE $(BUILD)/placed.odb
-	$(call content_sum,$(BUILD)/placed.odb flow/cts.tcl flow/$(DESIGN_NAME)/clock.tcl $(wildcard $(FLOW_HOOKS)/cts/*.tcl) $(FLOW_COMMON),$(PNR))
+	$(call content_sum,$(BUILD)/placed.odb flow/cts.tcl flow/scan_order.tcl flow/$(DESIGN_NAME)/clock.tcl $(wildcard $(FLOW_HOOKS)/cts/*.tcl) $(FLOW_COMMON),$(PNR))
 
 $(BUILD)/cts.odb: $(SUMS)/cts.sum
 	@mkdir -p $(LOGS)
@@ -212,7 +212,7 @@ signoff:
 		$(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	$(MAKE) check-clock CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || { echo "signoff: check-clock FAILED"; status=1; }; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v || { echo "signoff: scan-shift FAILED"; status=1; }; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAIN_LIST=$(BUILD)/scan_chains_cts.txt || { echo "signoff: scan-shift FAILED"; status=1; }; \
 	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/final.v || { echo "signoff: eqcheck FAILED"; status=1; }; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	exit $$status

@@ -3,8 +3,14 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 
+source flow/scan.tcl
+source flow/scan_order.tcl
+
 read_stage placed
 source flow/$design/clock.tcl
+
+# Keep shift neighbours on one leaf of the tree, before hold repair.
+reorder_scan_chains
 
 # Read the constraints again behind the tree, so that the port budgets count
 # from the registers' mean clock arrival.
