@@ -33,7 +33,7 @@ step() {
 # A step that depends on the placement fails without running when there is none.
 skip() {
   failed=$((failed + 1))
-  echo "ci: $1 FAILED: not run, because the placement failed"
+  echo "ci: $1 FAILED: not run, because a stage before it failed"
 }
 
 # Pass a sign-off run by its verdict. OPEN and PARTIAL pass, FAIL and ERROR fail.
@@ -64,35 +64,71 @@ if [ $placed -eq 1 ]; then
   step check-floorplan make check-floorplan
   step scan-shift make scan-shift
   step early make early EARLY_OUT=build/signoff/ci-early
-  step eqcheck make eqcheck
 else
   skip check-floorplan
   skip scan-shift
   skip early
-  skip eqcheck
 fi
 
-# Negative slack after placement passes only while signoff/pending lists it.
-placed_slack() {
-  local report=build/$design/reports/place.rpt
-  local wns
-  wns=$(awk '/^wns max/ {print $3}' "$report")
-  if [ -z "$wns" ]; then
-    echo "ci: no wns line in $report"
-    return 1
-  fi
-  echo "ci: placed WNS at SS $wns ps"
-  if awk -v wns="$wns" 'BEGIN {exit !(wns < 0)}'; then
-    grep -q '^place_setup ' signoff/pending || { echo "ci: negative slack that signoff/pending does not list"; return 1; }
-    echo "ci: negative slack listed in signoff/pending: $(grep '^place_setup ' signoff/pending)"
+# Negative slack passes only while signoff/pending lists it under the key.
+listed_slack() {
+  local key=$1 what=$2 value=$3
+  echo "ci: $what $value ps"
+  if awk -v value="$value" 'BEGIN {exit !(value < 0)}'; then
+    grep -q "^$key " signoff/pending || { echo "ci: negative slack that signoff/pending does not list under $key"; return 1; }
+    echo "ci: listed in signoff/pending: $(grep "^$key " signoff/pending)"
   fi
   return 0
+}
+
+# Read one figure of a stage report, failing when the line is missing.
+report_figure() {
+  local report=$1 pattern=$2 field=$3 value
+  value=$(awk -v pattern="$pattern" -v field="$field" '$0 ~ pattern {print $field; exit}' "$report" 2>/dev/null)
+  if [ -z "$value" ]; then
+    echo "ci: no line '$pattern' in $report" >&2
+    return 1
+  fi
+  echo "$value"
+}
+
+placed_slack() {
+  local wns
+  wns=$(report_figure build/$design/reports/place.rpt '^wns max' 3) || return 1
+  listed_slack place_setup "placed WNS at SS" "$wns"
+}
+
+final_slack() {
+  local report=build/$design/reports/final.rpt wns hold status=0
+  wns=$(report_figure "$report" '^wns max' 3) || return 1
+  hold=$(report_figure "$report" '^worst slack min' 4) || return 1
+  listed_slack route_setup "routed WNS at SS" "$wns" || status=1
+  listed_slack route_hold "routed worst hold at SS" "$hold" || status=1
+  return $status
 }
 
 if [ $placed -eq 1 ]; then
   step placed-slack placed_slack
 else
   skip placed-slack
+fi
+
+# clock tree, routing and the final database; the router stage fails on a
+# violation or an unrouted net
+routed=0
+if [ $placed -eq 1 ]; then
+  if step route make final; then
+    routed=1
+  fi
+else
+  skip route
+fi
+if [ $routed -eq 1 ]; then
+  step final-slack final_slack
+  step eqcheck make eqcheck EQ_NETLIST=build/$design/final.v
+else
+  skip final-slack
+  skip eqcheck
 fi
 
 echo "$passed passed, $failed failed"
