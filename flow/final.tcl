@@ -7,9 +7,16 @@ read_stage routed
 set ::clock_tree_built 1
 read_constraints
 
-# Fill the rows with plain fillers. Decap cells carry M1 shapes that can break
-# spacing to wires routed before them, so they stay out after routing.
-filler_placement [lsearch -all -inline $filler_cells FILLER*]
+# Fill the rows with plain fillers of every Vt, since a gap takes the implant of
+# its neighbours. Decap cells carry M1 shapes that can break spacing to wires
+# routed before them, so they stay out after routing.
+set fillers {}
+foreach cell [lsearch -all -inline $filler_cells FILLER*] {
+  foreach vt $vt_tags {
+    lappend fillers [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
