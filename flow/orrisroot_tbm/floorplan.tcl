@@ -61,6 +61,12 @@ lassign [master_size [lindex $stores 0]] bank_width bank_height
 lassign [master_size [lindex $prios 0]] prio_width prio_bank_height
 lassign [master_size [lindex $descriptors 0]] descriptor_width descriptor_height
 
+# Leave a gap between stacked macros. The pin nearest a macro's lower corner
+# sits 48 nm above its edge, and a wire to it broke M4 spacing to the
+# obstruction of an abutting macro below.
+set stack_gap 0.144
+set bank_pitch [expr {$bank_height + $stack_gap}]
+
 # Scale the prioritization channel and the lane strip to the core width; the
 # store channel keeps its width.
 set fixed [expr {$prio_width + 3 * $bank_width + $store_channel}]
@@ -70,7 +76,7 @@ set lane_gap [expr {$core_width - $fixed - $prio_gap}]
 if {$lane_gap < $descriptor_width + $min_channel} {
   flow_fail [format "lane strip %.2f um is too narrow" $lane_gap]
 }
-set north_band [expr {$core_height - $south_band - 8 * $bank_height}]
+set north_band [expr {$core_height - $south_band - 8 * $bank_height - 7 * $stack_gap}]
 # Rows run along the north band, so its height does not bound its taps, only
 # the room for the logic there.
 if {$north_band < $min_band} {
@@ -143,9 +149,9 @@ foreach inst $prios {
 if {[llength $buckets] != 2 || [llength $configs] != 2} {
   flow_fail "found [llength $buckets] bucket and [llength $configs] configuration banks, expected 2 and 2"
 }
-set y $y1
+set y [expr {$y1 + $stack_gap}]
 foreach inst [concat [by_name $buckets] [by_name $configs]] {
-  set y [expr {$y - $prio_bank_height}]
+  set y [expr {$y - $prio_bank_height - $stack_gap}]
   put_macro $inst $x0 $y MY
 }
 set prio_bottom $y
@@ -160,7 +166,7 @@ set east_banks {}
 foreach inst [by_index $stores $store_index] {
   set group [expr {$bank / 4}]
   set row [expr {2 * $group + ($bank % 4) / 2}]
-  set y [expr {$row0 + $row * $bank_height}]
+  set y [expr {$row0 + $row * $bank_pitch}]
   if {$bank % 2 == 0} {
     put_macro $inst $store_west $y MY
   } else {
@@ -172,7 +178,7 @@ foreach inst [by_index $stores $store_index] {
 
 # Abut each lane's descriptor bank on the east store column, centred in the
 # lane's band, pins east.
-set lane_height [expr {8 * $bank_height / $lanes}]
+set lane_height [expr {8 * $bank_pitch / $lanes}]
 set lane 0
 foreach inst [by_index $descriptors $descriptor_index] {
   set y [expr {$row0 + $lane * $lane_height + ($lane_height - $descriptor_height) / 2}]
@@ -194,7 +200,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   set pair [by_name [dict get $by_lane $lane]]
   foreach inst $pair half {0 1} {
-    put_macro_east $inst [expr {$row0 + $lane * $lane_height + ($lane_height / 2 - $bank_height) + $half * $bank_height}] R0
+    put_macro_east $inst [expr {$row0 + $lane * $lane_height + ($lane_height / 2 - $bank_height) + $half * $bank_pitch}] R0
   }
 }
 
