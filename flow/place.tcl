@@ -41,5 +41,5 @@ estimate_parasitics -placement
 report_stage place
 save_stage placed
 
-# Route a copy for the congestion map of the channels.
-check_routability -report_file $reports_dir/place_congestion.rpt
+# Estimate routing on a copy, for the congestion map of the channels.
+run_hook place/after_save
