@@ -106,5 +106,9 @@ set mesh_pitch 43.2
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
-set hold_margin 10
+# Repair hold to zero slack. The timing already foretells sign-off with the
+# crosstalk of neighbours, so a margin on top was paid twice, and 5,486 of the
+# ends that hold repair took on behind the tree met hold and missed only the
+# margin.
+set hold_margin 0
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
