@@ -219,17 +219,16 @@ module tbm_ingress
   end
 
   // Decode the ring on entry, which the stream's budget leaves room for, so
-  // that the lookups below select with single register bits. The decode
-  // reads the port itself, as the other port registers do, because the
-  // simulator orders a separate net after the gated clock's edge.
+  // that the lookups below select with single register bits. The decode is
+  // one shift, because sixteen compares leave synthesis a term of the port
+  // bits alone shared by all of them, and the simulator evaluates such a
+  // term only at start-up when the testbench drives the port from a class.
   always_ff @(posedge port_clk) begin
     port_data <= rlc_tdata;
     port_keep <= rlc_tkeep;
     port_user <= rlc_user_t'(rlc_tuser);
     port_last <= rlc_tlast;
-    for (int r = 0; r < RINGS; r++) begin
-      port_select[r] <= {rlc_tuser[9:8], rlc_tuser[13:11]} == 5'(r);
-    end
+    port_select <= RINGS'(1) << {rlc_tuser[9:8], rlc_tuser[13:11]};
   end
 
   // move the beat on
