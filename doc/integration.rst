@@ -62,6 +62,31 @@ shift order with its clock, and a chain of n flops inverts when n is odd.
 Hand-off views
 --------------
 
-The hand-off views (GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of
-each mode) and the late kit update are not built yet. The README lists what is
-closed and what is open.
+``make views`` builds the views from the final database into
+``build/orrisroot_tbm/views/``:
+
+================================ =============================================
+File                             Content
+================================ =============================================
+``orrisroot_tbm.gds``            layout, with the SRAMs as empty cells
+``orrisroot_tbm.lef``            abstract, every used layer blocked over the die
+``orrisroot_tbm.v``              final netlist
+``orrisroot_tbm_func.sdc``       functional constraints
+``orrisroot_tbm_shift.sdc``      scan shift constraints
+``orrisroot_tbm_CORNER.lib``     timing model at SS, TT and FF
+``orrisroot_tbm_CORNER.spef``    parasitics at SS, TT and FF
+================================ =============================================
+
+The kit draws no layout for its SRAMs, so their cells in the GDS are empty and
+named as the kit's macros. Merge your SRAM layouts into those cells before you
+stream the SoC.
+
+Each timing model is written in a session that loads only its corner, from the
+functional constraints without the port drivers, so that no arc carries the
+slow driver's delay. The port budgets in the SDC files are resolved against
+the built tree, with ``-reference_pin`` at the register nearest the mean clock
+arrival. The kit's extraction rules have one model, so the three SPEF files
+are equal.
+
+The late kit update is not built yet. The README lists what is closed and what
+is open.

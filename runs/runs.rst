@@ -29,4 +29,8 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``13_clock_trunk_and_spines``      clock tree   -329      -201,403   -16.5     not routed   not routed    56,730 (70%)
 ``13_clock_trunk_and_spines``      global route -376      -544,536   -43.4     none         not routed    56,730 (70%)
 ``14_whole_rtl_placed``            placement    +5.6      0          -18.2     2,436 (est.) 6,613 (est.)  54,260 (67%)
+``15_first_detailed_route``        placement    -229      -7,522     -19.6     3,551 (est.) 7,592 (est.)  54,286 (67%)
+``15_first_detailed_route``        clock tree   -168      -203,706   -23.8     not routed   not routed    55,847 (69%)
+``15_first_detailed_route``        global route -304      -865,980   +1.3      none         not routed    56,304 (70%)
+``15_first_detailed_route``        detail route not timed not timed  not timed none         19            56,304 (70%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
