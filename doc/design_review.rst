@@ -2,7 +2,9 @@ Orrisroot-TBM design review
 ===========================
 
 The plan was reviewed before design work against the requirements, and a
-second pass worked four more cases through it. Each row gives the failing case,
+second pass worked four more cases through it. The change that took two
+registers out of the grant latency (S4) was reviewed the same way, against the
+requirements, the plan and the specification, and gave S5 to S9. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. The ``tbm_tb`` runs are those of ``design.json``.
 
@@ -141,3 +143,49 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        does not stage them. Closing that needs a cycle out of the plan
        hand-off and first pick, or two heads per step, and is open.
      - ``grant_latency_cycles`` in the workload run
+   * - S5
+     - The store's SRAM address now comes from the lane's request register
+       through the bank decode and arbitration in one cycle, over up to about
+       450 um. Placement left it 56 ps of slack (``12_latency_stages``), and the
+       planned SRAM clock lead of 40 ps and the 27 ps margin for the late kit
+       update would take that below the margin.
+     - high
+     - Open. A one-hot bank vector registered beside the request would take
+       the compare off the path, or the store banks can be given a smaller
+       lead than the others. Neither is built.
+     - setup at the store SRAM pins after the clock tree and after routing
+   * - S6
+     - ``encN_tready`` now reaches the output buffer's stored-word count, its
+       bypass select and the enables of the gather and write registers' clock
+       gates. Placement left 12 ps on the count, under the 27 ps margin, and a
+       gate's clock pin leads its registers.
+     - medium
+     - Open. Precomputing the count for both values of ``tready``, so that the
+       port only selects, would restore the margin.
+     - setup from ``enc*_tready`` after the clock tree
+   * - S7
+     - One bypass select register drives 306 mux selects per lane before the
+       encoder port. Placement met only once the repair sized the muxes, and
+       the port budget of the block is 517 ps from the registers' mean clock
+       arrival, less the launching register's own skew.
+     - medium
+     - Open. Copies of the select register, one for each group of 32 port bits,
+       would shorten the select's buffer tree.
+     - output port slack after the clock tree and after routing
+   * - S8
+     - A refused word keeps ``encN_tvalid`` high until the first ``clk_core``
+       edge after ``rst_core_n`` falls, since reset acts on that edge. This
+       was so before the change as well.
+     - low
+     - The interface states that the ports are idle from the first clock edge
+       after each reset is asserted, and that a block cut by reset ends without
+       ``tlast``.
+     - ``doc/interface.rst``
+   * - S9
+     - While the bypass shows the lane's output register, ``enc_tuser`` is not
+       reset, so it is unknown after reset until the first word.
+     - low
+     - Open. Resetting the lane's 16 user bits would cost 16 flops a lane. The
+       four-state check passes, because ``tvalid``, ``tlast`` and ``tkeep`` are
+       known.
+     - four-state check

@@ -33,7 +33,10 @@ Reset of the core domain alone
    are lost. The memories keep their contents, but the bucket state is cleared
    row by row after the reset ends, one row per core cycle (256 cycles).
    ``grant_ready`` stays low until the clear has ended. ``rlc_tready``,
-   ``rlc_sts_valid`` and every ``encN_tvalid`` are low during the reset.
+   ``rlc_sts_valid`` and every ``encN_tvalid`` are low from the first
+   ``clk_core`` edge after ``rst_core_n`` is asserted until the reset ends,
+   because the reset acts on the clock. A block that the reset cuts short
+   ends without ``encN_tlast``.
    A register request that is pending on the register port is held (no
    ``reg_ack``) until the core domain is out of reset; a request to the bucket or
    channel configuration memories is held until the clear has ended.
