@@ -20,7 +20,8 @@ set core_x0 [to_um [$core_box xMin]]
 set core_y0 [to_um [$core_box yMin]]
 set core_y1 [to_um [$core_box yMax]]
 
-# Create a placed cell of the tree.
+# Create a placed cell of the tree. Cells and nets never share a name, since a
+# netlist reader takes them from one name space.
 proc tree_cell {master name x y} {
   set inst [odb::dbInst_create [db_block] $master $name]
   $inst setLocation [to_dbu $x] [to_dbu $y]
@@ -191,8 +192,8 @@ set trunk_nets [list $trunk_net]
 proc always_gate {name xy tap_net} {
   lassign $xy x y
   set gate [tree_cell $::gate_master $name $x $y]
-  set high [tree_cell $::tie_high_master ${name}_enable $x $y]
-  set low [tree_cell $::tie_low_master ${name}_test $x $y]
+  set high [tree_cell $::tie_high_master ${name}_tie_high $x $y]
+  set low [tree_cell $::tie_low_master ${name}_tie_low $x $y]
   set enable [odb::dbNet_create [db_block] ${name}_enable]
   set test [odb::dbNet_create [db_block] ${name}_test]
   [$high findITerm H] connect $enable
@@ -234,7 +235,7 @@ foreach spine {0 1 2} {
     set y [expr {$band == 0 ? $trunk_y : $core_y0 + $band * $band_height}]
     set repeater [tree_cell $trunk_master clock_spine_${name}_$band $x $y]
     [$repeater findITerm A] connect $feed
-    set feed [tree_net clock_spine_${name}_$band]
+    set feed [tree_net clock_spine_${name}_${band}_out]
     [$repeater findITerm Y] connect $feed
     lappend trunk_cells $repeater
     lappend trunk_nets $feed
@@ -248,7 +249,7 @@ foreach spine {0 1 2} {
     set ys [lmap sink $sinks { lindex [pin_xy [lindex $sink 1]] 1 }]
     set tap [tree_cell $trunk_master clock_tap_${name}_$band $x [median $ys]]
     [$tap findITerm A] connect [lindex $spine_nets [expr {$band / $repeater_step}]]
-    set tap_net [tree_net clock_tap_${name}_$band]
+    set tap_net [tree_net clock_tap_${name}_${band}_out]
     [$tap findITerm Y] connect $tap_net
     lappend trunk_cells $tap
     lappend tap_nets $tap_net
