@@ -13,6 +13,7 @@ class tbm_ingress_driver;
   int  beats_sent;
   int  packets_done;
   int  credit_waits;
+  int  hole_percent = 0;
   tbm_model_pkg::tbm_pdu current;
   tbm_model_pkg::tbm_pdu previous;
 
@@ -56,13 +57,18 @@ class tbm_ingress_driver;
   function void drive_beat(tbm_model_pkg::tbm_pdu pdu, int beat);
     int total = pdu.length();
     int last = (total + 31) / 32 - 1;
-    logic [255:0] data = 'x;
+    logic [255:0] data;
     logic [31:0] keep = '0;
     tbm_pkg::rlc_user_t user;
+
+    // Fill the null bytes with nonzero values, because the block must take
+    // only the bytes that TKEEP marks.
     for (int k = 0; k < 32; k++) begin
       if (beat * 32 + k < total) begin
         data[8*k +: 8] = pdu.data[beat * 32 + k];
         keep[k] = 1;
+      end else begin
+        data[8*k +: 8] = 8'h80 | 8'(k);
       end
     end
     user.ue = pdu.ue;
@@ -130,6 +136,15 @@ class tbm_ingress_driver;
             break;
           end
           beat++;
+
+          // drop tvalid inside the packet now and then
+          if (hole_percent > 0 && $urandom_range(0, 99) < hole_percent) begin
+            @(negedge ctx.vif.clk_core);
+            drive_idle();
+            repeat ($urandom_range(0, 2)) begin
+              @(negedge ctx.vif.clk_core);
+            end
+          end
         end
         @(negedge ctx.vif.clk_core);
       end

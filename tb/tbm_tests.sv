@@ -899,7 +899,7 @@ class tbm_tests;
     traffic.drain();
   endtask
 
-  // crossed bank groups, then two lanes in one group
+  // crossed bank groups, two lanes in one group, then wrapping rings
   task layout_test();
     int value;
     int rings = 8 * LANES;
@@ -926,11 +926,40 @@ class tbm_tests;
     traffic.max_length = 250;
     traffic.run(25);
     traffic.drain();
+
+    // small rings in the upper half of the store, two descriptors each
+    env.ctx.note("layout: rings wrap while they hold a PDU of another UE");
+    for (int r = 0; r < rings; r++) begin
+      env.regs.write(16'h0100 + r, (8 << 16) | (512 + 16 * r));
+      env.regs.write(16'h0200 + r, (2 << 16) | (32 * (r % 8)));
+    end
+    for (int r = 0; r < rings; r++) begin
+      wrap_ring(r / 8, r % 8, traffic.ues[0], traffic.ues[1]);
+    end
+  endtask
+
+  // Leave a PDU of a second UE at the ring head, so that the next PDU wraps
+  // past the end of both the word ring and the descriptor ring.
+  task wrap_ring(int lane, int channel, int first_ue, int second_ue);
+    void'(env.stage_random(first_ue, lane, channel, 70));
+    void'(env.stage_random(second_ue, lane, channel, 70));
+    env.settle_ingress();
+    env.wait_ue_settled(first_ue);
+    env.grant(first_ue, lane, 200);
+    env.wait_quiet();
+
+    // send the held PDU and the wrapped one
+    void'(env.stage_random(second_ue, lane, channel, 70));
+    env.settle_ingress();
+    env.wait_ue_settled(second_ue);
+    env.grant(second_ue, lane, 300);
+    env.wait_quiet();
   endtask
 
   // everything at random
   task random_test();
     bring_up(60, 10);
+    env.ingress.hole_percent = 10;
     foreach (traffic.ues[i]) begin
       for (int c = 0; c < 8; c++) begin
         if ($urandom_range(0, 1)) begin
