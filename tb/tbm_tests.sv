@@ -707,6 +707,14 @@ class tbm_tests;
       env.set_bucket(50, c, 0);
     end
 
+    // Clear the buckets of the UEs configured below, because the refill ran
+    // over their configuration rows before anything was written there.
+    for (int u = 51; u < 60; u++) begin
+      for (int c = 0; c < 8; c++) begin
+        env.set_bucket(u, c, 0);
+      end
+    end
+
     // round 1 within quotas, then round 2
     prio = '{3, 1, 2, 9, 9, 9, 9, 9};
     env.configure_ue(51, prio);
