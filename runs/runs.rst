@@ -33,4 +33,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``15_first_detailed_route``        clock tree   -168      -203,706   -23.8     not routed   not routed    55,847 (69%)
 ``15_first_detailed_route``        global route -304      -865,980   +1.3      none         not routed    56,304 (70%)
 ``15_first_detailed_route``        detail route not timed not timed  not timed none         19            56,304 (70%)
+``16_mutant_reader_mismatch``      bench        not timed not timed  not timed none         none          none
 ================================== ============ ========= ========== ========= ============ ============= ==================
