@@ -167,9 +167,11 @@ EARLY_OUT ?= build/signoff/$(DESIGN_NAME).early
 early: $(BUILD)/placed.odb
 	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def --out $(EARLY_OUT) 2>&1 | tee $(LOGS)/early.log
 
-# Draw the placement for runs/ and its congestion map under build/.
-images: $(BUILD)/placed.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/placed.def IMAGE_DIR=runs MAP_DIR=build openroad -exit flow/images.tcl 2>&1 | tee $(LOGS)/images.log
+# Draw a stage's layout (IMAGE_STAGE, the placement by default) for runs/ and
+# its congestion map under build/.
+IMAGE_STAGE ?= placed
+images: $(BUILD)/$(IMAGE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/$(IMAGE_STAGE).def IMAGE_DIR=runs MAP_DIR=build openroad -exit flow/images.tcl 2>&1 | tee $(LOGS)/images.log
 
 # Run the landing checks in order and count them.
 ci:
