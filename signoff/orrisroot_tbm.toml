@@ -2,10 +2,14 @@ include = "signoff/orrisroot_tbm.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's results folder; -D results=FOLDER judges another build
+[vars]
+results = "build/orrisroot_tbm"
+
 [files]
-synth = "build/orrisroot_tbm/synth.v"
-def = "build/orrisroot_tbm/final.def"
-gds = "build/orrisroot_tbm/final.gds"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/final.gds"
 
 [[mode]]
 name = "func"
