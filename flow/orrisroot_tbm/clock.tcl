@@ -21,7 +21,8 @@ set core_y0 [to_um [$core_box yMin]]
 set core_y1 [to_um [$core_box yMax]]
 
 # Create a placed cell of the tree. Cells and nets never share a name, since a
-# netlist reader takes them from one name space.
+# netlist reader takes them from one name space, so a net of the tree is named
+# after its driver with _out added.
 proc tree_cell {master name x y} {
   set inst [odb::dbInst_create [db_block] $master $name]
   $inst setLocation [to_dbu $x] [to_dbu $y]
@@ -30,7 +31,7 @@ proc tree_cell {master name x y} {
 }
 
 proc tree_net {name} {
-  set net [odb::dbNet_create [db_block] $name]
+  set net [odb::dbNet_create [db_block] ${name}_out]
   $net setSigType CLOCK
   return $net
 }
@@ -130,9 +131,8 @@ set clock_repeater_pitch 100.0
 set spine_bounds [list [expr {($west_x0 + $west_x1) / 2}] [expr {($east_x0 + $east_x1) / 2}]]
 set bands [expr {max(1, round(($core_y1 - $core_y0) / $clock_band_height))}]
 set band_height [expr {($core_y1 - $core_y0) / $bands}]
-set repeater_step [expr {max(1, round($clock_repeater_pitch / $band_height))}]
-flow_log [format "spines at x %s, %d bands of %.1f um, a repeater every %d bands" \
-  [lmap x $spine_x { format %.2f $x }] $bands $band_height $repeater_step]
+flow_log [format "spines at x %s, %d bands of %.1f um" \
+  [lmap x $spine_x { format %.2f $x }] $bands $band_height]
 
 proc region_of {x y} {
   set spine 0
@@ -207,52 +207,81 @@ proc always_gate {name xy tap_net} {
   return $gclk
 }
 
+# Feed a spine's taps through a binary tree of buffers that splits each group
+# at its middle, so that every tap is about the same wire length and number of
+# stages from the trunk and no tap needs delay to match the top of the spine.
+# One branch buffer drives all taps within the span. Returns the height and
+# the cell that take the group's feed.
+set clock_branch_span 200.0
+proc spine_branch {name x taps} {
+  if {[llength $taps] == 1} {
+    return [lindex $taps 0]
+  }
+  set ys [lsort -real [lmap tap $taps { lindex $tap 0 }]]
+  set low [lindex $ys 0]
+  set high [lindex $ys end]
+  set y [expr {($low + $high) / 2}]
+  set branch [tree_cell $::trunk_master clock_branch_${name}_[llength $::trunk_cells] $x $y]
+  set net [tree_net [$branch getName]]
+  [$branch findITerm Y] connect $net
+  lappend ::trunk_cells $branch
+  lappend ::trunk_nets $net
+  if {$high - $low <= $::clock_branch_span} {
+    set parts [list $taps]
+  } else {
+    set sorted [lsort -real -index 0 $taps]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  }
+  foreach part $parts {
+    if {[llength $part] == 1 || $parts eq [list $taps]} {
+      foreach tap $part {
+        [[lindex $tap 1] findITerm A] connect $net
+      }
+    } else {
+      [[lindex [spine_branch $name $x $part] 1] findITerm A] connect $net
+    }
+  }
+  return [list $y $branch]
+}
+
 # Give each region a tap at its load centre, fed by its spine.
-set tap_nets {}
 set gated_nets {}
 set always_gates {}
 set sram_gates {}
+set leaf_drivers [dict create]
+set leaf_taps [dict create]
+set tap_spines [dict create]
+set spine_bases [dict create]
 set taps 0
 set clones 0
 set gate_loads [dict create]
-set clock_gate_loads 150
-set clock_gate_reach 40.0
+set clock_gate_loads 30
+set clock_gate_reach 20.0
+set clock_leaf_loads 8
+set clock_leaf_reach 30.0
+set clock_leaf_buffer BUFx12_ASAP7_75t_L
+set clock_sram_buffer BUFx12_ASAP7_75t_L
+set sram_master [[ord::get_db] findMaster $clock_sram_buffer]
+set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
 foreach spine {0 1 2} {
   set x [lindex $spine_x $spine]
   set name [lindex $spine_names $spine]
-  set top -1
+  set spine_taps {}
+
   for {set band 0} {$band < $bands} {incr band} {
-    if {[dict exists $region_sinks [list $spine $band]]} {
-      set top $band
-    }
-  }
-  if {$top < 0} continue
-
-  # repeaters up the spine, at the foot of every few bands
-  set feed $trunk_net
-  set spine_nets {}
-  for {set band 0} {$band <= $top} {incr band $repeater_step} {
-    set y [expr {$band == 0 ? $trunk_y : $core_y0 + $band * $band_height}]
-    set repeater [tree_cell $trunk_master clock_spine_${name}_$band $x $y]
-    [$repeater findITerm A] connect $feed
-    set feed [tree_net clock_spine_${name}_${band}_out]
-    [$repeater findITerm Y] connect $feed
-    lappend trunk_cells $repeater
-    lappend trunk_nets $feed
-    lappend spine_nets $feed
-  }
-
-  for {set band 0} {$band <= $top} {incr band} {
     set region [list $spine $band]
     if {![dict exists $region_sinks $region]} continue
     set sinks [dict get $region_sinks $region]
     set ys [lmap sink $sinks { lindex [pin_xy [lindex $sink 1]] 1 }]
-    set tap [tree_cell $trunk_master clock_tap_${name}_$band $x [median $ys]]
-    [$tap findITerm A] connect [lindex $spine_nets [expr {$band / $repeater_step}]]
-    set tap_net [tree_net clock_tap_${name}_${band}_out]
+    set tap_y [median $ys]
+    set tap [tree_cell $trunk_master clock_tap_${name}_$band $x $tap_y]
+    set tap_net [tree_net clock_tap_${name}_$band]
     [$tap findITerm Y] connect $tap_net
     lappend trunk_cells $tap
-    lappend tap_nets $tap_net
+    lappend trunk_nets $tap_net
+    lappend spine_taps [list $tap_y $tap]
+    dict set tap_spines $tap $name
     incr taps
 
     # Copy each gate into the region, at the centre of its registers there,
@@ -260,6 +289,7 @@ foreach spine {0 1 2} {
     set by_gate [dict create]
     set free {}
     set macros {}
+    set gate_clocks {}
     foreach sink $sinks {
       lassign $sink kind iterm gate
       if {$kind eq "gated"} {
@@ -277,7 +307,7 @@ foreach spine {0 1 2} {
         set copy [tree_cell [$gate getMaster] ${gate_name}_tap_${name}_${band}_$part {*}[centre $group]]
         [$copy findITerm ENA] connect [[$gate findITerm ENA] getNet]
         [$copy findITerm SE] connect [[$gate findITerm SE] getNet]
-        [$copy findITerm CLK] connect $tap_net
+        lappend gate_clocks [$copy findITerm CLK]
         set gclk [tree_net [$copy getName]_gclk]
         [$copy findITerm GCLK] connect $gclk
         foreach iterm $group {
@@ -295,22 +325,66 @@ foreach spine {0 1 2} {
     set part 0
     foreach group [split_pins $free $clock_gate_loads $clock_gate_reach] {
       set gclk [always_gate clock_gate_free_${name}_${band}_$part [centre $group] $tap_net]
+      set gate [[$gclk getFirstOutput] getInst]
+      lappend gate_clocks [$gate findITerm CLK]
       foreach iterm $group {
         $iterm connect $gclk
       }
       lappend gated_nets $gclk
-      dict set gate_loads [[$gclk getFirstOutput] getInst] $group
+      dict set gate_loads $gate $group
       incr part
     }
 
-    # Give each SRAM a gate of its own beside its clock pin.
+    # Drive the gates' clock pins from leaf drivers placed among them, so that
+    # every gate is exactly one driver below its tap.
+    set part 0
+    foreach group [split_pins $gate_clocks $clock_leaf_loads $clock_leaf_reach] {
+      set driver [tree_cell $leaf_master clock_leaf_${name}_${band}_$part {*}[centre $group]]
+      [$driver findITerm A] connect $tap_net
+      set net [tree_net [$driver getName]]
+      [$driver findITerm Y] connect $net
+      foreach iterm $group {
+        move_pin $iterm $net
+      }
+      dict set leaf_drivers $driver [lmap iterm $group { $iterm getInst }]
+      dict set leaf_taps $driver $tap
+      lappend trunk_cells $driver
+      incr part
+    }
+
+    # Give each SRAM a gate of its own on the tap net, one stage above the
+    # registers' gates, and a strong buffer beside its clock pin.
     foreach iterm $macros {
       set gclk [always_gate clock_gate_sram_${name}_${band}_$part [pin_xy $iterm] $tap_net]
-      $iterm connect $gclk
+      set driver [tree_cell $sram_master clock_sram_${name}_${band}_$part {*}[pin_xy $iterm]]
+      [$driver findITerm A] connect $gclk
+      set net [tree_net [$driver getName]]
+      [$driver findITerm Y] connect $net
+      $iterm connect $net
+      lappend trunk_cells $driver
       lappend sram_gates [[$gclk getFirstOutput] getInst] $iterm
       incr part
     }
   }
+  if {[llength $spine_taps] == 0} continue
+
+  # Space repeaters evenly up from the trunk to the root of the spine's tree.
+  lassign [spine_branch $name $x $spine_taps] spine_top branch
+  set steps [expr {max(1, round(($spine_top - $trunk_y) / $clock_repeater_pitch))}]
+  set feed $trunk_net
+  for {set step 0} {$step < $steps} {incr step} {
+    set y [expr {$trunk_y + $step * ($spine_top - $trunk_y) / $steps}]
+    set repeater [tree_cell $trunk_master clock_spine_${name}_$step $x $y]
+    if {$step == 0} {
+      dict set spine_bases $name $repeater
+    }
+    [$repeater findITerm A] connect $feed
+    set feed [tree_net clock_spine_${name}_$step]
+    [$repeater findITerm Y] connect $feed
+    lappend trunk_cells $repeater
+    lappend trunk_nets $feed
+  }
+  [$branch findITerm A] connect $feed
 }
 
 # Remove the original gates, whose registers all went to their copies.
@@ -320,7 +394,7 @@ foreach gate $core_gates {
   }
   odb::dbInst_destroy $gate
 }
-flow_log "built [llength $trunk_cells] trunk, spine and tap buffers, $taps taps, $clones gate copies, [expr {[llength $always_gates] / 3}] always-enabled gates"
+flow_log "built [llength $trunk_cells] trunk, spine, tap, leaf and SRAM buffers, $taps taps, $clones gate copies, [expr {[llength $always_gates] / 3}] always-enabled gates"
 
 # Route the trunk and spines at double width and spacing.
 create_ndr -name clock_trunk -width *2 -spacing *2
@@ -356,16 +430,17 @@ detailed_placement
 set clock_delay_buffer BUFx2_ASAP7_75t_L
 set sram_lead 40.0
 
-# Build the leaf trees below the taps and the register clock's tree.
-set leaf_nets [concat $tap_nets $gated_nets [list $reg_tree]]
+# Build the leaf trees below the gates and the register clock's tree.
+set leaf_nets [concat $gated_nets [list $reg_tree]]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -clk_nets [lmap net $leaf_nets { $net getName }] -max_skew $clock_max_skew
 
-# Balance the leaf trees to the latest one. Each gate whose registers are
-# reached early gets delay buffers ahead of its clock pin, because the builder
-# balances each listed net alone and not the trees against each other. The
-# SRAMs' gates are balanced to lead the registers' mean arrival by one leaf
-# buffer's delay.
+# Balance the leaf trees to the latest one. The builder balances each listed
+# net alone and not the trees against each other, so the gates whose
+# registers are reached early get delay buffers ahead of their clock pins.
+# A delay that every gate below a leaf driver, a tap or a spine needs goes
+# once ahead of that cell, which keeps the branches common as far down as
+# they can be.
 proc pin_of {iterm} {
   return [get_pins "[inst_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
 }
@@ -384,45 +459,104 @@ proc gate_arrivals {gate_loads} {
       }
     }
     if {[llength $registers] > 0} {
-      dict set arrivals $gate [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+      dict set arrivals $gate [list [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}] [llength $registers]]
     }
   }
   return $arrivals
 }
 
-set delay_step 20.0
+proc add_delays {inst pin count} {
+  set iterm [$inst findITerm $pin]
+  set clock_pin [pin_of $iterm]
+  lassign [centre [list $iterm]] x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $::clock_delay_buffer -load_pins $clock_pin -location [list $x $y] \
+      -buffer_name clock_delay -net_name clock_delay
+  }
+  return $count
+}
+
+set delay_step 24.0
 set delays 0
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 5} {incr pass} {
   set arrivals [gate_arrivals $gate_loads]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set means [lmap entry [dict values $arrivals] { lindex $entry 0 }]
+  set latest [tcl::mathfunc::max {*}$means]
+  set earliest [tcl::mathfunc::min {*}$means]
   flow_log [format "leaf trees reached from %.1f to %.1f ps" $earliest $latest]
-  set targets [dict create]
-  dict for {gate arrival} $arrivals {
-    dict set targets $gate [list $arrival $latest]
+
+  # Count the delay each gate needs, rounded down so that no gate passes the
+  # latest, then take the part common to a leaf driver's gates, to a tap's
+  # leaf drivers and to a spine's taps.
+  set needs [dict create]
+  dict for {gate entry} $arrivals {
+    dict set needs $gate [expr {max(0, int(($latest - [lindex $entry 0]) / $delay_step))}]
   }
-  foreach {gate iterm} $sram_gates {
-    dict set targets $gate [list [get_property [pin_of $iterm] arrival_max_rise] [expr {$latest - $sram_lead}]]
+  set driver_needs [dict create]
+  set tap_needs [dict create]
+  dict for {driver gates} $leaf_drivers {
+    set counts [lmap gate $gates { expr {[dict exists $needs $gate] ? [dict get $needs $gate] : 0} }]
+    set common [tcl::mathfunc::min {*}$counts]
+    dict set driver_needs $driver $common
+    set tap [dict get $leaf_taps $driver]
+    if {![dict exists $tap_needs $tap] || [dict get $tap_needs $tap] > $common} {
+      dict set tap_needs $tap $common
+    }
   }
+
+  set spine_needs [dict create]
+  dict for {tap count} $tap_needs {
+    set spine [dict get $tap_spines $tap]
+    if {![dict exists $spine_needs $spine] || [dict get $spine_needs $spine] > $count} {
+      dict set spine_needs $spine $count
+    }
+  }
+
   set added 0
-  dict for {gate target} $targets {
-    lassign $target arrival aim
-    set count [expr {int(($aim - $arrival) / $delay_step + 0.5)}]
-    set clock_pin [pin_of [$gate findITerm CLK]]
-    lassign [centre [list [$gate findITerm CLK]]] x y
-    for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $clock_delay_buffer -load_pins $clock_pin -location [list $x $y] \
-        -buffer_name clock_delay -net_name clock_delay
-      incr added
+  dict for {spine count} $spine_needs {
+    incr added [add_delays [dict get $spine_bases $spine] A $count]
+  }
+  dict for {tap count} $tap_needs {
+    incr added [add_delays $tap A [expr {$count - [dict get $spine_needs [dict get $tap_spines $tap]]}]]
+  }
+  dict for {driver gates} $leaf_drivers {
+    set common [dict get $driver_needs $driver]
+    incr added [add_delays $driver A [expr {$common - [dict get $tap_needs [dict get $leaf_taps $driver]]}]]
+    foreach gate $gates {
+      if {[dict exists $needs $gate]} {
+        incr added [add_delays $gate CLK [expr {[dict get $needs $gate] - $common}]]
+      }
     }
   }
   incr delays $added
   if {$added == 0} break
 }
-flow_log "added $delays delay buffers ahead of the gates"
 
-# Keep the trunk and the always-enabled gates through repair.
-set_dont_touch [get_cells [lmap inst [concat $trunk_cells $always_gates] { $inst getName }]]
+# Set the SRAMs' gates to lead the registers' mean arrival.
+set arrivals [gate_arrivals $gate_loads]
+set weighted 0.0
+set registers 0
+dict for {gate entry} $arrivals {
+  lassign $entry mean count
+  set weighted [expr {$weighted + $mean * $count}]
+  incr registers $count
+}
+set register_mean [expr {$weighted / $registers}]
+foreach {gate iterm} $sram_gates {
+  set arrival [get_property [pin_of $iterm] arrival_max_rise]
+  set count [expr {max(0, int(($register_mean - $sram_lead - $arrival) / $delay_step + 0.5))}]
+  incr delays [add_delays $gate CLK $count]
+}
+flow_log [format "added %d delay buffers, registers' mean arrival %.1f ps" $delays $register_mean]
+
+# Keep the hand-built tree, the SRAMs' branches and the delays through repair.
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay* [$inst getName]]} {
+    lappend delay_cells $inst
+  }
+}
+set_dont_touch [get_cells [lmap inst [concat $trunk_cells $always_gates $delay_cells] { $inst getName }]]
 
 repair_clock_nets
 detailed_placement
