@@ -260,34 +260,45 @@ insertion limit                380
 skew over all registers        60
 ============================== ========
 
-The SRAM clock pins are clocked one leaf buffer's delay ahead of the registers,
-so that they lead by about 40 ps at SS and 20 ps at FF. That takes most of the
+The SRAM clock pins are clocked one stage above the registers' gates, so that
+they lead the registers' mean arrival by about 40 ps at SS and 20 ps at FF. That takes most of the
 SRAMs' 50 ps hold requirement off their input pins and gives the read paths the
 same time. ``clk_reg`` gets a root buffer at its pin and a small tree of its own
 in the north band, with the same limits.
 
 The tree is built by ``flow/orrisroot_tbm/clock.tcl`` on the placed design, and
 every object in it is found by query. The spines run midway between the macro
-columns that bound each channel, and a repeater stands every 100 um along
-them. The core is cut into bands of 50 um, and each spine's share of a band is
-a region with one tap at the median height of its clock pins. The root, trunk,
-spine and tap buffers are BUFx16f cells, and their nets have a rule of double
-width and spacing and are held to M6 and M7.
+columns that bound each channel. The core is cut into bands of 50 um, and each
+spine's share of a band is a region with one tap at the median height of its
+clock pins. Repeaters spaced evenly at about 100 um carry each spine from the
+trunk to the middle of its taps, where a binary tree of branch buffers splits
+each group of taps at its middle, so that all taps of a spine are reached
+after the same number of stages and nearly the same wire. One branch buffer
+drives the taps within 200 um. The root, trunk, spine, branch and tap buffers
+are BUFx16f cells, and their nets have a rule of double width and spacing and
+are held to M6 and M7.
 
 The leaf trees below the taps are built as follows.
 
 * Each clock gate of the netlist is copied into every region where its
   registers lie, with the same enable and test enable, and a copy drives at
-  most 150 registers within 40 um. The original gate is then removed.
+  most 30 registers within 20 um, so that the tree below it has one level.
+  The original gate is then removed.
 * The registers that no gate drives are grouped the same way behind
   always-enabled gates of the same cell (ICGx1), whose enable is tied high and
   test enable tied low by tie cells. They are created in the layout with
   ``set_dont_touch``, because synthesis removes a gate with a constant enable.
-* Each SRAM gets an always-enabled gate of its own beside its clock pin.
-* The tree builder makes a tree on every tap net and every gated net. It
-  balances each of these nets alone, so delay buffers are then added ahead of
-  each gate until the registers' mean arrivals meet, and until each SRAM leads
-  them by 40 ps at SS.
+* Hand-placed leaf drivers (BUFx12) on the tap net drive the gates' clock
+  pins, at most 8 gates within 30 um each.
+* Each SRAM gets an always-enabled gate of its own on the tap net, which
+  drives the clock pin through a BUFx12 beside it. The SRAM is thus one stage
+  above the registers' gates.
+* The tree builder makes a tree on every gated net. It balances each of these
+  nets alone, so delay buffers are then added until the registers' mean
+  arrivals meet. The delay that every gate below a spine, tap or leaf driver
+  needs is put once ahead of that cell, and the rest ahead of the gate. Last,
+  each SRAM's gate gets delay until the SRAM leads the registers' mean arrival
+  by 40 ps at SS.
 
 ``make check-clock`` reads the built tree at SS, TT and FF in both modes, and
 measures insertion and skew over the register clock pins of each clock on the
@@ -295,7 +306,8 @@ placement's wire estimate. It reports the SRAMs' lead on the registers' mean
 arrival beside them, and fails where a register clock pin has no arrival or a
 limit is passed. Insertion is the latest late arrival and skew the spread of
 late arrivals, with the constraints' derates. The figures are in
-``runs/13_clock_trunk_and_spines.rst``. The tree passes neither limit yet.
+``runs/13_clock_trunk_and_spines.rst``. The tree meets the skew limit at every
+corner and misses the insertion limit at SS.
 
 Power grid
 ----------

@@ -125,3 +125,63 @@ Not run: detailed routing, extraction, the sign-off run and the equivalence
 check of the netlist after the tree (its gate copies and always-enabled gates
 are new logic). Skew and insertion at global route were read by
 ``report_clock_latency`` only.
+
+Branch tree, leaf drivers and SRAM buffers
+------------------------------------------
+
+On the tree above, each SRAM clock pin was driven by an ICGx1 that took 170 to
+190 ps to charge the pin, so the SRAMs trailed the registers, and the taps at
+the foot of each spine were reached some 150 ps before those at the top. The
+delay buffers that made up the difference stood ahead of single gates, up to
+ten in a row, and their derates turned into skew between neighbouring leaf
+trees. Hold repair paid for both.
+
+The tree was changed in four ways. Each spine now feeds its taps through a
+binary tree of branch buffers, so the taps of a spine are reached within about
+6 ps of each other. A hand-placed BUFx12 leaf driver stands between each tap
+and up to 8 of its gates, and a gate copy takes at most 30 registers within
+20 um, so that the tree builder gives every gate one level. The delay common
+to the gates below a spine, a tap or a leaf driver goes once ahead of that
+cell. Each SRAM's always-enabled gate hangs on the tap net, a stage above the
+registers' gates, and drives the pin through a BUFx12.
+
+Both columns below were made by ``make cts`` with 4 threads on the placed
+database of the current design (placement of 24 December, 05:20), the first by
+the tree described above and the second by the new one. The hold and delay
+buffers are the instances named ``hold*`` and ``clock_delay*`` in ``cts.odb``.
+Insertion, skew and the SRAM lead are from ``make check-clock``, whose two
+modes gave the same figures.
+
+============================== ===================== =====================
+Figure                         previous tree         branch tree
+============================== ===================== =====================
+insertion at SS                446.4 to 474.8 ps     398.6 to 430.1 ps
+insertion at TT                327.3 to 356.0 ps     294.7 to 322.8 ps
+insertion at FF                257.1 to 293.2 ps     237.0 to 264.0 ps
+skew at SS, TT, FF             28.4, 28.7, 36.1 ps   31.5, 28.1, 27.0 ps
+SRAM lead at SS                -54.8 to 43.8 ps      31.4 to 51.4 ps
+SRAM lead at TT                -30.1 to 54.7 ps      22.8 to 39.3 ps
+SRAM lead at FF                -17.8 to 58.6 ps      18.8 to 33.9 ps
+delay buffers                  2,801                 488
+hold buffers                   10,357                4,365
+cells after the stage          151,585               145,141
+worst setup slack, SS          -261 ps               -202 ps
+total setup slack, SS          -176,937 ps           -77,829 ps
+worst hold slack               -4.3 ps               -1.8 ps
+============================== ===================== =====================
+
+Counted by the pin that the last buffer of each chain drives, the hold buffers
+ahead of the SRAMs' write data pins fell from 1,557 to 308 and those ahead of
+scan inputs from 1,680 to 512. The worst setup paths are still the
+grant inputs into the prioritization unit (``grant_valid`` to a configuration
+SRAM at -202 ps), which an SRAM lead can only make harder.
+
+Insertion still misses its limit at SS by 50 ps. The taps are reached at about
+240 ps on the prioritization spine and 270 ps on the lane spine, against the
+200 ps of the budget, and the leaf driver, the gate and the one level below it
+add about 160 ps. The stages on the way are close to what the distance from the
+pin to the lane strip needs, so a further cut needs fewer levels below the taps
+(for example stronger gates that drive their registers without a tree).
+``clk_reg`` reads 172 to 185 ps at SS after the stage in both trees, against
+about 100 ps before repair, which was not looked into. The global route, the
+detailed route and sign-off were not run on the new tree.
