@@ -176,18 +176,21 @@ scan inputs from 1,680 to 512. The worst setup paths are still the
 grant inputs into the prioritization unit (``grant_valid`` to a configuration
 SRAM at -202 ps), which an SRAM lead can only make harder.
 
-Insertion still misses its limit at SS by 50 ps. The taps are reached at about
-240 ps on the prioritization spine and 270 ps on the lane spine, against the
-200 ps of the budget, and the leaf driver, the gate and the one level below it
-add about 160 ps. The stages on the way are close to what the distance from the
+Insertion still misses its limit at SS by 50 ps. On the same tree built without
+repair on the placement of 04:29, the taps were reached at about 240 ps on the
+prioritization spine and 270 ps on the lane spine, against the 200 ps of the
+budget, and the leaf driver, the gate and the one level below it added about
+160 ps. The stages on the way are close to what the distance from the
 pin to the lane strip needs, so a further cut needs fewer levels below the taps
 (for example stronger gates that drive their registers without a tree).
+
 Two changes to the balancing were tried on the same placement and dropped.
 Rounding each gate's delay to the nearest step raised the latest gate by
 35 ps over five rounds (2,000 delay buffers), and was stopped before repair. A
 last round that closed gaps of more than 60% of a step gave 405.3 to 439.8 ps
 at SS, 34.5 ps of skew, 5,751 hold buffers and a total setup slack of
 -118,288 ps, all worse than the floor-rounded balancing above.
+
 ``clk_reg`` reads 172 to 185 ps at SS after the stage in both trees, against
 about 100 ps before repair, which was not looked into. The global route, the
 detailed route and sign-off were not run on the new tree.
