@@ -148,3 +148,21 @@ scheme = "qualified"
 from = ["u_register_port/response_data*"]
 gated_by = ["u_register_port/u_sync_acknowledge/stage2*"]
 reason = "response word held while the acknowledge is high, taken on clk_reg when the synchronized acknowledge is seen"
+
+# lockup latches that scan stitching puts where a chain passes between clocks
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the launching clock's data for half a cycle where a scan chain passes from clk_reg to clk_core flops"
+
+# reserved bits of the status record, driven 0 as the interface states
+[[allow]]
+what = "constant_output"
+names = ["rlc_sts_data[59]", "rlc_sts_data[60]", "rlc_sts_data[61]", "rlc_sts_data[62]", "rlc_sts_data[63]"]
+reason = "bits 63 to 59 of the status record are reserved and always 0"
+
+# reserved bits of the grant word, which the block ignores
+[[allow]]
+what = "unread_input"
+names = ["grant_data[93]", "grant_data[94]", "grant_data[95]"]
+reason = "bits 95 to 93 of the grant word are reserved and ignored"
