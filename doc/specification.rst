@@ -194,8 +194,11 @@ The outline is a 2:1 rectangle, long edges east and west, at 62% starting
 utilization (cells and macros over the core). With A the synthesized cell area
 and M the macro area, the core is W = sqrt((A + M) / 0.62 / 2) wide and 2W tall.
 At two lanes the 26 macros take M = 38,144 um2 (20 x 1,556 + 4 x 1,404 +
-2 x 702), and the first synthesis at two lanes gave A = 11,463 um2, so the core
-is 199.8 x 399.6 um and the die 203.04 x 406.08 um (``runs/05_ci_from_clean.rst``).
+2 x 702). The outline was fixed at RTL freeze from the synthesis of commit
+8fd54c3, whose cells take A = 12,119 um2 with scan flops, so the core is
+200.88 x 401.76 um (62.28% utilization) and the die 203.04 x 406.08 um. The
+scripts derive it from the netlist, so that the late kit update's ECO keeps it
+by keeping the netlist's area.
 
 The data flows from west to east: RLC ingress enters on the west edge, crosses
 the west store column into the store channel, the lanes read the store through
@@ -218,11 +221,15 @@ output buffer column     168.7 to 202.0        each lane's two output buffer ban
 north band               y above 390.6         grant input, register port
 ======================== ===================== =================================================
 
-The north band is 10 um high at this size, below the 14 um of the other
+The north band is 12.35 um high at this size, below the 14 um of the other
 channels. Its rows run along the band, so they keep their tap cells.
 
 Every channel that holds rows is at least 14 um wide, because narrower rows get
-no tap cells, and any narrower gap is blocked. The macros block M1 to M4 only, so
+no tap cells, and any narrower gap is blocked. Stacked SRAMs stand 0.144 um
+apart, because the pin nearest a macro's lower corner sits 48 nm above its edge
+and a wire into it broke M4 spacing to an abutting macro below. Rows stop
+0.216 um short of every macro side, so that the M1 and M2 rails end clear of
+the macros' obstructions. The macros block M1 to M4 only, so
 M5 to M7 route over them. The store channel carries two 256-bit read buses and
 the write bus, and is the routing hot spot. Its width is checked on the first
 placement's congestion map.
@@ -323,13 +330,24 @@ Scan and clock gating
 ---------------------
 
 There are 24 scan chains, balanced to within one flop and stitched by location
-after global placement. ASAP7's SDFH scan flops have only QN, so the chains
+after global placement. Behind the clock tree, each chain's flops are put in
+order of their clock leaf, with the chain's members and ends kept, so that a
+shift path seldom crosses between leaves. That cut the leaf changes along the
+chains from about 14,000 to about 2,000, and with them the hold buffers on scan
+inputs. ASAP7's SDFH scan flops have only QN, so the chains
 invert, and the scan shift test accounts for it. A chain that passes between the
 two clock domains gets a lockup latch. No chain ends on a synchronizer's first
 stage, and the asynchronous flops of the reset synchronizers stay off the chains.
 Clock gates are ASAP7 ICG cells behind ``tbm_clock_gate``, with the test enable on
 ``scan_en``. Every lane, every output buffer, the store write path, the refill
 engine and the register file have their own gates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 8fd54c3, after the first full pass to GDS. A later
+RTL change needs a reason from a report, a review finding or a failing test,
+and the open findings S5 to S9 of ``doc/design_review.rst`` are such reasons.
 
 Late kit update
 ---------------
