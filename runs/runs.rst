@@ -24,7 +24,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``09_pipelined_units``             placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
 ``10_scan_shift``                  placement    -331      -34,233    -19.8     2,422 (est.) 7,685 (est.)  54,140 (67%)
 ``11_placement_met``               placement    +9.4      0          -15.7     2,257 (est.) 7,930 (est.)  54,031 (67%)
-``12_latency_stages``, store only placement    -281      -3,753     -20.0     2,041 (est.) 8,258 (est.)  53,853 (67%)
+``12_latency_stages`` (store)      placement    -281      -3,753     -20.0     2,041 (est.) 8,258 (est.)  53,853 (67%)
 ``12_latency_stages``              placement    -173      -61,319    -20.0     3,377 (est.) 8,678 (est.)  54,060 (67%)
 ``13_clock_trunk_and_spines``      clock tree   -329      -201,403   -16.5     not routed   not routed    56,730 (70%)
 ``13_clock_trunk_and_spines``      global route -376      -544,536   -43.4     none         not routed    56,730 (70%)
@@ -34,4 +34,11 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``15_first_detailed_route``        global route -304      -865,980   +1.3      none         not routed    56,304 (70%)
 ``15_first_detailed_route``        detail route not timed not timed  not timed none         19            56,304 (70%)
 ``16_mutant_reader_mismatch``      bench        not timed not timed  not timed none         none          none
+``17_first_signoff``               placement    +2.9      0          -14.4     2,301 (est.) 6,836 (est.)  54,123 (67%)
+``17_first_signoff``               clock tree   -261      -176,937   -4.3      not routed   not routed    55,966 (69%)
+``17_first_signoff``               global route -305      -134,726   +0.1      none         not routed    56,881 (70%)
+``17_first_signoff``               final        -263      -92,202    -50.6     none         0             56,881 (70%)
+``18_branch_tree_routed``          clock tree   -202      -77,829    -1.8      not routed   not routed    55,650 (69%)
+``18_branch_tree_routed``          global route -236      -206,856   -9.3      none         not routed    56,105 (70%)
+``18_branch_tree_routed``          final        -225      -202,798   -41.9     none         0             56,105 (70%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
