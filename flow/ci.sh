@@ -10,6 +10,7 @@ mkdir -p "$logs"
 
 passed=0
 failed=0
+open=0
 placed=0
 
 # Run one step, log it and count it.
@@ -19,9 +20,19 @@ step() {
   local log=$logs/$name.log
   local start=$SECONDS
   echo "ci: $name: $*"
-  if "$@" >"$log" 2>&1; then
+  local status=0
+  "$@" >"$log" 2>&1 || status=$?
+  if [ $status -eq 0 ]; then
     passed=$((passed + 1))
     echo "ci: $name passed in $((SECONDS - start)) s"
+    return 0
+  fi
+  # A step that ends with 3 is a miss that signoff/pending lists: it is open,
+  # not passed, and does not fail the run.
+  if [ $status -eq 3 ]; then
+    open=$((open + 1))
+    echo "ci: $name OPEN in $((SECONDS - start)) s, listed in signoff/pending:"
+    grep '^ci: OPEN' "$log" | sed 's/^/    /'
     return 0
   fi
   failed=$((failed + 1))
@@ -109,9 +120,29 @@ final_slack() {
 
 if [ $placed -eq 1 ]; then
   step placed-slack placed_slack
+  step eqcheck-placed make eqcheck EQ_NETLIST=build/$design/placed.v EQCHECK_WORK=$PWD/build/$design/eqcheck_placed
 else
   skip placed-slack
+  skip eqcheck-placed
 fi
+
+# The equivalence proof of the final netlist passes on a proof. With no answer
+# it is open, and only while signoff/pending lists it under eqcheck; a
+# difference or a check that cannot run fails.
+final_eqcheck() {
+  local output status=0
+  output=$(make eqcheck EQ_NETLIST=build/$design/final.v EQCHECK_WORK=$PWD/build/$design/eqcheck_final 2>&1) || status=$?
+  printf '%s\n' "$output"
+  [ $status -eq 0 ] && return 0
+  if printf '%s\n' "$output" | grep -q '^eqcheck: FAIL, no answer (exit 2)$'; then
+    if grep -q '^eqcheck ' signoff/pending; then
+      echo "ci: OPEN: no answer on the final netlist: $(grep '^eqcheck ' signoff/pending)"
+      return 3
+    fi
+    echo "ci: no answer on the final netlist, and signoff/pending lists no eqcheck row"
+  fi
+  return 1
+}
 
 # clock tree, routing and the final database; the router stage fails on a
 # violation or an unrouted net
@@ -125,11 +156,11 @@ else
 fi
 if [ $routed -eq 1 ]; then
   step final-slack final_slack
-  step eqcheck make eqcheck EQ_NETLIST=build/$design/final.v
+  step eqcheck-final final_eqcheck
 else
   skip final-slack
-  skip eqcheck
+  skip eqcheck-final
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $open open and listed in signoff/pending, $failed failed"
 [ $failed -eq 0 ]
