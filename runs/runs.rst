@@ -41,4 +41,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``18_branch_tree_routed``          clock tree   -202      -77,829    -1.8      not routed   not routed    55,650 (69%)
 ``18_branch_tree_routed``          global route -236      -206,856   -9.3      none         not routed    56,105 (70%)
 ``18_branch_tree_routed``          final        -225      -202,798   -41.9     none         0             56,105 (70%)
+``19_gate_level_bench``            bench        not timed not timed  not timed none         none          none
 ================================== ============ ========= ========== ========= ============ ============= ==================

@@ -16,39 +16,95 @@ module tbm_tb;
     .clk_reg  (clk_reg)
   );
 
+  // Copy the inputs in this module's own processes. The simulator does not
+  // count a write through a virtual interface from a class as a change of the
+  // logic behind the port, so netlist terms made of port bits alone kept
+  // their start-up values without these copies.
+  logic in_rst_core_n;
+  logic in_rst_reg_n;
+  logic in_grant_valid;
+  logic [95:0] in_grant_data;
+  logic [255:0] in_rlc_tdata;
+  logic [31:0] in_rlc_tkeep;
+  logic [15:0] in_rlc_tuser;
+  logic in_rlc_tlast;
+  logic in_rlc_tvalid;
+  logic in_rlc_sts_ready;
+  logic in_reg_req;
+  logic in_reg_we;
+  logic [15:0] in_reg_addr;
+  logic [31:0] in_reg_wdata;
+  logic in_enc0_tready;
+  logic in_enc1_tready;
+
+  initial forever begin
+    in_rst_core_n = ports.rst_core_n;
+    in_rst_reg_n = ports.rst_reg_n;
+    in_grant_valid = ports.grant_valid;
+    in_grant_data = ports.grant_data;
+    in_rlc_tdata = ports.rlc_tdata;
+    in_rlc_tkeep = ports.rlc_tkeep;
+    in_rlc_tuser = ports.rlc_tuser;
+    in_rlc_tlast = ports.rlc_tlast;
+    in_rlc_tvalid = ports.rlc_tvalid;
+    in_rlc_sts_ready = ports.rlc_sts_ready;
+    in_reg_req = ports.reg_req;
+    in_reg_we = ports.reg_we;
+    in_reg_addr = ports.reg_addr;
+    in_reg_wdata = ports.reg_wdata;
+    in_enc0_tready = ports.enc_tready[0];
+    in_enc1_tready = ports.enc_tready[1];
+    @(ports.rst_core_n or
+      ports.rst_reg_n or
+      ports.grant_valid or
+      ports.grant_data or
+      ports.rlc_tdata or
+      ports.rlc_tkeep or
+      ports.rlc_tuser or
+      ports.rlc_tlast or
+      ports.rlc_tvalid or
+      ports.rlc_sts_ready or
+      ports.reg_req or
+      ports.reg_we or
+      ports.reg_addr or
+      ports.reg_wdata or
+      ports.enc_tready[0] or
+      ports.enc_tready[1]);
+  end
+
   orrisroot_tbm dut (
     .clk_core      (clk_core),
     .clk_reg       (clk_reg),
-    .rst_core_n    (ports.rst_core_n),
-    .rst_reg_n     (ports.rst_reg_n),
-    .grant_valid   (ports.grant_valid),
+    .rst_core_n    (in_rst_core_n),
+    .rst_reg_n     (in_rst_reg_n),
+    .grant_valid   (in_grant_valid),
     .grant_ready   (ports.grant_ready),
-    .grant_data    (ports.grant_data),
-    .rlc_tdata     (ports.rlc_tdata),
-    .rlc_tkeep     (ports.rlc_tkeep),
-    .rlc_tuser     (ports.rlc_tuser),
-    .rlc_tlast     (ports.rlc_tlast),
-    .rlc_tvalid    (ports.rlc_tvalid),
+    .grant_data    (in_grant_data),
+    .rlc_tdata     (in_rlc_tdata),
+    .rlc_tkeep     (in_rlc_tkeep),
+    .rlc_tuser     (in_rlc_tuser),
+    .rlc_tlast     (in_rlc_tlast),
+    .rlc_tvalid    (in_rlc_tvalid),
     .rlc_tready    (ports.rlc_tready),
     .rlc_sts_valid (ports.rlc_sts_valid),
-    .rlc_sts_ready (ports.rlc_sts_ready),
+    .rlc_sts_ready (in_rlc_sts_ready),
     .rlc_sts_data  (ports.rlc_sts_data),
     .enc0_tdata    (ports.enc_tdata[0]),
     .enc0_tkeep    (ports.enc_tkeep[0]),
     .enc0_tuser    (ports.enc_tuser[0]),
     .enc0_tlast    (ports.enc_tlast[0]),
     .enc0_tvalid   (ports.enc_tvalid[0]),
-    .enc0_tready   (ports.enc_tready[0]),
+    .enc0_tready   (in_enc0_tready),
     .enc1_tdata    (ports.enc_tdata[1]),
     .enc1_tkeep    (ports.enc_tkeep[1]),
     .enc1_tuser    (ports.enc_tuser[1]),
     .enc1_tlast    (ports.enc_tlast[1]),
     .enc1_tvalid   (ports.enc_tvalid[1]),
-    .enc1_tready   (ports.enc_tready[1]),
-    .reg_req       (ports.reg_req),
-    .reg_we        (ports.reg_we),
-    .reg_addr      (ports.reg_addr),
-    .reg_wdata     (ports.reg_wdata),
+    .enc1_tready   (in_enc1_tready),
+    .reg_req       (in_reg_req),
+    .reg_we        (in_reg_we),
+    .reg_addr      (in_reg_addr),
+    .reg_wdata     (in_reg_wdata),
     .reg_ack       (ports.reg_ack),
     .reg_rdata     (ports.reg_rdata),
     .scan_in       (24'h0),
