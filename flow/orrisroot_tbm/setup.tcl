@@ -33,7 +33,6 @@ set dont_use {
 # made up half of the SLVT cells after the first repairs.
 lappend dont_use BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL
 set port_buffer BUFx2_ASAP7_75t_L
-set output_buffer BUFx4_ASAP7_75t_L
 
 # outline
 set utilization 0.62
@@ -101,7 +100,7 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # power grid
 set m6_strap_pitch 21.6
 set m7_strap_pitch 21.6
-set mesh_pitch 21.6
+set mesh_pitch 43.2
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
