@@ -42,4 +42,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``18_branch_tree_routed``          global route -236      -206,856   -9.3      none         not routed    56,105 (70%)
 ``18_branch_tree_routed``          final        -225      -202,798   -41.9     none         0             56,105 (70%)
 ``19_gate_level_bench``            bench        not timed not timed  not timed none         none          none
+``20_full_signoff``                final        -225      -202,798   -41.9     none         0             56,105 (70%)
+``21_port_buffers...`` (run B)     final        -236      -122,902   -40.1     none         0             56,282 (70%)
+``21_port_buffers...`` (run C)     final        -227      -225,271   -50.5     none         0             56,045 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
