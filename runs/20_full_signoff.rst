@@ -15,10 +15,8 @@ count. The whole sign-off then ran on it with the bench of commit a71e652
 Verdict
 -------
 
-The run had not ended when this record was written, after 3 h 40 min: the
-drc, mutants, levels, goals and faults checks had not reported, so there is
-no verdict. The checks that reported, with the pending file of the run's
-start (commit a71e652):
+The run took 4 h 26 min. Each check, judged against the pending file of the
+run's start (commit a71e652):
 
 .. code-block:: text
 
@@ -50,18 +48,31 @@ start (commit a71e652):
    PASS constrained 19 of 19 items passed, 10323 s
    PASS sdc 21 of 21 items passed, 10325 s
    PASS routing 6 of 6 items passed, 13253 s
+   PASS drc 3 of 3 items passed, 15547 s
+   PASS mutants 2 of 2 items passed, 15938 s
+   N/A levels no macro is a hardened block with a gds and no netlist
+   PASS goals 3 of 3 items passed, 0 s
+   PASS faults 1 of 1 items passed, 130 s
+   ERROR record 0 of 1 items passed, 0 s
+
+   SIGNOFF FAIL orrisroot_tbm (not signed off): 24 passed; failed: structure, clocks, record; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels
 
 structure failed only because its pending row had nothing left to excuse,
 and the row was removed. clocks failed on one port register's skew, which now
-has a row of its own. Mutants run in ``make ci`` on every landing (27 of 30
-and 19 of 20 at commit 045b8da).
+has a row of its own. record failed because this run was made without
+``--record``, so ``runs/signoff.csv`` holds no figures to compare with. The
+report's figures include 94,257 synthesized cells and 156.97 mW of power at
+the workload. The mutant check caught enough, with two survivors named
+(``rtl/tbm_status.sv`` line 93, the round-robin order, and the core reset
+synchronizer's first stage stuck at 1). The DRC deck ran on 173 of the die's
+861 windows.
 
 Findings
 --------
 
 The gate-level runs pass on both netlists from all ones and three random
 starts, and with them the power check, which takes its activity from the
-workload run on the final netlist. Its instance table sums to 112.6 mW. The
+workload run on the final netlist, and reports 156.97 mW. The
 ``tool:`` rows that had blamed the simulator for these failures are gone.
 The cause was in the bench (``19_gate_level_bench``).
 
