@@ -100,7 +100,7 @@ set lockup_latch DLLx1_ASAP7_75t_L
 # power grid
 set m6_strap_pitch 21.6
 set m7_strap_pitch 21.6
-set mesh_pitch 43.2
+set mesh_pitch 21.6
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
