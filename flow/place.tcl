@@ -10,10 +10,80 @@ read_stage floorplan
 global_placement -timing_driven -density $place_density
 stitch_scan_chains
 
-# Leave the timed ports unbuffered. The repairs left port buffers weak, and one
-# HB1xp67 cost an output 190 ps. test_mode, held by case analysis, still
-# gets a buffer ahead of its wide fanout.
+# test_mode, held by case analysis, gets a buffer ahead of its wide fanout.
 insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Give each switching output and each data input a buffer of its own between
+# the port and the logic, since no port may meet logic directly. The port
+# keeps its net, and with it the net's name, and the logic moves to a new net:
+# a new net on the port would leave the port's name on the logic's net, and a
+# netlist joins a port and a net of one name. dont_touch on an output's buffer
+# keeps repair from swapping it for a slow hold buffer, as the repairs did to
+# the ports' buffers before (one HB1xp67 cost an output 190 ps). An input's
+# buffer drives the input's whole fanout, so repair may size it, and
+# dont_touch on the input's own net keeps the buffer in place.
+proc buffer_port {bterm master prefix} {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  set plain [regsub -all {[][]} $name _]
+  set buffer [odb::dbInst_create [db_block] $master ${prefix}_buffer_$plain]
+  set logic_net [odb::dbNet_create [db_block] ${prefix}_$plain]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $logic_net
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$buffer findITerm A] connect $logic_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $logic_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return [$buffer getName]
+}
+
+set output_buffers {}
+set input_nets {}
+
+set output_master [[ord::get_db] findMaster $output_buffer]
+set input_master [[ord::get_db] findMaster $input_buffer]
+foreach bterm [[db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend output_buffers [buffer_port $bterm $output_master output]
+  } elseif {[$bterm getIoType] eq "INPUT"} {
+    set data 0
+    foreach pattern $buffered_inputs {
+      if {[string match $pattern $name]} {
+        set data 1
+      }
+    }
+    if {$data && [llength [$net getITerms]] > 0} {
+      buffer_port $bterm $input_master input
+      lappend input_nets [$net getName]
+    }
+  }
+}
+global_connect
+set_dont_touch [get_cells $output_buffers]
+set_dont_touch [get_nets $input_nets]
+flow_log "buffered [llength $output_buffers] outputs and [llength $input_nets] inputs"
 
 # Place again with the chains in.
 global_placement -timing_driven -density $place_density -incremental

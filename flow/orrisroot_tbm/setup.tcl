@@ -33,6 +33,9 @@ set dont_use {
 # made up half of the SLVT cells after the first repairs.
 lappend dont_use BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL
 set port_buffer BUFx2_ASAP7_75t_L
+set output_buffer BUFx4_ASAP7_75t_L
+set input_buffer BUFx4_ASAP7_75t_L
+set buffered_inputs {grant_* rlc_* enc*_tready reg_* scan_in*}
 
 # outline
 set utilization 0.62
