@@ -25,7 +25,7 @@ LOGS := $(BUILD)/logs
 UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store \
 	tbm_packer_lane tbm_output_buffer tbm_register_port tbm_status
 
-FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) \
+FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) constraints/shift.sdc \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
 .PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final gds views signoff early check-floorplan scan-shift images ci clean FORCE

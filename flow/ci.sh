@@ -113,8 +113,8 @@ final_slack() {
   local report=build/$design/reports/final.rpt wns hold status=0
   wns=$(report_figure "$report" '^wns max' 3) || return 1
   hold=$(report_figure "$report" '^worst slack min' 4) || return 1
-  listed_slack route_setup "routed WNS at SS" "$wns" || status=1
-  listed_slack route_hold "routed worst hold at SS" "$hold" || status=1
+  listed_slack route_setup "routed WNS at SS and FF" "$wns" || status=1
+  listed_slack route_hold "routed worst hold at SS and FF, both modes" "$hold" || status=1
   return $status
 }
 

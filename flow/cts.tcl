@@ -6,6 +6,8 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 source flow/scan.tcl
 source flow/scan_order.tcl
 
+# Time shift mode as well, at the slow corner, so that hold repair sees both modes.
+set ::timing_corners {slow}
 read_stage placed
 source flow/$design/clock.tcl
 

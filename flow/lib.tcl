@@ -45,6 +45,25 @@ proc to_um {units} {
   return [expr {double($units) / [dbu]}]
 }
 
+# A stage that sets ::timing_corners before read_stage times the shift mode
+# too, at each corner of the list (slow, or slow and fast), as sign-off does,
+# so that its hold repair also sees the crossings that shift times as
+# synchronous paths, and with fast in the list, hold at FF. Other stages time
+# the functional mode at the slow corner.
+proc timing_corners {} {
+  if {[info exists ::timing_corners]} {
+    return $::timing_corners
+  }
+  return {}
+}
+
+proc corner_liberty_files {corner} {
+  if {$corner eq "fast"} {
+    return $::fast_liberty_files
+  }
+  return $::liberty_files
+}
+
 # Read the technology, the cells of every Vt and the SRAMs.
 proc read_libraries {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
@@ -54,16 +73,40 @@ proc read_libraries {} {
   foreach macro $::macro_masters {
     read_lef $::platform_dir/lef/$macro.lef
   }
-  foreach file $::liberty_files {
-    read_liberty $file
+  set corners [timing_corners]
+  if {[llength $corners] > 0} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach file [corner_liberty_files $corner] {
+        read_liberty -corner $corner $file
+      }
+    }
+  } else {
+    foreach file $::liberty_files {
+      read_liberty $file
+    }
   }
   set_dont_use $::dont_use
 }
 
 # Read the constraints of the main mode, with the scan enable left free so that
-# repair also sees the scan chains.
+# repair also sees the scan chains. With timing corners, shift mode comes in
+# too, at each of them, and commands go back to the functional mode at the
+# first.
 proc read_constraints {} {
-  read_sdc $::sdc_file
+  set corners [timing_corners]
+  if {[llength $corners] > 0} {
+    read_sdc -mode func $::sdc_file
+    read_sdc -mode shift $::shift_sdc_file
+    if {[llength [get_scenes -modes shift]] == 0} {
+      foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [corner_liberty_files $corner]
+      }
+    }
+    set_scene [lindex $corners 0]
+  } else {
+    read_sdc $::sdc_file
+  }
   unset_case_analysis [get_ports scan_en]
   source $::platform_dir/setRC.tcl
   run_hook after_constraints
@@ -160,6 +203,11 @@ proc report_stage {name} {
   report_wns
   report_worst_slack -max
   report_worst_slack -min
+  foreach corner [timing_corners] {
+    foreach scene [list $corner shift_$corner] {
+      report_checks -path_delay min -scenes $scene -format end -group_path_count 3 > $::reports_dir/${name}_hold_$scene.rpt
+    }
+  }
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::reports_dir/${name}_setup.rpt
   report_checks -path_delay min -group_path_count 10 > $::reports_dir/${name}_hold.rpt
   check_setup -verbose > $::reports_dir/${name}_check_setup.rpt

@@ -3,6 +3,8 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 
+# Time shift mode as well, at the slow corner, so that hold repair sees both modes.
+set ::timing_corners {slow}
 read_stage cts
 set ::clock_tree_built 1
 read_constraints

@@ -6,6 +6,7 @@ set results_dir [flow_env RESULTS_DIR]
 set reports_dir [flow_env REPORTS_DIR]
 file mkdir $results_dir $reports_dir
 set sdc_file constraints/func.sdc
+set shift_sdc_file constraints/shift.sdc
 
 set_thread_count [flow_env NUM_CORES 8]
 
@@ -18,6 +19,19 @@ foreach vt {LVT RVT SLVT} {
 }
 foreach macro $macro_masters {
   lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+}
+
+# libraries, fast corner, for the stages that repair hold, with the same
+# releases as the slow corner; the SRAMs have one typical view for both
+set fast_liberty_files {}
+foreach vt {LVT RVT SLVT} {
+  foreach {kind release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_${kind}_${vt}_FF_nldm_${release}.lib.gz
+  }
+  lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  lappend fast_liberty_files $platform_dir/lib/NLDM/$macro.lib
 }
 
 # Bar flops without a scan twin, flops, latches and scan flops of the other
