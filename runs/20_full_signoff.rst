@@ -120,3 +120,26 @@ one of 3,829 port registers).
 
 The structure check now passes its items, and its pending row, under which
 nothing failed, was removed.
+
+The run repeated with the figure record
+---------------------------------------
+
+The same build of the flow of commit e724da4 was judged again, with the bench
+of commit a71e652 and the pending file of commit f78271b less its record row:
+
+.. code-block:: text
+
+   signoff run signoff/orrisroot_tbm.toml -j 2 --record --out build/signoff/full
+
+It took 4 h 44 min, partly beside the layout runs of
+``22_port_names_and_shift_hold``, and ended:
+
+.. code-block:: text
+
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=94257 ... power_mw=156.97 period_ns=0.90422 setup_slack_ns=-0.069068 hold_slack_ns=-0.25882 ...
+   SIGNOFF OPEN orrisroot_tbm (not signed off): 25 passed; open: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every failing item was on the pending list, and the structure check passed.
+The slack, electrical, clocks and IR figures equal those above. ``runs/signoff.csv``
+is the file that this run wrote, committed unchanged.
