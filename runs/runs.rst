@@ -45,4 +45,10 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``20_full_signoff``                final        -225      -202,798   -41.9     none         0             56,105 (70%)
 ``21_port_buffers...`` (run B)     final        -236      -122,902   -40.1     none         0             56,282 (70%)
 ``21_port_buffers...`` (run C)     final        -227      -225,271   -50.5     none         0             56,045 (69%)
+``22_port_names...`` (runs D, E)   placement    -30.6     -237       -17.2     2,776 (est.) 6,832 (est.)  54,115 (67%)
+``22_port_names...`` (run D)       global route -247      -333,004   -25.2     none         not routed    56,347 (70%)
+``22_port_names...`` (run D)       final        -266      -414,667   -55.2     none         0             56,347 (70%)
+``22_port_names...`` (run E)       clock tree   -207      -101,224   +0.3      not routed   not routed    55,674 (69%)
+``22_port_names...`` (run E)       global route -132      -78,623    -7.7      none         not routed    56,717 (70%)
+``22_port_names...`` (run E)       final        -143      -84,557    -37.5     none         0             56,717 (70%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
