@@ -35,7 +35,9 @@ Ports                        Clock       Outside delay (max)    Neighbour
 ============================ =========== ====================== ==========================
 
 Inputs are driven as by a ``BUFx4_ASAP7_75t_R`` (``BUFx2`` on the register port),
-and outputs see 4 fF (6 fF on ``rlc_*``).
+and outputs see 4 fF (6 fF on ``rlc_*``). No port meets logic: each data input
+and scan input drives one buffer beside its pin, and each switching output and
+scan output is driven by a ``BUFx4_ASAP7_75t_L`` of its own.
 
 Pins and power
 --------------
@@ -44,8 +46,8 @@ The outline is a 2:1 rectangle with its long edges east and west. The encoder
 streams leave on the east edge, each within its lane's band. RLC ingress and
 status are on the west edge, the grant and register ports on the north edge, and
 ``clk_core``, ``rst_core_n`` and the test ports on the south edge. Signals use M1
-to M7 only. VDD and VSS are M9 straps over the whole block, where the SoC grid
-lands. The 3% static IR-drop limit is shared between the block and the SoC
+to M7 only. VDD and VSS are M9 straps over the whole block, 21.6 um apart,
+where the SoC grid lands. The 3% static IR-drop limit is shared between the block and the SoC
 grid, because their drops add.
 
 Test

@@ -271,7 +271,12 @@ The SRAM clock pins are clocked one stage above the registers' gates, so that
 they lead the registers' mean arrival by about 40 ps at SS and 20 ps at FF. That takes most of the
 SRAMs' 50 ps hold requirement off their input pins and gives the read paths the
 same time. ``clk_reg`` gets a root buffer at its pin and a small tree of its own
-in the north band, with the same limits.
+in the north band, with the same limits. Delay buffers ahead of that root then
+bring its registers to the core registers' mean arrival, because shift mode
+runs both clocks from one tester edge and times the register port's crossings
+as synchronous paths; an early register clock broke their hold by 259 ps at
+SS (``runs/20_full_signoff``). The register clock's insertion then equals the
+core's mean arrival, over the 380 ps limit at SS.
 
 The tree is built by ``flow/orrisroot_tbm/clock.tcl`` on the placed design, and
 every object in it is found by query. The spines run midway between the macro
@@ -312,9 +317,13 @@ measures insertion and skew over the register clock pins of each clock on the
 placement's wire estimate. It reports the SRAMs' lead on the registers' mean
 arrival beside them, and fails where a register clock pin has no arrival or a
 limit is passed. Insertion is the latest late arrival and skew the spread of
-late arrivals, with the constraints' derates. The figures are in
-``runs/13_clock_trunk_and_spines.rst``. The tree meets the skew limit at every
-corner and misses the insertion limit at SS.
+late arrivals, with the constraints' derates. ``CHECK_DB`` and ``CHECK_SPEF``
+take it to the final extraction. There, in
+``runs/22_port_names_and_shift_hold.rst``, the core clock reaches its registers
+at 420.4 to 498.1 ps with 77.6 ps of skew at SS, and passes both limits at TT
+and FF; the register clock reaches its registers at 411.3 to 421.5 ps at SS.
+Both miss the insertion limit at SS, and the core clock misses the skew limit
+there.
 
 Power grid
 ----------
