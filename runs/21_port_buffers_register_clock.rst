@@ -94,3 +94,7 @@ figure exists for the finer mesh.
 
 Not run: the sign-off's gatesim, equiv and rtl checks on runs B and C, and
 the workload on run B's final netlist.
+
+The failure was traced later, in ``22_port_names_and_shift_hold``: the port
+buffers left each port's name on the logic's net, which a netlist joins to
+the port, so the figures of runs B and C were timed on looped nets.
