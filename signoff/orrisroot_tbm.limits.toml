@@ -105,3 +105,10 @@ min = 1000
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 16
+
+# outline: 2:1, long edges east and west, at 62% starting utilization; for
+# 28 SRAMs at two lanes that is about a 205 x 410 um core, and the bound
+# allows one 1.08 um step of the core width
+[[goal]]
+figure = "die_area_um2"
+max = 87000
