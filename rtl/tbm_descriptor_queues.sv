@@ -25,6 +25,8 @@ module tbm_descriptor_queues
 );
 
   localparam int RINGS = LANES * CHANNELS;
+  localparam int BANKS = LANES * DESC_BANKS_PER_LANE;
+  localparam int BANK_BITS = $clog2(DESC_BANK_RINGS);
   localparam int ENTRY_BITS = 41;
 
   // Per ring pointers and counts. A push and a pop reach the count a cycle
@@ -54,6 +56,8 @@ module tbm_descriptor_queues
   logic [RINGS-1:0]      next_full;
   logic [RINGS-1:0]      pending;
   logic [RINGS-1:0]      arriving;
+  logic [RINGS-1:0]      idle_select;
+  logic [RINGS-1:0]      ready_to_refill;
   logic [RINGS-1:0][ENTRY_BITS-1:0] head_entry;
 
   // push register
@@ -64,17 +68,16 @@ module tbm_descriptor_queues
   logic [7:0]            write_addr;
   logic [ENTRY_BITS-1:0] write_entry;
 
-  // per lane bank access
-  logic [LANES-1:0]                   bank_write;
-  logic [LANES-1:0]                   idle_read;
-  logic [LANES-1:0][CHANNELS-1:0]     idle_select;
-  logic [LANES-1:0][7:0]              early_addr;
-  logic [LANES-1:0][CHANNELS-1:0]     ready_to_refill;
+  // per bank access
   logic [LANES-1:0][CHANNELS-1:0]     pop_select;
-  logic [LANES-1:0][CHANNELS-1:0][7:0] refill_addr;
-  logic [LANES-1:0]                   bank_ce;
-  logic [LANES-1:0][7:0]              bank_addr;
-  logic [LANES-1:0][63:0]             bank_rdata;
+  logic [BANKS-1:0]                   pop_here;
+  logic [BANKS-1:0]                   bank_write;
+  logic [BANKS-1:0]                   idle_read;
+  logic [BANKS-1:0][7:0]              early_addr;
+  logic [BANKS-1:0][DESC_BANK_RINGS-1:0][7:0] refill_addr;
+  logic [BANKS-1:0]                   bank_ce;
+  logic [BANKS-1:0][7:0]              bank_addr;
+  logic [BANKS-1:0][63:0]             bank_rdata;
 
   // per ring events
   logic [RINGS-1:0] push_hit;
@@ -92,8 +95,8 @@ module tbm_descriptor_queues
       push_hit[r] = push_valid && (push_ring == 5'(r));
       write_hit[r] = write_pending && (write_ring == 5'(r));
       pop_hit[r] = pop_select[r / CHANNELS][r % CHANNELS] && head_full[r];
-      read_hit[r] = (pop_select[r / CHANNELS][r % CHANNELS] && !bank_write[r / CHANNELS] && ready_to_refill[r / CHANNELS][r % CHANNELS])
-        || (idle_read[r / CHANNELS] && !pop_valid[r / CHANNELS] && idle_select[r / CHANNELS][r % CHANNELS]);
+      read_hit[r] = (pop_select[r / CHANNELS][r % CHANNELS] && !bank_write[r / DESC_BANK_RINGS] && ready_to_refill[r])
+        || (idle_read[r / DESC_BANK_RINGS] && !pop_here[r / DESC_BANK_RINGS] && idle_select[r]);
     end
   end
 
@@ -131,61 +134,69 @@ module tbm_descriptor_queues
 
   assign write_addr = write_base + write_offset;
 
-  // decode each lane's pop
+  // Decode each lane's pop, by channel and by the bank that holds the
+  // channel's ring. Channels 0 to 3 of lane n lie in bank 2n, 4 to 7 in 2n + 1.
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
       for (int c = 0; c < CHANNELS; c++) begin
         pop_select[n][c] = pop_valid[n] && (pop_channel[n] == 3'(c));
       end
     end
+    for (int b = 0; b < BANKS; b++) begin
+      pop_here[b] = pop_valid[b / DESC_BANKS_PER_LANE]
+        && (int'(pop_channel[b / DESC_BANKS_PER_LANE][2:BANK_BITS]) == b % DESC_BANKS_PER_LANE);
+    end
   end
 
   // Choose each bank's access from registered state first: the push write,
-  // else the lowest ring short of two entries. The pop arrives late, so it
-  // only overrides that choice with the popped ring's refill at the last mux.
+  // else the lowest ring of the bank short of two entries. The pop arrives
+  // late, so it only overrides that choice with the popped ring's refill at
+  // the last mux.
   always_comb begin
-    for (int n = 0; n < LANES; n++) begin
+    for (int b = 0; b < BANKS; b++) begin
       logic seen;
       logic [7:0] idle_addr;
-      bank_write[n] = write_pending && (write_ring[4:3] == 2'(n));
+      bank_write[b] = write_pending && (int'(write_ring[4:BANK_BITS]) == b);
       seen = 1'b0;
       idle_addr = '0;
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int k = 0; k < DESC_BANK_RINGS; k++) begin
+        int r;
         logic want;
         logic [1:0] owned;
-        owned = 2'(head_full[n * CHANNELS + c]) + 2'(next_full[n * CHANNELS + c]) + 2'(arriving[n * CHANNELS + c]);
-        want = avail_left[n * CHANNELS + c] && (owned < 2'd2);
-        ready_to_refill[n][c] = head_full[n * CHANNELS + c] && avail_left[n * CHANNELS + c];
-        idle_select[n][c] = want && !seen;
-        if (idle_select[n][c]) begin
-          idle_addr = fetch_addr_now[n * CHANNELS + c];
+        r = b * DESC_BANK_RINGS + k;
+        owned = 2'(head_full[r]) + 2'(next_full[r]) + 2'(arriving[r]);
+        want = avail_left[r] && (owned < 2'd2);
+        ready_to_refill[r] = head_full[r] && avail_left[r];
+        idle_select[r] = want && !seen;
+        if (idle_select[r]) begin
+          idle_addr = fetch_addr_now[r];
         end
         seen = seen || want;
       end
-      idle_read[n] = !bank_write[n] && seen;
-      early_addr[n] = bank_write[n] ? write_addr : idle_addr;
+      idle_read[b] = !bank_write[b] && seen;
+      early_addr[b] = bank_write[b] ? write_addr : idle_addr;
 
-      // A pop takes the bank even when its ring has nothing to fetch, so that
+      // A pop takes its bank even when its ring has nothing to fetch, so that
       // the late pop drives only the last mux. That read is then discarded.
       // The push write wins over the pop, so each ring's refill address is
       // settled against it before the pop arrives.
-      for (int c = 0; c < CHANNELS; c++) begin
-        refill_addr[n][c] = bank_write[n] ? write_addr : fetch_addr_now[n * CHANNELS + c];
+      for (int k = 0; k < DESC_BANK_RINGS; k++) begin
+        refill_addr[b][k] = bank_write[b] ? write_addr : fetch_addr_now[b * DESC_BANK_RINGS + k];
       end
-      bank_ce[n] = bank_write[n] || idle_read[n] || pop_valid[n];
-      bank_addr[n] = pop_valid[n] ? refill_addr[n][pop_channel[n]] : early_addr[n];
+      bank_ce[b] = bank_write[b] || idle_read[b] || pop_here[b];
+      bank_addr[b] = pop_here[b] ? refill_addr[b][pop_channel[b / DESC_BANKS_PER_LANE][BANK_BITS-1:0]] : early_addr[b];
     end
   end
 
   // descriptor banks
-  for (genvar n = 0; n < LANES; n++) begin : g_desc
+  for (genvar b = 0; b < BANKS; b++) begin : g_desc
     tbm_sram_256x64 u_desc_bank (
       .clk   (clk),
-      .ce    (bank_ce[n]),
-      .we    (bank_write[n]),
-      .addr  (bank_addr[n]),
+      .ce    (bank_ce[b]),
+      .we    (bank_write[b]),
+      .addr  (bank_addr[b]),
       .wdata ({{(64 - ENTRY_BITS){1'b0}}, write_entry}),
-      .rdata (bank_rdata[n])
+      .rdata (bank_rdata[b])
     );
   end
 
@@ -314,11 +325,11 @@ module tbm_descriptor_queues
 
     // the entry behind the head moves up, else the arriving one lands
     always_ff @(posedge head_clk[r]) begin
-      head_word <= next_full[r] ? next_word : bank_rdata[r / CHANNELS][ENTRY_BITS-1:0];
+      head_word <= next_full[r] ? next_word : bank_rdata[r / DESC_BANK_RINGS][ENTRY_BITS-1:0];
     end
 
     always_ff @(posedge next_clk[r]) begin
-      next_word <= bank_rdata[r / CHANNELS][ENTRY_BITS-1:0];
+      next_word <= bank_rdata[r / DESC_BANK_RINGS][ENTRY_BITS-1:0];
     end
 
     assign head_entry[r] = head_word;

@@ -331,8 +331,8 @@ module tbm_register_port
       for (int r = 0; r < RINGS; r++) begin
         ring_reg[r].word_base <= 10'(RING_WORDS * r);
         ring_reg[r].word_size <= 11'(RING_WORDS);
-        ring_reg[r].desc_base <= 8'(32 * (r % CHANNELS));
-        ring_reg[r].desc_size <= 9'd32;
+        ring_reg[r].desc_base <= 8'(DESC_RESET_ENTRIES * (r % DESC_BANK_RINGS));
+        ring_reg[r].desc_size <= 9'(DESC_RESET_ENTRIES);
       end
     end else begin
       if (control_access) begin
