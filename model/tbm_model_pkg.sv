@@ -558,6 +558,12 @@ package tbm_model_pkg;
       return STORE_WORDS / rings.size();
     endfunction
 
+    // Ring r lies in descriptor bank r / 4 and takes a quarter of it at reset,
+    // so the lane's channels 0 to 3 share one bank and 4 to 7 the other.
+    function int reset_ring_desc(int r);
+      return (DESC_RESET_ENTRIES << 16) | (DESC_RESET_ENTRIES * (r % DESC_BANK_RINGS));
+    endfunction
+
     function bit ring_register(int addr, int page);
       return addr >= page && addr < page + rings.size();
     endfunction
@@ -571,7 +577,7 @@ package tbm_model_pkg;
       ingress.forget();
       foreach (rings[r]) begin
         ring_words[r] = (reset_ring_words() << 16) | (reset_ring_words() * r);
-        ring_desc[r] = (32 << 16) | (32 * (r % CHANNELS));
+        ring_desc[r] = reset_ring_desc(r);
         rings[r].empty_out();
         apply_layout(r);
       end

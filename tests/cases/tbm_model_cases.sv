@@ -98,6 +98,46 @@ module tbm_model_cases;
     end
   endfunction
 
+  // stage PDUs of 20 bytes, one store word and one descriptor each, and check each verdict
+  function automatic void fill_ring(string name, int ue, int lane, int channel, int count, int accepted, ref int cycle);
+    verdict_e expected;
+    for (int i = 0; i < count; i++) begin
+      expected = i < accepted ? VERDICT_ACCEPT : VERDICT_DROP;
+      cases++;
+      if (model.pdu_arrived(pdu_of(ue, lane, channel, KIND_TM, counting(channel * 64 + i, 20)), cycle, cycle) != expected) begin
+        $display("ERROR %s: PDU %0d of ring %0d not %s", name, i, lane * 8 + channel, expected == VERDICT_ACCEPT ? "accepted" : "dropped");
+        errors++;
+      end
+      cycle += 2;
+    end
+  endfunction
+
+  // the block that serves every PDU of fill_ring on the given channels in channel order
+  function automatic void expect_filled(int ue, int lane, int channels[$], int per_ring, int tb_bytes,
+                                        ref byte_queue_t exp, ref sts_rec_t recs[$]);
+    exp.delete();
+    recs.delete();
+    foreach (channels[k]) begin
+      for (int i = 0; i < per_ring; i++) begin
+        exp.push_back(8'(channels[k] + 1));
+        exp.push_back(8'd20);
+        exp = {exp, counting(channels[k] * 64 + i, 20)};
+      end
+      recs.push_back(rec(STS_SERVED, ue, lane, channels[k], per_ring, 20 * per_ring, 0));
+    end
+    pad(exp, tb_bytes);
+    recs.push_back(rec(STS_BLOCK, ue, lane, 0, per_ring * channels.size(), tb_bytes, 5));
+  endfunction
+
+  function automatic int descs_staged();
+    int total = 0;
+    foreach (model.rings[r]) begin
+      total += model.rings[r].descs_used();
+    end
+    return total;
+  endfunction
+
+
   initial begin
     byte_queue_t data;
     byte_queue_t exp;
@@ -259,7 +299,9 @@ module tbm_model_cases;
     model.reset_core();
     check_register(16'h0001, 32'h3);
     check_register(16'h0100 + 15, (64 << 16) | 960);
-    check_register(16'h0200 + 15, (32 << 16) | 224);
+    check_register(16'h0200 + 15, (64 << 16) | 192);
+    check_register(16'h0200 + 4, (64 << 16) | 0);
+    check_register(16'h0200 + 6, (64 << 16) | 128);
     check_register(16'h0100 + 16, 0);
     check_register(16'h0200 + 16, 0);
     model.register_written(16'h0001, 32'hE);
@@ -267,6 +309,52 @@ module tbm_model_cases;
     check_register(16'h0001, 32'h2);
     check_register(16'h0100 + 16, 0);
     check_register(16'h0100, 64 << 16);
+
+    // 1,024 descriptors staged in the reset layout, 64 in each ring, and the 65th dropped
+    model.reset_core();
+    for (int r = 0; r < 16; r++) begin
+      fill_ring("reset layout", 13, r / 8, r % 8, r == 7 ? 65 : 64, 64, cycle);
+    end
+    cases++;
+    if (descs_staged() != 1024) begin
+      $display("ERROR reset layout: %0d descriptors staged, expected 1024", descs_staged());
+      errors++;
+    end
+    blk = model.grant_accepted(grant_of(13, 0, 8 * 64 * 22), cycle);
+    expect_filled(13, 0, '{0, 1, 2, 3, 4, 5, 6, 7}, 64, 8 * 64 * 22, exp, recs);
+    compare("reset_layout_lane0", blk, exp, recs);
+    model.block_closed(blk);
+    fill_ring("reset layout refill", 13, 0, 3, 65, 64, cycle);
+    cases++;
+    if (descs_staged() != 576) begin
+      $display("ERROR reset layout after the block: %0d descriptors staged, expected 576", descs_staged());
+      errors++;
+    end
+
+    // A ring of 256 entries in each bank, the bank's other rings of no size
+    // and the store given to that ring alone, so that only descriptors run out.
+    for (int b = 0; b < 4; b++) begin
+      int ring;
+      int other;
+      ring = 4 * b + b;
+      other = ring ^ 1;
+      model.reset_core();
+      for (int r = 0; r < 16; r++) begin
+        model.register_written(16'h0100 + r, r == ring ? (512 << 16) : r == other ? ((64 << 16) | 512) : 0);
+        if (r / 4 == b) begin
+          model.register_written(16'h0200 + r, r == ring ? (256 << 16) : 0);
+        end
+      end
+      check_register(16'h0200 + ring, 256 << 16);
+      fill_ring($sformatf("bank %0d", b), 14, ring / 8, ring % 8, 257, 256, cycle);
+      fill_ring($sformatf("bank %0d, ring of no size", b), 14, other / 8, other % 8, 1, 0, cycle);
+      check_register(16'h0004, 2);
+      blk = model.grant_accepted(grant_of(14, ring / 8, 256 * 22 + 10), cycle);
+      expect_filled(14, ring / 8, '{ring % 8}, 256, 256 * 22 + 10, exp, recs);
+      compare($sformatf("full_ring_bank%0d", b), blk, exp, recs);
+      model.block_closed(blk);
+      fill_ring($sformatf("bank %0d after the block", b), 14, ring / 8, ring % 8, 256, 256, cycle);
+    end
 
     $display("%0d model cases, %0d errors", cases, errors);
     if (errors == 0) begin
