@@ -116,8 +116,9 @@ Field       Bits    Description
 ``kind``    15:14   RLC header kind: 0 TM, 1 UM, 2 AM data, 3 AM control
 =========== ======= ==============================================================
 
-Each (lane, channel) pair has its own ring in the segment store and in the
-descriptor bank of its lane. A PDU is dropped, and reported as ``DROPPED`` on the
+Each (lane, channel) pair has its own ring in the segment store and in one of
+the two descriptor banks of its lane, and each PDU, or pair, takes one entry
+of its descriptor ring. A PDU is dropped, and reported as ``DROPPED`` on the
 status port, if its lane is 2 or more or disabled, if its ring has no free word
 for one of its beats, if its descriptor ring is full at its last beat, or if it
 is longer than 8,191 bytes. A dropped PDU never stalls the stream: ``rlc_tready``
@@ -323,18 +324,26 @@ Address           Name                      Acc  Reset        Fields
 0x0004            ``DROPS``                 RO   0            dropped PDUs, wraps
 0x0005            ``GRANT_ERRORS``          RO   0            discarded grants, wraps
 0x0100 + r        ``RING_WORDS[r]``         RW   see below    [9:0] first store word, [26:16] size in words
-0x0200 + r        ``RING_DESC[r]``          RW   see below    [7:0] first descriptor entry, [24:16] size
+0x0200 + r        ``RING_DESC[r]``          RW   see below    [7:0] first entry in its bank, [24:16] size
 0x1000 + 8u + c   ``CHANNEL_CONFIG[u][c]``  RW   none         [13:0] rate, [27:14] depth, [31:28] priority
 0x2000 + 8u + c   ``BUCKET[u][c]``          RW   cleared      signed 32-bit bucket in bytes
 ================= ========================= ==== ============ ==================================================
 
 Ring r (0 to 15) is lane r / 8, channel r mod 8. Store word w lies in bank
-4 (w / 256) + (w mod 4), at row (w mod 256) / 4. The reset layout gives ring r
-the store words 64r to 64r + 63 and the descriptor entries 32 (r mod 8) to
-32 (r mod 8) + 31 of its lane's bank, so lane 0 reads only bank groups 0 and 1
-and lane 1 only groups 2 and 3. Change the ring registers only while the block is idle (no staged
-PDUs and no grant in progress). A ring of any other layout must lie inside the
-store and inside its lane's descriptor bank, and rings must not overlap.
+4 (w / 256) + (w mod 4), at row (w mod 256) / 4. The descriptors of ring r lie
+in descriptor bank r / 4, one of 4 banks of 256 entries. Lane n thus owns
+banks 2n and 2n + 1, with channels 0 to 3 in the even bank and 4 to 7 in the
+odd one. ``RING_DESC`` gives the ring's first entry inside its bank and its
+size in entries, 1 to 256. A size of 0 leaves the ring without entries, so
+every PDU for it is dropped.
+
+The reset layout gives ring r the store words 64r to 64r + 63 and the entries
+64 (r mod 4) to 64 (r mod 4) + 63 of descriptor bank r / 4, so the 16 rings
+use all 1,024 entries. Lane 0 then reads only store bank groups 0 and 1 and
+lane 1 only groups 2 and 3. Change the ring registers only while the block is
+idle (no staged PDUs and no grant in progress). A ring of any other layout
+must lie inside the store and inside its descriptor bank (first entry plus
+size at most 256), and rings must not overlap.
 
 ``CHANNEL_CONFIG`` is not reset. Write it for every UE and channel in use before
 its first grant. ``BUCKET`` and ``CHANNEL_CONFIG`` accesses run through the bucket
@@ -354,7 +363,9 @@ grant and ``CHANNEL_CONFIG`` write, one row   the grant uses the old or the new 
 refill and a debit, correction or write       each is one read-modify-write in one pipeline;
 on one row                                    none is lost, their order is free
 ingress and a lane on one store bank          ingress writes first, the lane waits a cycle
-ingress and a lane on one descriptor bank     ingress writes first, the lane waits a cycle
+ingress and a lane on one descriptor bank     ingress writes first and the lane's read of that
+                                              bank waits a cycle, while a read of the lane's
+                                              other bank goes ahead
 two lanes on one store bank                   the bank serves them in turn (round robin)
 ingress push and a lane on one ring           a PDU whose descriptor is written while the lane
                                               examines the ring may or may not join the block

@@ -53,7 +53,8 @@ Unit                        Memories                               Job
                                                                    corrections at close, refills every slot
 ``tbm_ingress``             none                                   receives RLC PDUs, pairs short ones, keeps
                                                                    the ring tails and free counts, drops
-``tbm_descriptor_queues``   descriptors 2 x 256x64                 one ring per lane and channel, head prefetch
+``tbm_descriptor_queues``   descriptors 4 x 256x64                 one ring per lane and channel, two banks per
+                                                                   lane, head prefetch
 ``tbm_segment_store``       16 x 64x256                            staged PDU words, bank arbitration, the
                                                                    bank-to-lane read crossbar
 ``tbm_packer_lane`` (x2)    none                                   the LCP rounds, the remaining-grant loop, the
@@ -80,7 +81,7 @@ Memory                  Macro                     Count Organization
 segment store           ``fakeram7_64x256``       16    1,024 words of 32 bytes, 32 KB
 bucket state            ``fakeram_256x128``       2     256 UEs x 8 channels x 32 bits
 channel configuration   ``fakeram_256x128``       2     256 UEs x 8 channels x 32 bits
-segment descriptors     ``fakeram_256x64``        2     one bank of 256 entries per lane
+segment descriptors     ``fakeram_256x64``        4     two banks of 256 entries per lane
 output buffers          ``fakeram7_64x256``       4     two per lane, 128 words per lane
 ======================= ========================= ===== ==========================================
 
@@ -89,6 +90,14 @@ Store words are striped over groups of four banks. Word w lies in bank
 its group in turn and each bank is read at most every fourth cycle. The reset
 ring layout gives each lane its own group, so lanes never contend for a bank.
 The crossbar still lets any lane read any bank, for other layouts.
+
+Ring r (lane r / 8, channel r mod 8) keeps its descriptors in descriptor bank
+r / 4, so a lane's channels 0 to 3 use its even bank and channels 4 to 7 its
+odd bank. A ring may hold up to 256 entries, inside its bank. Each bank
+chooses its own access in every cycle. The push write goes first. Otherwise
+the bank prefetches for one of its four rings, and a pop refill from the lane
+takes the bank instead, late in the cycle. A lane's two banks therefore work
+independently, and an ingress write holds only a lane read of the same bank.
 
 Each output buffer is used as one 64 x 512 memory. A gather register pairs the
 incoming words, and pair writes alternate with pair reads, so that one word per
@@ -167,25 +176,35 @@ With PDUs of 1 to 30 bytes each lane closes one MAC SDU subPDU per cycle
 (``small_lane_permille``, goal 1000), on data staged before the grants. Four lanes
 at one subPDU per cycle need four PDUs per cycle, and ingress delivers at most
 one, so the rate is measured with ingress idle. While ingress runs, a lane loses
-each cycle in which ingress writes its descriptor bank or its bank group. With
-ingress spread evenly over four lanes, that costs each lane one cycle in four at
-most. A 31-byte PDU makes a 33-byte subPDU, which a 256-bit lane cannot close in
+each cycle in which ingress writes the descriptor bank of the ring it reads, or
+its bank group. With ingress spread evenly over the four descriptor banks, that
+costs a lane one cycle in four at most, and only while it reads the bank being
+written. The workload run measures 951 permille for one lane while ingress
+writes to every lane (``small_lane_with_ingress_permille``, sign-off bench run
+on commit 99170ab), against 783 with one descriptor bank per lane (commit
+2780594). A 31-byte PDU makes a 33-byte subPDU, which a 256-bit lane cannot close in
 one cycle.
 
 Sizing
 ------
 
 ``LANES`` on ``orrisroot_tbm`` sets the size, within 2 to 5, planned at 4. Each lane
-brings a packer lane, an output buffer with its two SRAMs, a descriptor bank and
-an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
+brings a packer lane, an output buffer with its two SRAMs, two descriptor banks
+and an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
 78,000 placed cells, and the memories, streams and floorplan follow it. The first
 synthesis gave 163,603 cells at four lanes and 93,853 at two (counts by unit in
 ``runs/01_first_synthesis.rst``). With 10 to 15% of buffering added at placement,
-two lanes come nearest, so ``LANES`` = 2. The block then has 26 SRAMs (16 store,
-4 bucket and configuration, 2 descriptor and 4 output buffer banks) and two
+two lanes come nearest, so ``LANES`` = 2. The block then has 28 SRAMs (16 store,
+4 bucket and configuration, 4 descriptor and 4 output buffer banks) and two
 encoder streams. The reset ring layout gives each of the 16 rings 64 store
 words, so that the whole store is in use and each lane reads only its own two
 bank groups.
+
+The descriptor banks follow from the rings. A bank of 256 entries holds the
+rings of four channels, so each lane of eight channels has two banks, and the
+block has 2 x ``LANES``. At two lanes that gives 4 banks and 1,024 entries.
+The reset layout gives each ring a quarter of its bank, 64 entries, to match
+its 64 store words, so that the 16 rings use all 1,024 entries.
 
 Floorplan
 ---------
