@@ -561,7 +561,7 @@ package tbm_model_pkg;
     // Ring r lies in descriptor bank r / 4 and takes a quarter of it at reset,
     // so the lane's channels 0 to 3 share one bank and 4 to 7 the other.
     function int reset_ring_desc(int r);
-      return (DESC_RESET_ENTRIES << 16) | (DESC_RESET_ENTRIES * (r % DESC_BANK_RINGS));
+      return (desc_reset_entries(lanes) << 16) | (desc_reset_entries(lanes) * (r % desc_bank_rings(lanes)));
     endfunction
 
     function bit ring_register(int addr, int page);

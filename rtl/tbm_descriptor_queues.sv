@@ -25,7 +25,9 @@ module tbm_descriptor_queues
 );
 
   localparam int RINGS = LANES * CHANNELS;
-  localparam int BANKS = LANES * DESC_BANKS_PER_LANE;
+  localparam int DESC_BANKS_PER_LANE = desc_lane_banks(LANES);
+  localparam int DESC_BANK_RINGS = desc_bank_rings(LANES);
+  localparam int BANKS = DESC_BANKS;
   localparam int BANK_BITS = $clog2(DESC_BANK_RINGS);
   localparam int ENTRY_BITS = 41;
 

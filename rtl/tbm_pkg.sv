@@ -7,9 +7,7 @@ package tbm_pkg;
   localparam int STORE_WORDS   = 1024;
   localparam int STORE_BANKS   = 16;
   localparam int DESC_ENTRIES  = 256;
-  localparam int DESC_BANKS_PER_LANE = 2;
-  localparam int DESC_BANK_RINGS = CHANNELS / DESC_BANKS_PER_LANE;
-  localparam int DESC_RESET_ENTRIES = DESC_ENTRIES / DESC_BANK_RINGS;
+  localparam int DESC_BANKS    = 4;
   localparam int OB_WORDS      = 128;
   localparam int RINGS_PER_LANE = CHANNELS;
   localparam int STORE_RD_LATENCY = 3;
@@ -118,5 +116,20 @@ package tbm_pkg;
     logic [10:0] word_size;
     logic [9:0]  word_base;
   } ring_cfg_t;
+
+  // The four descriptor banks are shared out evenly, so the lane count must
+  // divide them.
+  function automatic int desc_lane_banks(int lanes);
+    return DESC_BANKS / lanes;
+  endfunction
+
+  function automatic int desc_bank_rings(int lanes);
+    return CHANNELS / desc_lane_banks(lanes);
+  endfunction
+
+  // each ring's share of its bank at reset
+  function automatic int desc_reset_entries(int lanes);
+    return DESC_ENTRIES / desc_bank_rings(lanes);
+  endfunction
 
 endpackage

@@ -42,6 +42,8 @@ module tbm_register_port
 
   localparam int RINGS = LANES * CHANNELS;
   localparam int RING_WORDS = (STORE_WORDS / RINGS) / 4 * 4;
+  localparam int DESC_BANK_RINGS = desc_bank_rings(LANES);
+  localparam int DESC_RESET_ENTRIES = desc_reset_entries(LANES);
   localparam logic [31:0] BLOCK_ID = 32'h5442_4d01;
   localparam logic [19:0] SLOT_PERIOD_RESET = 20'd552960;
 
