@@ -75,9 +75,35 @@ foreach inst $macros {
   }
 }
 set lanes [expr {$output_count / 2}]
-set expected_macros [expr {16 + 4 + 3 * $lanes}]
+set expected_macros [expr {16 + 4 + 4 + 2 * $lanes}]
 verdict [expr {$lanes > 0 && [llength $macros] == $expected_macros}] macro_count "[llength $macros] macros, $expected_macros expected for $lanes lanes"
 set boxes [lmap inst $macros { box_um [$inst getBBox] }]
+
+# Check that each lane's band holds its own descriptor banks, in index order.
+set store_y0 1e9
+set store_y1 -1e9
+foreach inst $macros box $boxes {
+  if {[regexp [lindex $store_banks 1] [inst_name $inst]]} {
+    set store_y0 [expr {min($store_y0, [lindex $box 1])}]
+    set store_y1 [expr {max($store_y1, [lindex $box 3])}]
+  }
+}
+set descriptor_count 0
+set descriptor_misses 0
+foreach inst $macros box $boxes {
+  if {![regexp [lindex $descriptor_banks 1] [inst_name $inst]]} continue
+  incr descriptor_count
+  set index [name_index $inst $descriptor_index]
+  set lane [expr {$lanes > 0 ? $index * $lanes / 4 : -1}]
+  set band_height [expr {$lanes > 0 ? ($store_y1 - $store_y0) / $lanes : 0}]
+  set band0 [expr {$store_y0 + $lane * $band_height}]
+  if {$index < 0 || [lindex $box 1] < $band0 - 0.001 || [lindex $box 3] > $band0 + $band_height + 0.001} {
+    incr descriptor_misses
+    puts "check:   [inst_name $inst] lies outside lane $lane's band"
+  }
+}
+verdict [expr {$descriptor_count == 4 && $descriptor_misses == 0}] descriptor_bands \
+  "$descriptor_count descriptor banks, 4 expected, $descriptor_misses outside their lane's band"
 
 proc free_reach {box side boxes} {
   global core_x0 core_y0 core_x1 core_y1
@@ -312,6 +338,48 @@ foreach bterm [$block getBTerms] {
   }
 }
 verdict [expr {$pin_misses == 0 && $pin_count > 0}] pin_sides "$pin_misses of $pin_count signal pins off their edge, band or layer"
+
+# Hold every pin to the committed pin order: edge, place along it, layer and centre.
+set order_file flow/$design/pin_order.txt
+set order_misses 0
+set order_count 0
+if {![file exists $order_file]} {
+  verdict 0 pin_order "$order_file is missing"
+} else {
+  set wanted [dict create]
+  set in [open $order_file]
+  while {[gets $in line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    if {[llength $line] != 6} {
+      incr order_misses
+      puts "check:   unreadable pin order line: $line"
+      continue
+    }
+    dict set wanted [lindex $line 0] [lrange $line 3 5]
+    incr order_count
+  }
+  close $in
+  set seen 0
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    incr seen
+    set place [pin_place $bterm]
+    if {![dict exists $wanted $name] || $place eq ""} {
+      incr order_misses
+      puts "check:   $name is not in $order_file or has no pin"
+      continue
+    }
+    lassign [dict get $wanted $name] layer x y
+    lassign $place px py player
+    if {$player ne $layer || abs($px - $x) > 0.001 || abs($py - $y) > 0.001} {
+      incr order_misses
+      puts [format "check:   %s at %.3f %.3f on %s, the pin order has %.3f %.3f on %s" $name $px $py $player $x $y $layer]
+    }
+  }
+  verdict [expr {$order_misses == 0 && $seen == $order_count && $seen > 0}] pin_order \
+    "$order_misses of $seen pins away from $order_file, which lists $order_count"
+}
 
 # Check the supply grid: M6 and M7 straps within a tenth of their tracks,
 # M8 and M9 present, and supply pins on M9 only.

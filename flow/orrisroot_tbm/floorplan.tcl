@@ -32,8 +32,8 @@ puts $out [format "core_um %.3f %.3f" $core_width $core_height]
 close $out
 
 # find the memories and take their sizes from the LEF
-# Each lane brings two output banks and a descriptor bank; the lanes share
-# the store rows evenly.
+# Each lane brings two output banks and owns two of the four descriptor
+# banks; the lanes share the store rows evenly.
 set outputs [find_instances {*}$output_banks]
 set lanes [expr {[llength $outputs] / 2}]
 if {$lanes < 1 || 8 % $lanes != 0} {
@@ -41,14 +41,18 @@ if {$lanes < 1 || 8 % $lanes != 0} {
 }
 set stores [find_instances {*}$store_banks]
 set prios [find_instances {*}$prio_banks]
-set descriptors [find_instances [lindex $descriptor_banks 0] [lindex $descriptor_banks 1] $lanes]
+set descriptors [find_instances {*}$descriptor_banks]
+if {[llength $descriptors] % $lanes != 0} {
+  flow_fail "[llength $descriptors] descriptor banks do not split into $lanes lanes"
+}
+set lane_descriptors [expr {[llength $descriptors] / $lanes}]
 set blocks 0
 foreach inst [[db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr blocks
   }
 }
-set expected [expr {[llength $stores] + [llength $prios] + 3 * $lanes}]
+set expected [expr {[llength $stores] + [llength $prios] + [llength $descriptors] + 2 * $lanes}]
 if {$blocks != $expected} {
   flow_fail "$blocks macros in the netlist, expected $expected for $lanes lanes"
 }
@@ -176,16 +180,20 @@ foreach inst [by_index $stores $store_index] {
   incr bank
 }
 
-# Abut each lane's descriptor bank on the east store column, centred in the
-# lane's band, pins east.
+# Stack each lane's descriptor banks against the east store column, centred
+# in the lane's band, pins east. Lane N owns the banks that follow in index
+# order, two at two lanes.
 set lane_height [expr {8 * $bank_pitch / $lanes}]
-set lane 0
+set stack_height [expr {$lane_descriptors * $descriptor_height + ($lane_descriptors - 1) * $stack_gap}]
+set edge [to_um [[[lindex $east_banks 0] getBBox] xMax]]
+set bank 0
 foreach inst [by_index $descriptors $descriptor_index] {
-  set y [expr {$row0 + $lane * $lane_height + ($lane_height - $descriptor_height) / 2}]
-  set edge [to_um [[[lindex $east_banks 0] getBBox] xMax]]
+  set lane [expr {$bank / $lane_descriptors}]
+  set slot [expr {$bank % $lane_descriptors}]
+  set y [expr {$row0 + $lane * $lane_height + ($lane_height - $stack_height) / 2 + $slot * ($descriptor_height + $stack_gap)}]
   place_macro -macro_name [$inst getName] -location [list $edge [snap_up $y 0.048]] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  incr lane
+  incr bank
 }
 
 # Put each lane's two output banks in the middle of its band, flush with the

@@ -73,7 +73,7 @@ set lane_strip 61.5
 set store_banks {fakeram7_64x256 {^u_segment_store[./]} 16}
 set output_banks {fakeram7_64x256 {^g_lane\[[0-9]+\][./]u_output_buffer[./]} -1}
 set prio_banks {fakeram_256x128 {^u_prioritization[./]} 4}
-set descriptor_banks {fakeram_256x64 {^u_descriptor_queues[./]} -1}
+set descriptor_banks {fakeram_256x64 {^u_descriptor_queues[./]} 4}
 set store_index {bank[^0-9]*([0-9]+)}
 set descriptor_index {^u_descriptor_queues[./][^0-9]*([0-9]+)}
 set output_index {^g_lane\[([0-9]+)\]}
@@ -82,7 +82,9 @@ set output_index {^g_lane\[([0-9]+)\]}
 set pin_layer_ns M5
 set pin_layer_west M4
 set pin_layer_east M6
-set grant_pins_x {20 100}
+# Keep the grant pins over the prioritization channel, because the grant's UE
+# addresses all four of its SRAMs in the cycle it arrives.
+set grant_pins_x {14 64}
 set register_pins_x {120 200}
 set rlc_pins_y {16 100}
 set clock_pin_x 2.0
