@@ -28,7 +28,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) constraints/shift.sdc \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final gds views signoff early check-floorplan scan-shift images ci clean FORCE
+.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -154,6 +154,10 @@ $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS)/$(DESIGN_NAME)_%.lib ;
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/placed.def openroad -exit flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# Write the committed pin order from the placed design, after a pin moves on purpose.
+pin-order: $(BUILD)/placed.odb
+	CHECK_DEF=$(BUILD)/placed.def PIN_ORDER_FILE=flow/$(DESIGN_NAME)/pin_order.txt openroad -exit flow/write_pin_order.tcl 2>&1 | tee $(LOGS)/pin_order.log
 
 # Shift a pattern through every scan chain of a netlist, placed by default.
 SCAN_NETLIST ?= $(BUILD)/placed.v
