@@ -43,6 +43,7 @@ class tbm_tests;
     int rate[LANES];
     int least;
     int with_ingress;
+    int unpaired;
 
     env.power_on_reset();
     env.wait_clear_done();
@@ -101,8 +102,9 @@ class tbm_tests;
       env.wait_quiet(20000);
       ctx.note($sformatf("latency %0d cycles with eleven 1-byte PDUs on eight channels", env.sb.last_latency));
     end
-    ctx.check(env.sb.timed_grants == sizes.size() + 2, $sformatf("latency seen on %0d of %0d grants",
-              env.sb.timed_grants, sizes.size() + 2));
+    unpaired_latency(unpaired);
+    ctx.check(env.sb.timed_grants == sizes.size() + 2 + unpaired, $sformatf("latency seen on %0d of %0d grants",
+              env.sb.timed_grants, sizes.size() + 2 + unpaired));
 
     // small PDUs staged on every lane, then one grant per lane
     ctx.note("workload: small-PDU rate");
@@ -149,6 +151,51 @@ class tbm_tests;
     ctx.check(least >= 1000, $sformatf("small-PDU rate %0d permille, below one subPDU per cycle", least));
     ctx.check(env.sb.max_latency <= 16 && env.sb.max_latency > 0,
               $sformatf("grant latency %0d cycles, above 16", env.sb.max_latency));
+  endtask
+
+  // bytes of the CEs due, with their subheaders
+  function int ce_bytes(int ce_due);
+    int total = 0;
+    total += ce_due[tbm_pkg::CE_TA] ? 2 : 0;
+    total += ce_due[tbm_pkg::CE_DRX] ? 1 : 0;
+    total += ce_due[tbm_pkg::CE_LONG_DRX] ? 1 : 0;
+    total += ce_due[tbm_pkg::CE_CRI] ? 7 : 0;
+    return total;
+  endfunction
+
+  // Stage two 1- or 2-byte PDUs on each channel, in channel order, so that no
+  // two in a row share a ring and none pair. Their 3- and 4-byte subPDUs take
+  // the most loop steps to fill the first word (11 and 8 with no CE). Each set
+  // of CEs due is timed on each lane, because a CE that costs a step of its
+  // own would make the case worse.
+  task unpaired_latency(output int timed);
+    int ue;
+    int total;
+    int worst;
+    timed = 0;
+    for (int size = 1; size <= 2; size++) begin
+      worst = 0;
+      for (int ce_due = 0; ce_due < 16; ce_due++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          ue = 1 + lane;
+          total = ce_bytes(ce_due) + 16 * subpdu(size) + 4;
+          for (int k = 0; k < 16; k++) begin
+            void'(env.stage_random(ue, lane, k % 8, size));
+          end
+          env.settle_ingress();
+          env.sb.last_latency = -1;
+          env.grant(ue, lane, total, ce_due, 1);
+          env.wait_quiet(20000);
+          timed++;
+          if (env.sb.last_latency > 16 || env.sb.last_latency < 0) begin
+            ctx.note($sformatf("latency %0d cycles with sixteen unpaired %0d-byte PDUs, CEs due 0x%0h, on lane %0d",
+                               env.sb.last_latency, size, ce_due, lane));
+          end
+          worst = env.sb.last_latency > worst ? env.sb.last_latency : worst;
+        end
+      end
+      ctx.note($sformatf("latency at most %0d cycles with sixteen unpaired %0d-byte PDUs", worst, size));
+    end
   endtask
 
   // wait for the probe blocks and measure each
