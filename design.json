@@ -69,6 +69,7 @@
       "+test=lcp",
       "+test=split",
       "+test=layout",
+      "+test=descriptors",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -1011,6 +1011,119 @@ class tbm_tests;
     env.wait_quiet();
   endtask
 
+  // Fill the rings to the given number of entries with PDUs of one store word
+  // each, taking the rings in turn so that none pair. One more PDU to each
+  // ring must then be dropped. Each lane sends its rings' PDUs in one block.
+  task fill_rings(int rings[$], int entries, int first_ue);
+    int total[LANES];
+    int staged[LANES];
+    tbm_model_pkg::tbm_block blk[LANES];
+    int lane;
+    int length;
+    int drops;
+    int dropped;
+    int count_start;
+    int count_end;
+
+    for (lane = 0; lane < LANES; lane++) begin
+      total[lane] = 8;
+      staged[lane] = 0;
+      blk[lane] = null;
+    end
+    env.regs.read(16'h0004, count_start);
+    drops = env.sb.drops_seen;
+    for (int i = 0; i < entries * rings.size(); i++) begin
+      lane = rings[i % rings.size()] / 8;
+      length = 1 + (7 * i) % 32;
+      env.ingress.push(env.factory.make_random(first_ue + lane, lane, rings[i % rings.size()] % 8, length), 0, 1);
+      total[lane] += subpdu(length);
+      staged[lane]++;
+    end
+    env.settle_ingress();
+    env.wait_quiet();
+    dropped = env.sb.drops_seen - drops;
+    ctx.check(dropped == 0, $sformatf("%0d of %0d PDUs dropped while filling %0d rings to %0d entries", dropped,
+              entries * rings.size(), rings.size(), entries));
+
+    // one more PDU to each full ring
+    drops = env.sb.drops_seen;
+    foreach (rings[i]) begin
+      lane = rings[i] / 8;
+      env.ingress.push(env.factory.make_random(first_ue + lane, lane, rings[i] % 8, 1 + i), 0, 1);
+    end
+    env.settle_ingress();
+    env.wait_quiet();
+    dropped = env.sb.drops_seen - drops;
+    ctx.check(dropped == rings.size(), $sformatf("%0d of %0d PDUs to full rings dropped", dropped, rings.size()));
+    env.regs.read(16'h0004, count_end);
+    ctx.check(count_end - count_start == rings.size(), $sformatf("DROPS rose by %0d, expected %0d", count_end - count_start, rings.size()));
+
+    // grant every lane's PDUs out
+    for (lane = 0; lane < LANES; lane++) begin
+      if (staged[lane] > 0) begin
+        env.grant(first_ue + lane, lane, total[lane]);
+      end
+    end
+    while (!env.grants.idle()) begin
+      ctx.core_cycle();
+    end
+    ctx.core_cycle();
+    for (lane = 0; lane < LANES; lane++) begin
+      if (staged[lane] > 0 && env.sb.closing[lane].size() > 0) begin
+        blk[lane] = env.sb.closing[lane][env.sb.closing[lane].size() - 1];
+      end
+    end
+    env.wait_quiet();
+    for (lane = 0; lane < LANES; lane++) begin
+      if (staged[lane] > 0) begin
+        ctx.check(blk[lane] != null && blk[lane].sdu_count == staged[lane],
+                  $sformatf("lane %0d block sent %0d subPDUs, expected %0d", lane,
+                            blk[lane] == null ? 0 : blk[lane].sdu_count, staged[lane]));
+      end
+    end
+    foreach (rings[i]) begin
+      ctx.check(env.model.rings[rings[i]].pdus.size() == 0, $sformatf("ring %0d kept PDUs", rings[i]));
+    end
+  endtask
+
+  // Ring r lies in descriptor bank r / 4, and the reset layout gives it 64
+  // entries there and 64 store words, so that every ring full holds 1,024.
+  task descriptors_test();
+    int rings[$];
+    int whole[$];
+    int value;
+    bring_up(60, 4);
+
+    // reset layout
+    for (int r = 0; r < 8 * LANES; r++) begin
+      env.regs.read_expect(16'h0100 + r, (64 << 16) | (64 * r));
+      env.regs.read_expect(16'h0200 + r, (64 << 16) | (64 * (r % 4)));
+      rings.push_back(r);
+    end
+
+    ctx.note("descriptors: every ring full in the reset layout");
+    fill_rings(rings, 64, 60);
+
+    // One ring of each bank takes the whole bank and a quarter of the store.
+    // A descriptor ring has at least one entry, so the other three rings of
+    // the bank keep their reset entries inside it. They get no store words
+    // and are sent nothing.
+    ctx.note("descriptors: one ring of 256 entries in each bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      whole.push_back(5 * bank);
+    end
+    for (int r = 0; r < 8 * LANES; r++) begin
+      if (r inside {whole}) begin
+        env.regs.write(16'h0100 + r, (256 << 16) | (256 * ((r / 4 + 2) % 4)));
+        env.regs.write(16'h0200 + r, (256 << 16) | 0);
+        env.regs.read(16'h0200 + r, value);
+      end else begin
+        env.regs.write(16'h0100 + r, (0 << 16) | (64 * r));
+      end
+    end
+    fill_rings(whole, 256, 62);
+  endtask
+
   // everything at random
   task random_test();
     bring_up(60, 10);
@@ -1046,6 +1159,7 @@ class tbm_tests;
       "lcp":         lcp_test();
       "split":       split_test();
       "layout":      layout_test();
+      "descriptors": descriptors_test();
       "random":      random_test();
       default:       ctx.fail($sformatf("no test named %s", test));
     endcase
