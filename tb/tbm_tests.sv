@@ -43,6 +43,7 @@ class tbm_tests;
     int rate[LANES];
     int least;
     int with_ingress;
+    int unpaired;
 
     env.power_on_reset();
     env.wait_clear_done();
@@ -101,8 +102,9 @@ class tbm_tests;
       env.wait_quiet(20000);
       ctx.note($sformatf("latency %0d cycles with eleven 1-byte PDUs on eight channels", env.sb.last_latency));
     end
-    ctx.check(env.sb.timed_grants == sizes.size() + 2, $sformatf("latency seen on %0d of %0d grants",
-              env.sb.timed_grants, sizes.size() + 2));
+    unpaired_latency(unpaired);
+    ctx.check(env.sb.timed_grants == sizes.size() + 2 + unpaired, $sformatf("latency seen on %0d of %0d grants",
+              env.sb.timed_grants, sizes.size() + 2 + unpaired));
 
     // small PDUs staged on every lane, then one grant per lane
     ctx.note("workload: small-PDU rate");
@@ -149,6 +151,51 @@ class tbm_tests;
     ctx.check(least >= 1000, $sformatf("small-PDU rate %0d permille, below one subPDU per cycle", least));
     ctx.check(env.sb.max_latency <= 16 && env.sb.max_latency > 0,
               $sformatf("grant latency %0d cycles, above 16", env.sb.max_latency));
+  endtask
+
+  // bytes of the CEs due, with their subheaders
+  function int ce_bytes(int ce_due);
+    int total = 0;
+    total += ce_due[tbm_pkg::CE_TA] ? 2 : 0;
+    total += ce_due[tbm_pkg::CE_DRX] ? 1 : 0;
+    total += ce_due[tbm_pkg::CE_LONG_DRX] ? 1 : 0;
+    total += ce_due[tbm_pkg::CE_CRI] ? 7 : 0;
+    return total;
+  endfunction
+
+  // Stage two 1- or 2-byte PDUs on each channel, in channel order, so that no
+  // two in a row share a ring and none pair. Their 3- and 4-byte subPDUs take
+  // the most loop steps to fill the first word (11 and 8 with no CE). Each set
+  // of CEs due is timed on each lane, because a CE that costs a step of its
+  // own would make the case worse.
+  task unpaired_latency(output int timed);
+    int ue;
+    int total;
+    int worst;
+    timed = 0;
+    for (int size = 1; size <= 2; size++) begin
+      worst = 0;
+      for (int ce_due = 0; ce_due < 16; ce_due++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          ue = 1 + lane;
+          total = ce_bytes(ce_due) + 16 * subpdu(size) + 4;
+          for (int k = 0; k < 16; k++) begin
+            void'(env.stage_random(ue, lane, k % 8, size));
+          end
+          env.settle_ingress();
+          env.sb.last_latency = -1;
+          env.grant(ue, lane, total, ce_due, 1);
+          env.wait_quiet(20000);
+          timed++;
+          if (env.sb.last_latency > 16 || env.sb.last_latency < 0) begin
+            ctx.note($sformatf("latency %0d cycles with sixteen unpaired %0d-byte PDUs, CEs due 0x%0h, on lane %0d",
+                               env.sb.last_latency, size, ce_due, lane));
+          end
+          worst = env.sb.last_latency > worst ? env.sb.last_latency : worst;
+        end
+      end
+      ctx.note($sformatf("latency at most %0d cycles with sixteen unpaired %0d-byte PDUs", worst, size));
+    end
   endtask
 
   // wait for the probe blocks and measure each
@@ -964,6 +1011,119 @@ class tbm_tests;
     env.wait_quiet();
   endtask
 
+  // Fill the rings to the given number of entries with PDUs of one store word
+  // each, taking the rings in turn so that none pair. One more PDU to each
+  // ring must then be dropped. Each lane sends its rings' PDUs in one block.
+  task fill_rings(int rings[$], int entries, int first_ue);
+    int total[LANES];
+    int staged[LANES];
+    tbm_model_pkg::tbm_block blk[LANES];
+    int lane;
+    int length;
+    int drops;
+    int dropped;
+    int count_start;
+    int count_end;
+
+    for (lane = 0; lane < LANES; lane++) begin
+      total[lane] = 8;
+      staged[lane] = 0;
+      blk[lane] = null;
+    end
+    env.regs.read(16'h0004, count_start);
+    drops = env.sb.drops_seen;
+    for (int i = 0; i < entries * rings.size(); i++) begin
+      lane = rings[i % rings.size()] / 8;
+      length = 1 + (7 * i) % 32;
+      env.ingress.push(env.factory.make_random(first_ue + lane, lane, rings[i % rings.size()] % 8, length), 0, 1);
+      total[lane] += subpdu(length);
+      staged[lane]++;
+    end
+    env.settle_ingress();
+    env.wait_quiet();
+    dropped = env.sb.drops_seen - drops;
+    ctx.check(dropped == 0, $sformatf("%0d of %0d PDUs dropped while filling %0d rings to %0d entries", dropped,
+              entries * rings.size(), rings.size(), entries));
+
+    // one more PDU to each full ring
+    drops = env.sb.drops_seen;
+    foreach (rings[i]) begin
+      lane = rings[i] / 8;
+      env.ingress.push(env.factory.make_random(first_ue + lane, lane, rings[i] % 8, 1 + i), 0, 1);
+    end
+    env.settle_ingress();
+    env.wait_quiet();
+    dropped = env.sb.drops_seen - drops;
+    ctx.check(dropped == rings.size(), $sformatf("%0d of %0d PDUs to full rings dropped", dropped, rings.size()));
+    env.regs.read(16'h0004, count_end);
+    ctx.check(count_end - count_start == rings.size(), $sformatf("DROPS rose by %0d, expected %0d", count_end - count_start, rings.size()));
+
+    // grant every lane's PDUs out
+    for (lane = 0; lane < LANES; lane++) begin
+      if (staged[lane] > 0) begin
+        env.grant(first_ue + lane, lane, total[lane]);
+      end
+    end
+    while (!env.grants.idle()) begin
+      ctx.core_cycle();
+    end
+    ctx.core_cycle();
+    for (lane = 0; lane < LANES; lane++) begin
+      if (staged[lane] > 0 && env.sb.closing[lane].size() > 0) begin
+        blk[lane] = env.sb.closing[lane][env.sb.closing[lane].size() - 1];
+      end
+    end
+    env.wait_quiet();
+    for (lane = 0; lane < LANES; lane++) begin
+      if (staged[lane] > 0) begin
+        ctx.check(blk[lane] != null && blk[lane].sdu_count == staged[lane],
+                  $sformatf("lane %0d block sent %0d subPDUs, expected %0d", lane,
+                            blk[lane] == null ? 0 : blk[lane].sdu_count, staged[lane]));
+      end
+    end
+    foreach (rings[i]) begin
+      ctx.check(env.model.rings[rings[i]].pdus.size() == 0, $sformatf("ring %0d kept PDUs", rings[i]));
+    end
+  endtask
+
+  // Ring r lies in descriptor bank r / 4, and the reset layout gives it 64
+  // entries there and 64 store words, so that every ring full holds 1,024.
+  task descriptors_test();
+    int rings[$];
+    int whole[$];
+    int value;
+    bring_up(60, 4);
+
+    // reset layout
+    for (int r = 0; r < 8 * LANES; r++) begin
+      env.regs.read_expect(16'h0100 + r, (64 << 16) | (64 * r));
+      env.regs.read_expect(16'h0200 + r, (64 << 16) | (64 * (r % 4)));
+      rings.push_back(r);
+    end
+
+    ctx.note("descriptors: every ring full in the reset layout");
+    fill_rings(rings, 64, 60);
+
+    // One ring of each bank takes the whole bank and a quarter of the store.
+    // A descriptor ring has at least one entry, so the other three rings of
+    // the bank keep their reset entries inside it. They get no store words
+    // and are sent nothing.
+    ctx.note("descriptors: one ring of 256 entries in each bank");
+    for (int bank = 0; bank < 4; bank++) begin
+      whole.push_back(5 * bank);
+    end
+    for (int r = 0; r < 8 * LANES; r++) begin
+      if (r inside {whole}) begin
+        env.regs.write(16'h0100 + r, (256 << 16) | (256 * ((r / 4 + 2) % 4)));
+        env.regs.write(16'h0200 + r, (256 << 16) | 0);
+        env.regs.read(16'h0200 + r, value);
+      end else begin
+        env.regs.write(16'h0100 + r, (0 << 16) | (64 * r));
+      end
+    end
+    fill_rings(whole, 256, 62);
+  endtask
+
   // everything at random
   task random_test();
     bring_up(60, 10);
@@ -999,6 +1159,7 @@ class tbm_tests;
       "lcp":         lcp_test();
       "split":       split_test();
       "layout":      layout_test();
+      "descriptors": descriptors_test();
       "random":      random_test();
       default:       ctx.fail($sformatf("no test named %s", test));
     endcase
