@@ -219,6 +219,17 @@ signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	exit $$status
 
+# Write the late kit update over the installed kit as a copy under build/kit.
+KIT_INSTALLED ?= $(FLOW_HOME)/platforms/asap7
+KIT_INPUTS := flow/kit/update.py flow/kit/rules.py $(KIT_INSTALLED)/setRC.tcl $(KIT_INSTALLED)/rcx_patterns.rules \
+	$(wildcard $(KIT_INSTALLED)/lib/NLDM/*)
+.PHONY: kit
+kit: build/kit/banned.txt
+
+build/kit/banned.txt: $(KIT_INPUTS)
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/kit/update.py --kit $(KIT_INSTALLED) --out build/kit 2>&1 | tee $(LOGS)/kit.log
+
 clean:
 	rm -rf $(BUILD)
 
