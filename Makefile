@@ -219,16 +219,22 @@ signoff:
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	exit $$status
 
-# Write the late kit update over the installed kit as a copy under build/kit.
+# Write the late kit update over the installed kit as a copy under build/kit,
+# and hold the copy to the stated update. KIT_COPY checks another copy.
 KIT_INSTALLED ?= $(FLOW_HOME)/platforms/asap7
+KIT_COPY ?= build/kit
 KIT_INPUTS := flow/kit/update.py flow/kit/rules.py $(KIT_INSTALLED)/setRC.tcl $(KIT_INSTALLED)/rcx_patterns.rules \
 	$(wildcard $(KIT_INSTALLED)/lib/NLDM/*)
-.PHONY: kit
+.PHONY: kit check-kit
 kit: build/kit/banned.txt
 
 build/kit/banned.txt: $(KIT_INPUTS)
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/kit/update.py --kit $(KIT_INSTALLED) --out build/kit 2>&1 | tee $(LOGS)/kit.log
+
+check-kit: build/kit/banned.txt
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/kit/check.py --kit $(KIT_INSTALLED) --copy $(KIT_COPY) 2>&1 | tee $(LOGS)/check_kit.log
 
 clean:
 	rm -rf $(BUILD)
