@@ -363,9 +363,132 @@ Late kit update
 
 After first sign-off the kit update bans the fractional-drive inverters and
 buffers, the full-adder and majority cells and the SLVT XOR and XNOR gates, and
-raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7. It is a make step
-that writes an updated copy of the kit's views under ``build/``. The frozen design
+raises wire capacitance by 10% on M1 to M3 and 6% on M4 to M7. The frozen design
 is closed on the kit as installed, with a setup margin of 3% of the period at SS
 and a local cell density of at most 70% everywhere, to leave room for the ECO,
 which swaps each banned instance, repairs by sizing and buffering, and routes
 incrementally with macros, pins and outline unchanged.
+
+``make kit`` applies the update by script (``flow/kit/update.py``) over the
+installed kit and writes the updated copy into ``build/kit``. The installed kit
+is never edited. The copy rewrites only what the update changes and links every
+other file to the installed one, so it takes about 10 MB.
+
+======================== =================================================================
+Path                     Content
+======================== =================================================================
+``build/kit/asap7``      the platform for the ECO's flow (``PLATFORM_DIR``), with the banned
+                         cells barred by ``dont_use`` in the Liberty files that hold them,
+                         and scaled ``setRC.tcl`` and ``rcx_patterns.rules``
+``build/kit/signoff``    the Liberty of the sign-off corners (LVT, RVT and SLVT at SS, TT
+                         and FF) with the banned cells removed
+``build/kit/banned.txt`` each banned cell with its rule, for the ECO
+======================== =================================================================
+
+Banned cells
+~~~~~~~~~~~~
+
+The script finds the banned cells by query in every Liberty file of the kit, of
+all four Vts (LVT, RVT, SLVT and SRAM) at SS, TT and FF. A cell's kind comes from
+the truth tables of its output functions: an inverter or buffer has one input
+and one output, a full adder a majority and a three-input parity output, a
+majority gate one majority output and an XOR gate one parity output, either
+polarity. The kind must agree with the name (``INV``, ``CKINV``, ``BUF``, ``HB``,
+``FA``, ``MAJ``, ``XOR``, ``XNOR``), and the Vt of the name with that of the file,
+or the update stops.
+
+ASAP7 writes the drive after ``x`` with ``p`` for the decimal point. Among its
+inverters and buffers the drives are xp33 and xp67 (``INV`` and the hold buffers
+``HB1`` to ``HB4``), x5p33, x6p67 and x9p33 (``CKINVDC``), and whole drives from x1
+to x24, some with ``f`` or ``DC`` after them. A drive counts as fractional when
+its name holds ``p``, so that the three clock inverters with such drives fall
+under the ban too. This wider reading cannot leave a banned cell in the design,
+and the kit keeps ``CKINVDC`` at x8 and x10 to x20, of which the final layout
+below uses x14, x16 and x20. Other cells with such drives (x1p5, xp5, xp25 and so on) are not
+inverters or buffers and stay. The half adder ``HAxp5`` is neither a full adder nor an XOR
+gate and stays too.
+
+================================== ========== ===== ============================================= ==========
+Rule                               Cells/Vt   Cells Names                                         Instances
+================================== ========== ===== ============================================= ==========
+fractional inverters and buffers   9          36    ``INVxp33``, ``INVxp67``, ``HB1xp67`` to          25,236
+                                                    ``HB4xp67``, ``CKINVDCx5p33``, ``x6p67``,
+                                                    ``x9p33``
+full adders                        1          4     ``FAx1``                                      1,156
+majority gates                     3          12    ``MAJIxp5``, ``MAJx2``, ``MAJx3``             205
+SLVT XOR and XNOR gates            6 (SLVT)   6     ``XOR2`` and ``XNOR2`` at xp5, x1 and x2      451
+================================== ========== ===== ============================================= ==========
+
+The instance counts are those of the final layout of the flow of commit
+f78271b, 27,048 of its 142,626 placed cells other than fill, decap, taps and
+macros, so the ECO will touch about one cell in five. The flow has changed
+since, so these counts only give the ECO's scale. Most are the hold buffers
+``HB1xp67`` and the inverters ``INVxp33`` and ``INVxp67`` in RVT.
+
+A ban is applied in two ways, because the ECO and sign-off need different
+things. In ``build/kit/asap7`` each banned cell keeps its Liberty group with
+``dont_use : true`` added, so that the ECO can read and time the signed-off
+database, which holds banned instances, while synthesis, repair and the ECO
+never choose them. In ``build/kit/signoff`` the banned cells are removed, so that
+a banned instance left in the ECO's layout or netlist has no timing view, and
+sign-off fails on it (``constrained`` item ``views``, ``size``, ``structure``,
+``gatesim`` and ``power``).
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The copy of ``setRC.tcl``, which sets the flow's wire estimate, and of
+``rcx_patterns.rules``, the extraction rules that both the flow's final stage and
+sign-off read for ASAP7, scale every capacitance of a wire on M1 to M3 by 1.10
+and on M4 to M7 by 1.06, exactly, in decimal. A wire's coupling and fringe to
+other layers count as its own layer's. Resistance, distances, vias, M8, M9 and
+the resistance-only tables (``RESOVER``) are unchanged. The flow's signal and
+clock wire figures stand for wires on every layer, so they take the larger share.
+
+============= ================== ================== =================
+Estimate      Installed (fF/um)  Updated (fF/um)    Share
+============= ================== ================== =================
+M1            1e-10              1.1E-10            1.10
+M2            1.84542E-01        2.029962E-01       1.10
+M3            1.53955E-01        1.693505E-01       1.10
+M4            1.89434E-01        2.0080004E-01      1.06
+M5            1.71593E-01        1.8188858E-01      1.06
+M6            1.76146E-01        1.8671476E-01      1.06
+M7            1.47030E-01        1.558518E-01       1.06
+signal wires  1.73323E-01        1.906553E-01       1.10
+clock wires   1.44549E-01        1.590039E-01       1.10
+============= ================== ================== =================
+
+The kit gives M1 a token capacitance in its estimate, since its own fit came out
+negative, and the update scales that token too. Extracted with OpenRCX from the
+final layout of the flow of commit f78271b, the wires of its 149,850 nets carry
+386.63 pF with the installed rules and 413.89 pF with the updated ones, 7.05%
+more, which lies between the two shares as the mix of layers gives.
+
+Check and ECO sign-off
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-kit`` holds the copy to this section. It finds the banned cells
+again, compares every rewritten Liberty file with the installed one line by
+line (one ``dont_use`` line in each banned cell and nothing else, or the banned
+cells' groups gone and nothing else), has the timer (``sta``) read each of them
+and list the barred, buffer and inverter cells, checks that every other file is
+a link to the installed one, and compares each capacitance in ``setRC.tcl`` and
+``rcx_patterns.rules`` with the installed value times its share, and every
+other figure for equality. It prints ``KIT PASS`` or ``KIT FAIL``. Set
+``KIT_COPY`` to check another copy. It failed on a copy whose M2 rules were
+scaled by 1.05 (331 entries) and on one with ``INVx1_ASAP7_75t_R`` barred at TT
+(two findings, the second from the timer).
+
+``signoff/orrisroot_tbm_eco.toml`` judges the ECO at the same limits. It includes
+the locked limits and the block's configuration, takes each corner's Liberty
+from ``build/kit/signoff`` and its extraction rules from ``build/kit/asap7``,
+freezes ports, pins, pin order, outline and placement against the signed-off
+layout, and records the number of instances changed (``instances_changed``,
+cells added, removed and resized). Run it with ``-D
+results=build/orrisroot_tbm_eco``. It needs the ECO's ``final.def``, ``final.gds``
+and a synthesized netlist ``synth.v`` without banned cells in that folder, the
+signed-off ``build/orrisroot_tbm/final.def``, the copy from ``make kit``, and,
+under ``[frozen]`` ``except``, the cells that the ECO removes or moves, which the
+ECO script must list. The frozen table keeps no logic, since the start's banned
+cells have no view there. The ``equiv`` and ``rtl`` checks judge the function.
