@@ -492,3 +492,7 @@ signed-off ``build/orrisroot_tbm/final.def``, the copy from ``make kit``, and,
 under ``[frozen]`` ``except``, the cells that the ECO removes or moves, which the
 ECO script must list. The frozen table keeps no logic, since the start's banned
 cells have no view there. The ``equiv`` and ``rtl`` checks judge the function.
+An early run of this configuration (``signoff run --early``) on the final layout
+of the flow of commit f78271b, which still holds banned cells, failed
+``constrained`` on its ``views`` item with the 29 banned masters of that layout,
+as it must before the ECO.
