@@ -104,12 +104,6 @@ module tbm_output_buffer
   logic clk_head;
   logic clk_tail;
   logic clk_out;
-  logic gather_load;
-  logic even_load;
-  logic odd_load;
-  logic head_load;
-  logic tail_load;
-  logic out_load;
 
   // output register and bypass
   logic         out_valid;
@@ -119,41 +113,25 @@ module tbm_output_buffer
   logic         out_last;
   logic         pass;
   logic [7:0]   held_words;
-  logic         in_through;
-  logic         in_stored;
-  logic         out_taken;
-  logic         in_taken;
 
   // output register sources
-  logic out_free;
-  logic take_pair;
-  logic take_gather;
-  logic take_input;
   logic use_pair;
   logic use_gather;
   logic memory_empty;
 
   // input routing
-  logic        hold_gather;
-  logic        form_pair;
-  logic        form_lone;
-  logic        form_write;
-  logic [15:0] form_user;
-  logic        form_start;
   logic        start_gather;
   logic        start_input;
+  logic [15:0] form_user;
   logic [4:0]  in_keep_code;
 
   // read acceptance
-  logic [1:0]   remain_count;
-  logic         accept;
   logic         accept_kept;
   logic         accept_taken;
   logic [15:0]  run_head_user;
   logic [4:0]   run_head_code;
-  logic [4:0]   head_code_same;
-  logic [4:0]   head_code_following;
-  logic         keep_pop;
+  (* keep *) logic [4:0] head_code_same;
+  (* keep *) logic [4:0] head_code_following;
   logic [31:0]  run_head_keep;
   logic [255:0] word0_data;
   logic [255:0] word1_data;
@@ -165,45 +143,85 @@ module tbm_output_buffer
   logic [5:0]   user_used;
   logic [5:0]   keep_used;
 
+  // decisions and next state of one cycle
+  typedef struct packed {
+    logic       out_load;
+    logic       gather_load;
+    logic       even_load;
+    logic       odd_load;
+    logic       even_gather;
+    logic       odd_gather;
+    logic       form_write;
+    logic       form_pair;
+    logic       form_lone;
+    logic       form_start;
+    logic       user_store;
+    logic       keep_store;
+    logic       head_load;
+    logic       tail_load;
+    logic       tail_first;
+    logic       keep_pop;
+    logic       user_pop;
+    logic [7:0] held_words;
+    logic       pass;
+    logic       out_valid;
+    logic       gather_valid;
+    logic       write_valid;
+    logic [7:0] assign_pointer;
+    logic [7:0] committed;
+    logic [5:0] user_write;
+    logic [5:0] keep_write;
+    logic [7:0] read_pointer;
+    logic       read_blocked;
+    logic [5:0] user_read;
+    logic [5:0] keep_read;
+    logic [1:0] pair_count;
+  } cycle_t;
+
+  // Keep both options as nets. Synthesis would otherwise share their sums
+  // and carries and put tready back in front of the adders.
+  (* keep *) cycle_t [1:0] option;
+  cycle_t chosen;
+
   // clock gates
   tbm_clock_gate u_clock_gate_gather (
     .clk         (clk),
-    .enable      (gather_load),
+    .enable      (chosen.gather_load),
     .test_enable (scan_en),
     .gclk        (clk_gather)
   );
 
   tbm_clock_gate u_clock_gate_even (
     .clk         (clk),
-    .enable      (even_load),
+    .enable      (chosen.even_load),
     .test_enable (scan_en),
     .gclk        (clk_even)
   );
 
   tbm_clock_gate u_clock_gate_odd (
     .clk         (clk),
-    .enable      (odd_load),
+    .enable      (chosen.odd_load),
     .test_enable (scan_en),
     .gclk        (clk_odd)
   );
 
   tbm_clock_gate u_clock_gate_head (
     .clk         (clk),
-    .enable      (head_load),
+    .enable      (chosen.head_load),
     .test_enable (scan_en),
     .gclk        (clk_head)
   );
 
   tbm_clock_gate u_clock_gate_tail (
     .clk         (clk),
-    .enable      (tail_load),
+    .enable      (chosen.tail_load),
     .test_enable (scan_en),
     .gclk        (clk_tail)
   );
 
   tbm_clock_gate u_clock_gate_out (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (chosen.out_load),
     .test_enable (scan_en),
     .gclk        (clk_out)
   );
@@ -217,52 +235,153 @@ module tbm_output_buffer
   assign enc_tuser = pass ? in_user : out_user;
   assign enc_tlast = pass ? in_last : out_last;
 
-  // A word that the encoder refuses in the bypass enters the output
-  // register and stays on the port from there. Every stored word leaves
-  // through the output register, so a count of the stored words tells when
-  // the bypass may open again.
-  assign in_through = pass && in_valid && enc_tready;
-  assign in_stored = in_valid && !in_through;
-  assign out_taken = out_valid && enc_tready;
+  // The output word comes from registered state, oldest first, and tready
+  // only decides whether it loads.
+  assign memory_empty = (committed == 8'd0) && !write_valid;
+  assign use_pair = (pair_count != 2'd0);
+  assign use_gather = !use_pair && memory_empty && gather_valid;
 
+  // open a run on a new user field or a first word
+  assign start_gather = !previous_valid || gather_user[15] || (gather_user[14:0] != previous_user);
+  assign start_input = !previous_valid || in_user[15] || (in_user[14:0] != previous_user);
+
+  // A pending write gives its cycle to a read unless another row forms
+  // behind it, so that reads keep one slot in two. A pending write means the
+  // memory is busy, so the bypass and thus tready play no part here.
+  assign read_possible = !read_inflight && !read_blocked && (committed != 8'd0);
+  assign new_write = in_valid && (gather_valid || in_last);
+  assign write_now = write_valid && (read_inflight || !read_possible || new_write);
+  assign read_issue = read_possible && !write_now;
+
+  // A row that does not fit the pair registers is dropped and read again
+  // later, because its words stay in the banks until they are accepted.
+  assign accept_kept = read_inflight && ({1'b0, pair_count} + {2'd0, read_two} <= 3'd1);
+  assign accept_taken = read_inflight && ({1'b0, pair_count} + {2'd0, read_two} <= 3'd2);
+
+  // Work out the cycle for both values of tready, from registers and the
+  // lane's word alone, so that tready only selects between the two results
+  // in front of the registers and the clock gates. Option 1 has tready high.
+  always_comb begin
+    for (int ready = 0; ready < 2; ready++) begin
+      logic       high;
+      logic       in_through;
+      logic       in_stored;
+      logic       out_taken;
+      logic       out_free;
+      logic       take_pair;
+      logic       take_gather;
+      logic       take_input;
+      logic       in_taken;
+      logic       hold_gather;
+      logic       accept;
+      logic [1:0] remain_count;
+      cycle_t     result;
+
+      high = (ready == 1);
+
+      // A word that the encoder refuses in the bypass enters the output
+      // register and stays on the port from there. Every stored word leaves
+      // through the output register, so a count of the stored words tells
+      // when the bypass may open again.
+      in_through = pass && in_valid && high;
+      in_stored = in_valid && !in_through;
+      out_taken = out_valid && high;
+      result.held_words = held_words + 8'(in_stored) - 8'(out_taken);
+      result.pass = !in_stored && ((held_words == 8'd0) || ((held_words == 8'd1) && out_taken));
+
+      // load the output register
+      out_free = !out_valid || high;
+      take_pair = out_free && use_pair;
+      take_gather = out_free && use_gather;
+      take_input = out_free && !use_pair && memory_empty && !gather_valid && in_valid && !in_through;
+      in_taken = take_input || in_through;
+      result.out_load = take_pair || take_gather || take_input;
+      result.out_valid = result.out_load || (out_valid && !out_free);
+
+      // Word w lies in bank w mod 2 at row w / 2. The two words of a pair are
+      // always in different banks, so a pair may start at an odd word and
+      // then spans two rows. A last word without a partner is written alone.
+      hold_gather = gather_valid && !take_gather;
+      result.form_pair = in_valid && !in_taken && hold_gather;
+      result.form_lone = in_valid && !in_taken && !hold_gather && in_last;
+      result.form_write = result.form_pair || result.form_lone;
+      result.form_start = result.form_pair ? start_gather : start_input;
+      result.gather_load = in_valid && !in_taken && !hold_gather && !in_last;
+      result.even_load = result.form_pair || (result.form_lone && !assign_pointer[0]);
+      result.odd_load = result.form_pair || (result.form_lone && assign_pointer[0]);
+      result.even_gather = result.form_pair && !assign_pointer[0];
+      result.odd_gather = result.form_pair && assign_pointer[0];
+      result.user_store = result.form_write && result.form_start;
+      result.keep_store = result.form_write && in_last;
+
+      // write side state
+      if (result.form_write) begin
+        result.gather_valid = 1'b0;
+      end else if (result.gather_load) begin
+        result.gather_valid = 1'b1;
+      end else if (take_gather) begin
+        result.gather_valid = 1'b0;
+      end else begin
+        result.gather_valid = gather_valid;
+      end
+      result.write_valid = result.form_write || (write_valid && !write_now);
+      if (result.form_pair) begin
+        result.assign_pointer = assign_pointer + 8'd2;
+      end else if (result.form_lone) begin
+        result.assign_pointer = assign_pointer + 8'd1;
+      end else begin
+        result.assign_pointer = assign_pointer;
+      end
+      result.user_write = user_write + 6'(result.user_store);
+      result.keep_write = keep_write + 6'(result.keep_store);
+
+      // accept the row in flight
+      remain_count = pair_count - {1'b0, take_pair};
+      accept = take_pair ? accept_taken : accept_kept;
+      result.keep_pop = accept && (read_last0 || (read_two && read_last1));
+      result.user_pop = accept && read_start;
+
+      // count the words written and not yet accepted
+      result.committed = committed + ((write_now && write_pair) ? 8'd2 : 8'(write_now))
+        - ((accept && read_two) ? 8'd2 : 8'(accept));
+
+      // read side state
+      result.read_pointer = accept ? read_pointer + (read_two ? 8'd2 : 8'd1) : read_pointer;
+      if (take_pair) begin
+        result.read_blocked = 1'b0;
+      end else if (read_inflight && !accept) begin
+        result.read_blocked = 1'b1;
+      end else begin
+        result.read_blocked = read_blocked;
+      end
+      result.user_read = user_read + 6'(result.user_pop);
+      result.keep_read = keep_read + 6'(result.keep_pop);
+      result.pair_count = accept ? remain_count + (read_two ? 2'd2 : 2'd1) : remain_count;
+
+      // Shift the read register pair toward the output. The head register
+      // takes its source from the count alone.
+      result.head_load = (take_pair && (pair_count == 2'd2)) || (accept && (remain_count == 2'd0));
+      result.tail_load = accept;
+      result.tail_first = (remain_count == 2'd1);
+
+      option[ready] = result;
+    end
+  end
+
+  // Select with a ternary, so that every bit on which both options agree
+  // stays known while tready is unknown.
+  assign chosen = enc_tready ? option[1] : option[0];
+
+  // bypass select and stored-word count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_words <= 8'd0;
       pass <= 1'b1;
     end else begin
-      held_words <= held_words + 8'(in_stored) - 8'(out_taken);
-      pass <= !in_stored && ((held_words == 8'd0) || ((held_words == 8'd1) && out_taken));
+      held_words <= chosen.held_words;
+      pass <= chosen.pass;
     end
   end
-
-  // Pick the output word, oldest first. The source is chosen from registered
-  // state and the late tready only enables the load.
-  assign memory_empty = (committed == 8'd0) && !write_valid;
-  assign out_free = !out_valid || enc_tready;
-  assign use_pair = (pair_count != 2'd0);
-  assign use_gather = !use_pair && memory_empty && gather_valid;
-  assign take_pair = out_free && use_pair;
-  assign take_gather = out_free && use_gather;
-  assign take_input = out_free && !use_pair && memory_empty && !gather_valid && in_valid && !in_through;
-  assign out_load = take_pair || take_gather || take_input;
-  assign in_taken = take_input || in_through;
-
-  // Word w lies in bank w mod 2 at row w / 2. The two words of a pair are
-  // always in different banks, so a pair may start at an odd word and then
-  // spans two rows. A last word without a partner is written alone.
-  assign hold_gather = gather_valid && !take_gather;
-  assign form_pair = in_valid && !in_taken && hold_gather;
-  assign form_lone = in_valid && !in_taken && !hold_gather && in_last;
-  assign form_write = form_pair || form_lone;
-  assign gather_load = in_valid && !in_taken && !hold_gather && !in_last;
-  assign even_load = form_pair || (form_lone && !assign_pointer[0]);
-  assign odd_load = form_pair || (form_lone && assign_pointer[0]);
-
-  // open a run on a new user field or a first word
-  assign form_user = form_pair ? gather_user : in_user;
-  assign start_gather = !previous_valid || gather_user[15] || (gather_user[14:0] != previous_user);
-  assign start_input = !previous_valid || in_user[15] || (in_user[14:0] != previous_user);
-  assign form_start = form_pair ? start_gather : start_input;
 
   // encode the byte enables of a last word as a byte count
   always_comb begin
@@ -285,42 +404,30 @@ module tbm_output_buffer
       user_write <= 6'd0;
       keep_write <= 6'd0;
     end else begin
-      // count the words written and not yet accepted
-      committed <= committed + ((write_now && write_pair) ? 8'd2 : 8'(write_now))
-        - ((accept && read_two) ? 8'd2 : 8'(accept));
-      write_valid <= form_write || (write_valid && !write_now);
-      if (form_pair) begin
-        assign_pointer <= assign_pointer + 8'd2;
-      end else if (form_lone) begin
-        assign_pointer <= assign_pointer + 8'd1;
-      end
-      if (form_write) begin
-        gather_valid <= 1'b0;
+      gather_valid <= chosen.gather_valid;
+      write_valid <= chosen.write_valid;
+      assign_pointer <= chosen.assign_pointer;
+      committed <= chosen.committed;
+      if (chosen.form_write) begin
         previous_valid <= 1'b1;
-      end else if (gather_load) begin
-        gather_valid <= 1'b1;
-      end else if (take_gather) begin
-        gather_valid <= 1'b0;
       end
-      if (form_write && form_start) begin
-        user_write <= user_write + 6'd1;
-      end
-      if (form_write && in_last) begin
-        keep_write <= keep_write + 6'd1;
-      end
+      user_write <= chosen.user_write;
+      keep_write <= chosen.keep_write;
     end
   end
 
   // row registers
+  assign form_user = chosen.form_pair ? gather_user : in_user;
+
   always_ff @(posedge clk) begin
-    if (form_write) begin
+    if (chosen.form_write) begin
       write_odd <= assign_pointer[0];
       write_even_row <= 6'((assign_pointer[6:0] + 7'd1) >> 1);
       write_odd_row <= assign_pointer[6:1];
-      write_pair <= form_pair;
+      write_pair <= chosen.form_pair;
       previous_user <= form_user[14:0];
     end
-    if (gather_load) begin
+    if (chosen.gather_load) begin
       gather_user <= in_user;
     end
   end
@@ -334,17 +441,17 @@ module tbm_output_buffer
       user_store <= 1'b0;
       keep_store <= 1'b0;
     end else begin
-      flag_store <= form_write;
-      user_store <= form_write && form_start;
-      keep_store <= form_write && in_last;
+      flag_store <= chosen.form_write;
+      user_store <= chosen.user_store;
+      keep_store <= chosen.keep_store;
     end
   end
 
   always_ff @(posedge clk) begin
     flag_index <= assign_pointer[6:0];
-    flag_pair <= form_pair;
-    flag_lone <= form_lone;
-    flag_start <= form_start;
+    flag_pair <= chosen.form_pair;
+    flag_lone <= chosen.form_lone;
+    flag_start <= chosen.form_start;
     flag_last <= in_last;
     user_index <= user_write[4:0];
     user_value <= form_user;
@@ -375,20 +482,12 @@ module tbm_output_buffer
   end
 
   always_ff @(posedge clk_even) begin
-    even_data <= (form_pair && !assign_pointer[0]) ? gather_data : in_data;
+    even_data <= chosen.even_gather ? gather_data : in_data;
   end
 
   always_ff @(posedge clk_odd) begin
-    odd_data <= (form_pair && assign_pointer[0]) ? gather_data : in_data;
+    odd_data <= chosen.odd_gather ? gather_data : in_data;
   end
-
-  // A pending write gives its cycle to a read unless another row forms
-  // behind it, so that reads keep one slot in two. A pending write means the
-  // memory is busy, so the bypass and thus tready play no part here.
-  assign read_possible = !read_inflight && !read_blocked && (committed != 8'd0);
-  assign new_write = in_valid && (gather_valid || in_last);
-  assign write_now = write_valid && (read_inflight || !read_possible || new_write);
-  assign read_issue = read_possible && !write_now;
 
   // Both accesses have their rows ready, so the late write decision only
   // selects one of them.
@@ -438,18 +537,13 @@ module tbm_output_buffer
     end
   end
 
-  // A row that does not fit the pair registers is dropped and read again
-  // later, because its words stay in the banks until they are accepted.
-  assign remain_count = pair_count - {1'b0, take_pair};
-  assign accept_kept = read_inflight && ({1'b0, pair_count} + {2'd0, read_two} <= 3'd1);
-  assign accept_taken = read_inflight && ({1'b0, pair_count} + {2'd0, read_two} <= 3'd2);
-  assign accept = take_pair ? accept_taken : accept_kept;
-
   // attributes of the accepted words
   assign run_head_user = run_user[user_read[4:0]];
 
   // Keep the head entry's byte count in a register, with the entry after it
-  // ready, so that the late acceptance only chooses between the two.
+  // ready, so that the late acceptance only chooses between the two. Both
+  // reads are kept as nets, or synthesis turns the choice into one read at a
+  // chosen index.
   always_comb begin
     logic [4:0] following;
     following = keep_read[4:0] + 5'd1;
@@ -463,10 +557,8 @@ module tbm_output_buffer
     end
   end
 
-  assign keep_pop = accept && (read_last0 || (read_two && read_last1));
-
   always_ff @(posedge clk) begin
-    run_head_code <= keep_pop ? head_code_following : head_code_same;
+    run_head_code <= chosen.keep_pop ? head_code_following : head_code_same;
   end
 
   always_comb begin
@@ -491,39 +583,21 @@ module tbm_output_buffer
       keep_read <= 6'd0;
       pair_count <= 2'd0;
     end else begin
-      if (accept) begin
-        read_pointer <= read_pointer + (read_two ? 8'd2 : 8'd1);
-      end
-      if (take_pair) begin
-        read_blocked <= 1'b0;
-      end else if (read_inflight && !accept) begin
-        read_blocked <= 1'b1;
-      end
-      if (accept && read_start) begin
-        user_read <= user_read + 6'd1;
-      end
-      if (keep_pop) begin
-        keep_read <= keep_read + 6'd1;
-      end
-      if (accept) begin
-        pair_count <= remain_count + (read_two ? 2'd2 : 2'd1);
-      end else begin
-        pair_count <= remain_count;
-      end
+      read_pointer <= chosen.read_pointer;
+      read_blocked <= chosen.read_blocked;
+      user_read <= chosen.user_read;
+      keep_read <= chosen.keep_read;
+      pair_count <= chosen.pair_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && read_start) begin
+    if (chosen.user_pop) begin
       current_user <= run_head_user[14:0];
     end
   end
 
-  // Shift the read register pair toward the output. The head register
-  // takes its source from the count alone, so that tready only enables it.
-  assign head_load = (take_pair && (pair_count == 2'd2)) || (accept && (remain_count == 2'd0));
-  assign tail_load = accept;
-
+  // read register pair
   always_ff @(posedge clk_head) begin
     if (pair_count == 2'd2) begin
       pair_data[0] <= pair_data[1];
@@ -539,7 +613,7 @@ module tbm_output_buffer
   end
 
   always_ff @(posedge clk_tail) begin
-    if (remain_count == 2'd1) begin
+    if (chosen.tail_first) begin
       pair_data[1] <= word0_data;
       pair_keep[1] <= word0_keep;
       pair_user[1] <= word0_user;
@@ -558,12 +632,8 @@ module tbm_output_buffer
       out_valid <= 1'b0;
       out_last <= 1'b0;
     end else begin
-      if (out_load) begin
-        out_valid <= 1'b1;
-      end else if (out_free) begin
-        out_valid <= 1'b0;
-      end
-      if (out_load) begin
+      out_valid <= chosen.out_valid;
+      if (chosen.out_load) begin
         if (use_pair) begin
           out_last <= pair_last[0];
         end else if (use_gather) begin
@@ -592,7 +662,7 @@ module tbm_output_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_keep <= '0;
-    end else if (out_load) begin
+    end else if (chosen.out_load) begin
       if (use_pair) begin
         out_keep <= pair_keep[0];
       end else if (use_gather) begin
