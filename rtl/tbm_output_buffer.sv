@@ -28,6 +28,13 @@ module tbm_output_buffer
   localparam int RUNS = 32;
   localparam int SPACE_MARGIN = 9;
 
+  // Eight data groups of 32 bits, keep, and the control bits each take
+  // their own copy of the bypass select.
+  localparam int DATA_GROUPS = 8;
+  localparam int KEEP_COPY = DATA_GROUPS;
+  localparam int CONTROL_COPY = DATA_GROUPS + 1;
+  localparam int PASS_COPIES = DATA_GROUPS + 2;
+
   // write side
   logic         gather_valid;
   logic [255:0] gather_data;
@@ -112,6 +119,7 @@ module tbm_output_buffer
   logic [15:0]  out_user;
   logic         out_last;
   logic         pass;
+  logic [PASS_COPIES-1:0] pass_copy;
   logic [7:0]   held_words;
 
   // output register sources
@@ -228,12 +236,16 @@ module tbm_output_buffer
 
   // Drive the encoder port straight from the lane's word while the buffer
   // holds none, so that an empty buffer adds no cycle. The select is a
-  // register, which keeps a single mux between the lane and the port.
-  assign enc_tvalid = pass ? in_valid : out_valid;
-  assign enc_tdata = pass ? in_data : out_data;
-  assign enc_tkeep = pass ? in_keep : out_keep;
-  assign enc_tuser = pass ? in_user : out_user;
-  assign enc_tlast = pass ? in_last : out_last;
+  // register, which keeps a single mux between the lane and the port. Each
+  // group of port bits has its own copy of it, to keep each fanout short.
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data
+    assign enc_tdata[32*g +: 32] = pass_copy[g] ? in_data[32*g +: 32] : out_data[32*g +: 32];
+  end
+
+  assign enc_tkeep = pass_copy[KEEP_COPY] ? in_keep : out_keep;
+  assign enc_tvalid = pass_copy[CONTROL_COPY] ? in_valid : out_valid;
+  assign enc_tuser = pass_copy[CONTROL_COPY] ? in_user : out_user;
+  assign enc_tlast = pass_copy[CONTROL_COPY] ? in_last : out_last;
 
   // The output word comes from registered state, oldest first, and tready
   // only decides whether it loads.
@@ -372,14 +384,18 @@ module tbm_output_buffer
   // stays known while tready is unknown.
   assign chosen = enc_tready ? option[1] : option[0];
 
-  // bypass select and stored-word count
+  // Load the bypass select, its copies and the stored-word count. The copies
+  // are equal registers, which synthesis merges unless it keeps every
+  // register, as the synthesis script does.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_words <= 8'd0;
       pass <= 1'b1;
+      pass_copy <= '1;
     end else begin
       held_words <= chosen.held_words;
       pass <= chosen.pass;
+      pass_copy <= {PASS_COPIES{chosen.pass}};
     end
   end
 
