@@ -139,19 +139,20 @@ module tbm_lane_shifter (
   always_ff @(posedge clk) begin
     if (step_valid && step_emit) begin
       ob_data <= word_low;
-      ob_user <= {step_first, user_base};
     end
   end
 
-  // Reset keep and last, because the output buffer's bypass shows them on
-  // the encoder port while tvalid is low.
+  // Reset keep, last and user, because the output buffer's bypass shows them
+  // on the encoder port while tvalid is low.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ob_keep <= '0;
       ob_last <= 1'b0;
+      ob_user <= '0;
     end else if (step_valid && step_emit) begin
       ob_keep <= step_last ? keep_last : '1;
       ob_last <= step_last;
+      ob_user <= {step_first, user_base};
     end
   end
 
