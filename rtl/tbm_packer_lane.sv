@@ -285,6 +285,7 @@ module tbm_packer_lane
 
   // padding
   logic        pad_header_q;
+  logic        loop_over;
   logic        pad_active;
   logic        pad_push;
   step_t       pad_op;
@@ -996,7 +997,11 @@ module tbm_packer_lane
     pad_op.emit = 1'b1;
   end
 
-  assign pad_active = run && !ce_pending_q && loop_done_q && !cont_valid_q && (emit_count_q != words_q);
+  // Start the padding in the cycle after the loop's last step, which the
+  // short grant or the empty pick already show, rather than a cycle later
+  // from loop_done_q.
+  assign loop_over = loop_done_q || remaining_short || (pick_done_q && !s_valid_q);
+  assign pad_active = run && !ce_pending_q && loop_over && !cont_valid_q && (emit_count_q != words_q);
 
   // queue the next step
   always_comb begin
