@@ -174,8 +174,11 @@ module tbm_prioritization
   logic [31:0]  access_rdata;
 
   // plan registers
+  plan_t            plan_now;
   logic [LANES-1:0] plan_load;
+  logic [LANES-1:0] plan_hold;
   logic [LANES-1:0] clk_plan;
+  logic [LANES-1:0] plan_held;
   logic [LANES-1:0] plan_busy;
 
   // grant input register
@@ -644,12 +647,27 @@ module tbm_prioritization
 
   // The grant stays in its input register through the compute cycle,
   // because a new grant can be taken at the end of that cycle at the earliest.
+  always_comb begin
+    plan_now.quota = quota;
+    plan_now.order = order;
+    plan_now.cri = grant_reg.cri;
+    plan_now.ta = grant_reg.ta;
+    plan_now.ce_due = grant_reg.ce_due;
+    plan_now.harq = grant_reg.harq;
+    plan_now.tb_bytes = grant_reg.tb_bytes;
+    plan_now.ue = grant_reg.ue;
+  end
+
+  // An idle lane takes the plan in the compute cycle. The plan register
+  // holds it only for a lane that is still busy, which saves the hand-off
+  // cycle on the grant latency.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_plan
     assign plan_load[lane] = compute_valid && (compute_kind == OP_GRANT) && (grant_reg.lane == 3'(lane));
+    assign plan_hold[lane] = plan_load[lane] && !plan_ready[lane];
 
     tbm_clock_gate u_clock_gate_plan (
       .clk         (clk),
-      .enable      (plan_load[lane]),
+      .enable      (plan_hold[lane]),
       .test_enable (scan_en),
       .gclk        (clk_plan[lane])
     );
@@ -657,30 +675,24 @@ module tbm_prioritization
     plan_t plan_reg;
 
     always_ff @(posedge clk_plan[lane]) begin
-      plan_reg.quota <= quota;
-      plan_reg.order <= order;
-      plan_reg.cri <= grant_reg.cri;
-      plan_reg.ta <= grant_reg.ta;
-      plan_reg.ce_due <= grant_reg.ce_due;
-      plan_reg.harq <= grant_reg.harq;
-      plan_reg.tb_bytes <= grant_reg.tb_bytes;
-      plan_reg.ue <= grant_reg.ue;
+      plan_reg <= plan_now;
     end
 
-    assign plan[lane] = plan_reg;
+    assign plan_valid[lane] = plan_held[lane] || plan_load[lane];
+    assign plan[lane] = plan_held[lane] ? plan_reg : plan_now;
 
-    // Keep a copy of the plan flag, plan_busy, for the issue choice and the
-    // row address, so that it can sit beside the row memories while the
-    // flag itself sits at the lanes.
+    // Keep a copy of the held flag, plan_busy, for the issue choice, so that
+    // it can sit beside the row memories while the flag itself sits at the
+    // lanes.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        plan_valid[lane] <= 1'b0;
+        plan_held[lane] <= 1'b0;
         plan_busy[lane] <= 1'b0;
-      end else if (plan_load[lane]) begin
-        plan_valid[lane] <= 1'b1;
+      end else if (plan_hold[lane]) begin
+        plan_held[lane] <= 1'b1;
         plan_busy[lane] <= 1'b1;
       end else if (plan_ready[lane]) begin
-        plan_valid[lane] <= 1'b0;
+        plan_held[lane] <= 1'b0;
         plan_busy[lane] <= 1'b0;
       end
     end
