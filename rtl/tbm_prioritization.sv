@@ -58,6 +58,8 @@ module tbm_prioritization
   logic         grant_error;
   grant_t       grant_reg;
   logic         grant_take;
+  logic         grant_held_next;
+  logic         slot_open;
   logic         grant_slot;
   logic         grant_fast;
   logic         grant_new_error;
@@ -82,10 +84,12 @@ module tbm_prioritization
   // clear after reset
   logic         clearing;
   logic [7:0]   clear_row;
+  logic         clear_done_next;
 
   // refill engine
   logic         refill_request;
   logic         refill_urgent;
+  logic         refill_urgent_next;
   logic [7:0]   refill_row;
   logic         refill_issue;
   logic         refill_passed;
@@ -197,6 +201,15 @@ module tbm_prioritization
   // Check the lane on entry and drop a bad grant in the next cycle.
   assign grant_new_error = (grant_data[28:26] >= 3'(LANES)) || !lane_enable[LANE_BITS'(grant_data[28:26])];
 
+  always_comb begin
+    grant_held_next = grant_held;
+    if (grant_take) begin
+      grant_held_next = !grant_fast;
+    end else if (pick_grant || (grant_held && grant_error)) begin
+      grant_held_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant_held <= 1'b0;
@@ -204,11 +217,9 @@ module tbm_prioritization
       grant_error_event <= 1'b0;
     end else begin
       grant_error_event <= grant_held && grant_error;
+      grant_held <= grant_held_next;
       if (grant_take) begin
-        grant_held <= !grant_fast;
         grant_error <= grant_new_error;
-      end else if (pick_grant || (grant_held && grant_error)) begin
-        grant_held <= 1'b0;
       end
     end
   end
@@ -290,8 +301,10 @@ module tbm_prioritization
     .scan_en     (scan_en),
     .slot_period (slot_period),
     .run         (clear_done),
+    .run_next    (clear_done_next),
     .request     (refill_request),
     .urgent      (refill_urgent),
+    .urgent_next (refill_urgent_next),
     .row         (refill_row),
     .issue       (refill_issue),
     .passed      (refill_passed)
@@ -306,9 +319,19 @@ module tbm_prioritization
   // Read the rows of a grant in the cycle it is accepted when the slot is
   // free and no clear or urgent refill is due, and issue it then unless its
   // lane is invalid or still holds a plan. Such a grant leaves the read
-  // unused and waits in its register, so that the row address depends on
-  // the late grant port through one gate alone.
-  assign grant_slot = grant_valid && grant_ready && issue_read && !clearing && !refill_urgent;
+  // unused and waits in its register. Whether the slot is free is settled a
+  // cycle ahead in slot_open, from the next values of the registers that
+  // decide it, so that grant_valid meets one gate ahead of the row address
+  // multiplexer and the grant's UE that multiplexer alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_open <= 1'b0;
+    end else begin
+      slot_open <= clear_done_next && !grant_held_next && !issue_valid && !refill_urgent_next;
+    end
+  end
+
+  assign grant_slot = grant_valid && slot_open;
   assign grant_fast = grant_slot && !grant_new_error && !plan_busy[LANE_BITS'(grant_data[28:26])];
 
   // pick among the operations that wait in their registers
@@ -368,6 +391,8 @@ module tbm_prioritization
   assign refill_passed = refill_request && issue_valid && !pick_refill;
 
   // clear every bucket row after reset
+  assign clear_done_next = clear_done || (pick_clear && (clear_row == 8'd255));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       clearing <= 1'b1;

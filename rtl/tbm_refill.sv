@@ -7,10 +7,12 @@ module tbm_refill (
   // slot timing
   input  logic [19:0] slot_period,
   input  logic        run,
+  input  logic        run_next,
 
   // row requests into the bucket pipeline
   output logic        request,
   output logic        urgent,
+  output logic        urgent_next,
   output logic [7:0]  row,
   input  logic        issue,
   input  logic        passed
@@ -22,6 +24,8 @@ module tbm_refill (
   logic        slot_end;
   logic        again;
   logic [1:0]  wait_count;
+  logic        active_next;
+  logic [1:0]  wait_next;
 
   // gate the engine while refill is stopped and no sweep runs
   tbm_clock_gate u_clock_gate_refill (
@@ -81,5 +85,24 @@ module tbm_refill (
 
   assign request = active && run;
   assign urgent = request && (wait_count == 2'd3);
+
+  // Give the urgent flag of the next cycle from the registers' next values,
+  // so that the grant slot can be settled a cycle ahead.
+  always_comb begin
+    if (issue && (row == 8'd255)) begin
+      active_next = again || slot_end;
+    end else begin
+      active_next = active || slot_end;
+    end
+    if (issue) begin
+      wait_next = 2'd0;
+    end else if (passed && (wait_count != 2'd3)) begin
+      wait_next = wait_count + 2'd1;
+    end else begin
+      wait_next = wait_count;
+    end
+  end
+
+  assign urgent_next = active_next && run_next && (wait_next == 2'd3);
 
 endmodule
