@@ -17,8 +17,30 @@ set liberty_files {}
 foreach vt {LVT RVT SLVT} {
   lappend liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
+
+# Mark the SRAM views as macros in run-time copies. Port budgets count from
+# the registers' mean clock arrival, which leaves macros out, and the layout
+# tool knows a macro only by this attribute. Without it an SRAM's clock pin
+# became the budgets' reference pin, unlike in sign-off.
+set macro_liberty [dict create]
+file mkdir $results_dir/liberty
 foreach macro $macro_masters {
-  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+  set in [open $platform_dir/lib/NLDM/$macro.lib]
+  set text [read $in]
+  close $in
+  set head [string first "cell($macro)" $text]
+  set body [string first "\n" $text $head]
+  if {$head < 0 || $body < 0} {
+    flow_fail "found no cell $macro in its Liberty"
+  }
+  set text [string replace $text $body $body "\n    is_macro_cell : true;\n"]
+  set copy $results_dir/liberty/$macro.lib
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  dict set macro_liberty $macro $copy
+  lappend liberty_files $copy
 }
 
 # libraries, fast corner, for the stages that repair hold, with the same
@@ -30,9 +52,7 @@ foreach vt {LVT RVT SLVT} {
   }
   lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
-foreach macro $macro_masters {
-  lappend fast_liberty_files $platform_dir/lib/NLDM/$macro.lib
-}
+lappend fast_liberty_files {*}[dict values $macro_liberty]
 
 # Bar flops without a scan twin, flops, latches and scan flops of the other
 # Vts, and new clock gates, as synthesis does. Scan flops and lockup latches
