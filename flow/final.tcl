@@ -3,11 +3,10 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 
-# Time shift mode as well, at the slow and the fast corner, for the report.
-set ::timing_corners {slow fast}
-read_stage routed
+# Time both modes at every corner that sign-off times.
+set ::timing_corners {slow typical fast}
 set ::clock_tree_built 1
-read_constraints
+read_stage routed
 
 # Fill the rows with plain fillers of every Vt, since a gap takes the implant of
 # its neighbours. Decap cells carry M1 shapes that can break spacing to wires
@@ -25,8 +24,15 @@ check_placement -verbose
 # Save ahead of extraction, which drops the router's patches
 save_stage final
 
-# Extract, and time both modes at the slow and the fast corner
+# Extract and read the result at each corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/final.spef
-read_spef $results_dir/final.spef
+read_parasitics $results_dir/final.spef
+
+# Read the constraints again on the extracted tree, so that the port budgets
+# count from its mean clock arrival, and the extraction again after them: the
+# timer keeps the reduced nets of the first reading, which the loads that the
+# constraints set do not reach.
+read_constraints
+read_parasitics $results_dir/final.spef
 report_stage final

@@ -45,11 +45,11 @@ proc to_um {units} {
   return [expr {double($units) / [dbu]}]
 }
 
-# A stage that sets ::timing_corners before read_stage times the shift mode
-# too, at each corner of the list (slow, or slow and fast), as sign-off does,
-# so that its hold repair also sees the crossings that shift times as
-# synchronous paths, and with fast in the list, hold at FF. Other stages time
-# the functional mode at the slow corner.
+# A stage that sets ::timing_corners before read_stage times both modes at
+# each corner of the list (slow, typical, fast), one scene each, as sign-off
+# does, so that repair sees hold at FF and the crossings that shift mode times
+# as synchronous paths. Other stages time the functional mode at the slow
+# corner.
 proc timing_corners {} {
   if {[info exists ::timing_corners]} {
     return $::timing_corners
@@ -58,10 +58,11 @@ proc timing_corners {} {
 }
 
 proc corner_liberty_files {corner} {
-  if {$corner eq "fast"} {
-    return $::fast_liberty_files
+  switch $corner {
+    fast { return $::fast_liberty_files }
+    typical { return $::typical_liberty_files }
+    default { return $::liberty_files }
   }
-  return $::liberty_files
 }
 
 # Read the technology, the cells of every Vt and the SRAMs.
@@ -89,27 +90,38 @@ proc read_libraries {} {
   set_dont_use $::dont_use
 }
 
-# Read the constraints of the main mode, with the scan enable left free so that
-# repair also sees the scan chains. With timing corners, shift mode comes in
-# too, at each of them, and commands go back to the functional mode at the
-# first.
+# Read the constraints of each mode that the stage times. Shift mode gets its
+# scenes before its constraints, so that its own clock arrival counts in its
+# port budgets. Commands then go back to the functional mode at the first
+# corner. A stage that times the functional mode alone leaves the scan enable
+# free, so that repair also sees the scan chains.
 proc read_constraints {} {
   set corners [timing_corners]
   if {[llength $corners] > 0} {
     read_sdc -mode func $::sdc_file
-    read_sdc -mode shift $::shift_sdc_file
-    if {[llength [get_scenes -modes shift]] == 0} {
+    if {[llength [get_modes shift]] == 0} {
+      set_mode shift
       foreach corner $corners {
         define_scene shift_$corner -mode shift -liberty [corner_liberty_files $corner]
       }
     }
+    read_sdc -mode shift $::shift_sdc_file
     set_scene [lindex $corners 0]
   } else {
     read_sdc $::sdc_file
+    unset_case_analysis [get_ports scan_en]
   }
-  unset_case_analysis [get_ports scan_en]
   source $::platform_dir/setRC.tcl
   run_hook after_constraints
+}
+
+# Read the extraction once for each scene, modes apart, so that each reduces
+# its nets with its own corner's pins. ASAP7 has one set of extraction rules,
+# so the corners share the file.
+proc read_parasitics {file} {
+  foreach scene [get_scenes] {
+    read_spef -corner [$scene name] $file
+  }
 }
 
 proc read_stage {name} {
@@ -196,6 +208,20 @@ proc vt_mix {} {
   return $text
 }
 
+# Worst slack, TNS and failing ends of one scene, in ps.
+proc scene_figures {scene side} {
+  set worst [expr {[sta::worst_slack_scene $scene $side] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_scene_cmd $scene $side] * 1e12}]
+  set ends [sta::find_timing_paths -path_delay $side -scenes [$scene name] -slack_max 0 \
+    -group_path_count 1000000 -endpoint_path_count 1]
+  set pins [dict create]
+  foreach end $ends {
+    dict set pins [get_full_name [$end pin]] 1
+  }
+  return [format "%-11s %-5s worst %8.1f ps  TNS %10.1f ps  %5d ends failing" \
+    [$scene name] [expr {$side eq "max" ? "setup" : "hold"}] $worst $tns [dict size $pins]]
+}
+
 proc report_stage {name} {
   set file $::reports_dir/$name.rpt
   report_design_area
@@ -203,9 +229,14 @@ proc report_stage {name} {
   report_wns
   report_worst_slack -max
   report_worst_slack -min
-  foreach corner [timing_corners] {
-    foreach scene [list $corner shift_$corner] {
-      report_checks -path_delay min -scenes $scene -format end -group_path_count 3 > $::reports_dir/${name}_hold_$scene.rpt
+  set figures {}
+  foreach scene [get_scenes] {
+    foreach side {max min} {
+      lappend figures [scene_figures $scene $side]
+      flow_log [lindex $figures end]
+    }
+    if {[llength [get_scenes]] > 1} {
+      report_checks -path_delay min -scenes [$scene name] -format end -group_path_count 3 > $::reports_dir/${name}_hold_[$scene name].rpt
     }
   }
   report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::reports_dir/${name}_setup.rpt
@@ -222,6 +253,7 @@ proc report_stage {name} {
   puts -nonewline $mix
   set out [open $file w]
   puts $out $text
+  puts $out [join $figures \n]
   puts -nonewline $out $mix
   close $out
 }

@@ -44,7 +44,7 @@ foreach macro $macro_masters {
 }
 
 # libraries, fast corner, for the stages that repair hold, with the same
-# releases as the slow corner; the SRAMs have one typical view for both
+# releases as the slow corner; the SRAMs have one typical view for all
 set fast_liberty_files {}
 foreach vt {LVT RVT SLVT} {
   foreach {kind release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -53,6 +53,9 @@ foreach vt {LVT RVT SLVT} {
   lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 lappend fast_liberty_files {*}[dict values $macro_liberty]
+
+# libraries, typical corner, for the final report
+set typical_liberty_files [string map {_FF_ _TT_} $fast_liberty_files]
 
 # Bar flops without a scan twin, flops, latches and scan flops of the other
 # Vts, and new clock gates, as synthesis does. Scan flops and lockup latches
