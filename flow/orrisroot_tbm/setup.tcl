@@ -17,12 +17,34 @@ set liberty_files {}
 foreach vt {LVT RVT SLVT} {
   lappend liberty_files {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]]
 }
+
+# Mark the SRAM views as macros in run-time copies. Port budgets count from
+# the registers' mean clock arrival, which leaves macros out, and the layout
+# tool knows a macro only by this attribute. Without it an SRAM's clock pin
+# became the budgets' reference pin, unlike in sign-off.
+set macro_liberty [dict create]
+file mkdir $results_dir/liberty
 foreach macro $macro_masters {
-  lappend liberty_files $platform_dir/lib/NLDM/$macro.lib
+  set in [open $platform_dir/lib/NLDM/$macro.lib]
+  set text [read $in]
+  close $in
+  set head [string first "cell($macro)" $text]
+  set body [string first "\n" $text $head]
+  if {$head < 0 || $body < 0} {
+    flow_fail "found no cell $macro in its Liberty"
+  }
+  set text [string replace $text $body $body "\n    is_macro_cell : true;\n"]
+  set copy $results_dir/liberty/$macro.lib
+  set out [open $copy.[pid] w]
+  puts -nonewline $out $text
+  close $out
+  file rename -force $copy.[pid] $copy
+  dict set macro_liberty $macro $copy
+  lappend liberty_files $copy
 }
 
 # libraries, fast corner, for the stages that repair hold, with the same
-# releases as the slow corner; the SRAMs have one typical view for both
+# releases as the slow corner; the SRAMs have one typical view for all
 set fast_liberty_files {}
 foreach vt {LVT RVT SLVT} {
   foreach {kind release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
@@ -30,9 +52,10 @@ foreach vt {LVT RVT SLVT} {
   }
   lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
-foreach macro $macro_masters {
-  lappend fast_liberty_files $platform_dir/lib/NLDM/$macro.lib
-}
+lappend fast_liberty_files {*}[dict values $macro_liberty]
+
+# libraries, typical corner, for the final report
+set typical_liberty_files [string map {_FF_ _TT_} $fast_liberty_files]
 
 # Bar flops without a scan twin, flops, latches and scan flops of the other
 # Vts, and new clock gates, as synthesis does. Scan flops and lockup latches
