@@ -189,8 +189,7 @@ Sizing
 ------
 
 ``LANES`` on ``orrisroot_tbm`` sets the size, within 2 to 5, planned at 4. Each lane
-brings a packer lane, an output buffer with its two SRAMs, two descriptor banks
-and an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
+brings a packer lane, an output buffer with its two SRAMs and an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
 78,000 placed cells, and the memories, streams and floorplan follow it. The first
 synthesis gave 163,603 cells at four lanes and 93,853 at two (counts by unit in
 ``runs/01_first_synthesis.rst``). With 10 to 15% of buffering added at placement,
@@ -200,10 +199,11 @@ encoder streams. The reset ring layout gives each of the 16 rings 64 store
 words, so that the whole store is in use and each lane reads only its own two
 bank groups.
 
-The descriptor banks follow from the rings. A bank of 256 entries holds the
-rings of four channels, so each lane of eight channels has two banks, and the
-block has 2 x ``LANES``. At two lanes that gives 4 banks and 1,024 entries.
-The reset layout gives each ring a quarter of its bank, 64 entries, to match
+The descriptor memory does not follow the lane count. It is always four banks
+of 256 entries, 1,024 in all, shared out evenly over the lanes, so ``LANES``
+must divide 4 (2 or 4 within the range). At two lanes each lane has two banks
+of four rings, and at four lanes each has one bank of eight. The reset layout
+gives each ring an equal share of its bank, 64 entries at two lanes, to match
 its 64 store words, so that the 16 rings use all 1,024 entries.
 
 Floorplan
@@ -212,12 +212,13 @@ Floorplan
 The outline is a 2:1 rectangle, long edges east and west, at 62% starting
 utilization (cells and macros over the core). With A the synthesized cell area
 and M the macro area, the core is W = sqrt((A + M) / 0.62 / 2) wide and 2W tall.
-At two lanes the 26 macros take M = 38,144 um2 (20 x 1,556 + 4 x 1,404 +
-2 x 702). The outline was fixed at RTL freeze from the synthesis of commit
-8fd54c3, whose cells take A = 12,119 um2 with scan flops, so the core is
-200.88 x 401.76 um (62.28% utilization) and the die 203.04 x 406.08 um. The
-scripts derive it from the netlist, so that the late kit update's ECO keeps it
-by keeping the netlist's area.
+At two lanes the 28 macros take M = 39,549 um2 (20 x 1,556 + 4 x 1,404 +
+4 x 702). The outline was fixed at RTL freeze from the synthesis of commit
+7704807, whose cells take A = 12,268 um2 with scan flops, so the core is
+204.12 x 408.24 um (62.18% utilization) and the die 206.28 x 412.56 um, or
+85,103 um2 against the 87,000 um2 that the outline goal allows. The scripts
+derive it from the netlist, so that the late kit update's ECO keeps it by
+keeping the netlist's area.
 
 The data flows from west to east: RLC ingress enters on the west edge, crosses
 the west store column into the store channel, the lanes read the store through
@@ -230,18 +231,19 @@ east. Coordinates are in the die, as placed.
 Region                   x (um)                Content
 ======================== ===================== =================================================
 south band               whole width, y < 16   clock root, reset and scan ports
-prioritization column    1.1 to 17.8           bucket and configuration SRAMs, y 68 to 404
+prioritization column    1.1 to 17.8           bucket SRAMs above configuration SRAMs, y 74 to 410
 prioritization channel   17.8 to 32.1          prioritization logic and ingress below it
 store column west        32.1 to 65.4          eight store banks (even numbers)
 store channel            65.4 to 93.1          write bus, bank arbitration, crossbar
 store column east        93.1 to 126.4         eight store banks (odd numbers)
-lane strip               126.4 to 168.7        lane 0 south, lane 1 north, descriptor banks
-output buffer column     168.7 to 202.0        each lane's two output buffer banks
-north band               y above 390.6         grant input, register port
+lane strip               126.4 to 172.0        lane 0 south, lane 1 north, each with its two
+                                               descriptor banks stacked against the store
+output buffer column     172.0 to 205.2        each lane's two output buffer banks
+north band               y above 391.6         grant input, register port
 ======================== ===================== =================================================
 
-The north band is 12.35 um high at this size, below the 14 um of the other
-channels. Its rows run along the band, so they keep their tap cells.
+The north band is 18.83 um high at this size. Its rows run along the band, so
+they keep their tap cells.
 
 Every channel that holds rows is at least 14 um wide, because narrower rows get
 no tap cells, and any narrower gap is blocked. Stacked SRAMs stand 0.144 um
@@ -256,11 +258,19 @@ placement's congestion map.
 ============ ================================================================
 Edge         Pins
 ============ ================================================================
-north        grant, register port with ``clk_reg`` and ``rst_reg_n``
+north        grant over the prioritization channel, register port with
+             ``clk_reg`` and ``rst_reg_n``
 west         RLC ingress and status, y 16 to 100 um
 east         each lane's encoder stream within its lane band
 south        ``clk_core`` at x = 2 um, ``rst_core_n``, scan and test ports
 ============ ================================================================
+
+The grant pins lie between x 14 and 60 um, over the prioritization channel,
+because the grant's UE addresses all four prioritization SRAMs in the cycle in
+which it arrives. The file ``flow/orrisroot_tbm/pin_order.txt`` gives every
+pin's edge, place, layer and centre. It is written by ``make pin-order`` from
+the placed design, and the floorplan check fails on any pin that is not where
+the file puts it.
 
 Clock tree
 ----------
@@ -373,9 +383,11 @@ engine and the register file have their own gates.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8fd54c3, after the first full pass to GDS. A later
-RTL change needs a reason from a report, a review finding or a failing test,
-and the open findings S5 to S9 of ``doc/design_review.rst`` are such reasons.
+The RTL was first frozen at commit 8fd54c3, after the first full pass to GDS.
+Four descriptor banks (F1 of ``doc/design_review.rst``), the grant latency
+(F2), the grant's path into the prioritization SRAMs (F7) and the review rows
+S6, S7 and S9 changed it again, and it is frozen at commit 7704807. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 Late kit update
 ---------------
