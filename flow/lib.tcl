@@ -94,7 +94,9 @@ proc read_libraries {} {
 # scenes before its constraints, so that its own clock arrival counts in its
 # port budgets. Commands then go back to the functional mode at the first
 # corner. A stage that times the functional mode alone leaves the scan enable
-# free, so that repair also sees the scan chains.
+# free, so that repair also sees the scan chains. The platform's wire values
+# come in once, so that a stage's own later values, such as those of the
+# clock tree's wires, hold through another reading.
 proc read_constraints {} {
   set corners [timing_corners]
   if {[llength $corners] > 0} {
@@ -111,7 +113,10 @@ proc read_constraints {} {
     read_sdc $::sdc_file
     unset_case_analysis [get_ports scan_en]
   }
-  source $::platform_dir/setRC.tcl
+  if {![info exists ::wire_rc_read]} {
+    source $::platform_dir/setRC.tcl
+    set ::wire_rc_read 1
+  }
   run_hook after_constraints
 }
 

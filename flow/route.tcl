@@ -3,11 +3,10 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 
-# Time shift mode as well, at the slow corner, so that hold repair sees both modes.
-set ::timing_corners {slow}
-read_stage cts
+# Time both modes at SS and FF, so that hold repair sees what sign-off times.
+set ::timing_corners {slow fast}
 set ::clock_tree_built 1
-read_constraints
+read_stage cts
 
 # Route globally on the signal layers
 lassign [split $signal_layers -] bottom_layer top_layer
@@ -22,7 +21,10 @@ if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
 }
 flow_log "global route without overflow"
 
-# Repair on global-route parasitics
+# Read the constraints again on the routed tree, and repair on global-route
+# parasitics
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
