@@ -180,17 +180,22 @@ foreach inst [by_index $stores $store_index] {
   incr bank
 }
 
-# Stack each lane's descriptor banks against the east store column, centred
-# in the lane's band, pins east. Lane N owns the banks that follow in index
-# order, two at two lanes.
+# Stack each lane's descriptor banks against the east store column, pins
+# east, around the store row boundary nearest the middle of the lane's band.
+# Lane N owns the banks that follow in index order, two at two lanes. The gap
+# between the stacked banks lines up with the store column's own gap, because
+# corners of the two columns that missed each other by 48 nm left M4 spacing
+# violations that the router could not clear.
 set lane_height [expr {8 * $bank_pitch / $lanes}]
-set stack_height [expr {$lane_descriptors * $descriptor_height + ($lane_descriptors - 1) * $stack_gap}]
+set lane_rows [expr {8 / $lanes}]
+set below [expr {$lane_descriptors / 2}]
 set edge [to_um [[[lindex $east_banks 0] getBBox] xMax]]
 set bank 0
 foreach inst [by_index $descriptors $descriptor_index] {
   set lane [expr {$bank / $lane_descriptors}]
   set slot [expr {$bank % $lane_descriptors}]
-  set y [expr {$row0 + $lane * $lane_height + ($lane_height - $stack_height) / 2 + $slot * ($descriptor_height + $stack_gap)}]
+  set boundary [expr {$row0 + ($lane * $lane_rows + $lane_rows / 2) * $bank_pitch}]
+  set y [expr {$boundary + ($slot - $below) * ($descriptor_height + $stack_gap)}]
   place_macro -macro_name [$inst getName] -location [list $edge [snap_up $y 0.048]] -orientation MY -exact
   $inst setPlacementStatus FIRM
   incr bank
