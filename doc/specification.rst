@@ -111,34 +111,76 @@ Pipeline and latency
 
 The numbers are cycles after the grant is accepted, when nothing contends.
 
-===== ===============================================================================
+===== =========================================================================================
 Cycle Step
-===== ===============================================================================
+===== =========================================================================================
 0     grant accepted, bucket and configuration rows read when the pipeline slot is free
-1     channels sorted by priority, round-1 quotas, buckets debited, plan register loaded
-2     plan taken by the lane
-3     first segment picked from the prefetched heads, CE subPDUs set up
-4     remaining-grant loop closes the step, and its granted request addresses the bank
-5     SRAM read and crossbar into the register at the lane's input
-6     byte rotation and merge into the lane's output register
-7     lane's output register drives ``encN_tvalid`` through the output buffer's bypass
-===== ===============================================================================
+1     channels sorted by priority, round-1 quotas, buckets debited, plan taken by the idle lane
+2     first segment picked from the prefetched heads, CE subPDUs set up
+3     remaining-grant loop closes the step, and its granted request addresses the bank
+4     SRAM read and crossbar into the register at the lane's input
+5     byte rotation and merge into the lane's output register
+6     lane's output register drives ``encN_tvalid`` through the output buffer's bypass
+===== =========================================================================================
 
-A first word that one step fills is out in 7 cycles, and in general the first
-word is out 6 + k cycles after the grant, where k is the number of loop steps
-that fill it. A lane reads one store word and pops one descriptor per cycle, so
-k is the number of store words behind the first 32 bytes. Pairs of PDUs of up to
-14 bytes for one ring and UE share a word and close in one step. One channel of
-1-byte pairs fills the word in 6 steps (12 cycles), and seven 1-byte PDUs on
-seven channels with two pairs on the eighth need 9 (15 cycles). The workload run
-measures at most 16 cycles over every PDU size, the most being fourteen 1-byte
-PDUs on random channels, of which one pair forms ahead of the first word.
+An idle lane takes its plan straight from the compute stage. The plan register
+holds a plan only while its lane is still busy with the previous block, and the
+lane takes it from there in its first idle cycle. Closing two heads in one loop
+step would save the same cycle, but it needs two descriptor pops and two store
+reads per lane and cycle, and a second subtract in the loop.
 
-The worst case is eleven unpaired 1-byte PDUs, whose 3-byte subPDUs need 11
-steps, so their first word is out in 17 cycles, one over the 16-cycle limit. The
-workload run does not stage that case. Meeting the limit there needs one more
-cycle out of the plan hand-off and the first pick (cycles 2 and 3), or two heads
-closed per step, and neither is built.
+The hand-off puts the sort, the quotas and the lane's rank decode behind the
+configuration and bucket SRAMs in one cycle. To keep that path short, the
+quotas and the order are taken from the read rows and from the pending rows
+apart and forwarded after them, and the lane keeps each channel's rank and
+compares the ranks at the pick beside the ring head checks. Placement at SS of
+commit addd934 leaves the lane's rank registers 20.1 ps and its quota
+registers 14.7 ps, and meets setup over the whole design.
+
+The first word is out 5 + k cycles after the grant, where k is the number of
+loop steps up to the one that fills it. A lane reads one store word and pops one
+descriptor per cycle, so a step closes one MAC SDU subPDU, or two PDUs of up to
+14 bytes for one ring and UE that share a store word as a pair. The word starts
+with the CEs that fit, c bytes in all (7 for the contention resolution identity,
+2 for the timing advance and 1 each for DRX and long DRX). A segment of 30 bytes
+or more fills the word in its first step, and the shortest subPDU is an unpaired
+1-byte PDU with its 2-byte subheader, so the word is full after at most
+ceil((32 - c) / 3) steps. If the loop ends first, because fewer than 3 bytes are
+left, a split piece has filled the block or no channel has more to send, the
+padding step follows in the next cycle. At most ten 3-byte subPDUs lie below
+byte 32, so that step is step 11 at the latest.
+
+================================================ ========= ===== ======
+CEs due                                          c (bytes) k     Cycles
+================================================ ========= ===== ======
+none, DRX alone or long DRX alone                0 or 1    11    16
+any other mix of timing advance, DRX, long DRX   2 to 4    10    15
+contention resolution identity alone             7         9     14
+identity and one or two of the others            8 to 10   8     13
+all four                                         11        7     12
+================================================ ========= ===== ======
+
+The worst uncontended case is therefore 16 cycles: eleven unpaired 1-byte PDUs
+spread over any of the eight channels with no CE, DRX alone or long DRX alone, or
+ten of them with the padding closing the word. A pair that its channel's round-1
+quota cuts sends its PDUs in two steps, as unpaired PDUs do, and a long
+segment's continuation words follow the step that filled the first word, so
+neither gives a longer case. One channel of 1-byte pairs fills the word in 6
+steps (11 cycles). A simulator probe at commit addd934 gave each row of the
+table with eleven unpaired 1-byte PDUs on eight channels, and 16 cycles for ten
+of them under a 30- to 34-byte grant and under a 500-byte grant whose rings run
+dry. The workload run measures at most 15 cycles over every PDU size.
+
+A PDU that does not fit the bytes left and is not split is returned in a step
+that moves no bytes, and it ends its channel for the block, as a pair that fits
+only its first PDU does. The pick may already have taken the next PDU of that
+ring for the following step, which then returns it unsent as well. Each channel
+can end once ahead of the first word, so a grant smaller than the PDUs staged
+for it can take up to 16 more steps. Ten 1-byte PDUs and, on every channel, a
+refused 40-byte TM PDU with a 1-byte PDU behind it, under a 33-byte grant, took
+32 cycles in the same probe, and one refused PDU after ten 1-byte ones took 17.
+The 16-cycle limit therefore holds only while no PDU is refused ahead of the
+first word. This case is open.
 
 To meet this latency, the store and the output buffer leave out two registers.
 The store has no bank control register, so a granted lane request drives the SRAM's address and
@@ -164,6 +206,11 @@ whether the segment fits or must be split, and adds the consumed bytes to the
 subheader and the L-field format, so the loop holds one subtract, one compare and
 the selection of the next channel. Its budget is 60% of the period after
 placement.
+
+The loop ends when fewer than 3 bytes are left, after a split, or when the pick
+finds no channel with more to send. The padding step follows in the next cycle,
+because it starts from those conditions rather than from the loop's done flag,
+which is set a cycle later.
 
 Throughput
 ----------
