@@ -129,13 +129,10 @@ lane takes it from there in its first idle cycle. Closing two heads in one loop
 step would save the same cycle, but it needs two descriptor pops and two store
 reads per lane and cycle, and a second subtract in the loop.
 
-The hand-off puts the sort, the quotas and the lane's rank decode behind the
-configuration and bucket SRAMs in one cycle. To keep that path short, the
-quotas and the order are taken from the read rows and from the pending rows
-apart and forwarded after them, and the lane keeps each channel's rank and
-compares the ranks at the pick beside the ring head checks. Placement at SS of
-commit addd934 leaves the lane's rank registers 20.1 ps and its quota
-registers 14.7 ps, and meets setup over the whole design.
+The hand-off puts the sort, the quotas and the lane's first pick behind the
+configuration and bucket SRAMs in one cycle. The placement of the flow of
+commit 8b28076 meets setup there, and the routed design meets setup at SS with
+16.6 ps to spare (``runs/27_four_descriptor_banks``).
 
 The first word is out 5 + k cycles after the grant, where k is the number of
 loop steps up to the one that fills it. A lane reads one store word and pops one
@@ -166,10 +163,12 @@ ten of them with the padding closing the word. A pair that its channel's round-1
 quota cuts sends its PDUs in two steps, as unpaired PDUs do, and a long
 segment's continuation words follow the step that filled the first word, so
 neither gives a longer case. One channel of 1-byte pairs fills the word in 6
-steps (11 cycles). A simulator probe at commit addd934 gave each row of the
-table with eleven unpaired 1-byte PDUs on eight channels, and 16 cycles for ten
-of them under a 30- to 34-byte grant and under a 500-byte grant whose rings run
-dry. The workload run measures at most 15 cycles over every PDU size.
+steps (11 cycles). A simulator probe on commit addd934, which adds two timing
+changes to the frozen RTL, gave each row of the table with eleven unpaired
+1-byte PDUs on eight channels, and 16 cycles for ten of them under a 30- to
+34-byte grant and under a 500-byte grant whose rings run dry. On the frozen RTL
+the workload run, which times these unpaired cases with every set of CEs due,
+measures at most 16 cycles.
 
 A PDU that does not fit the bytes left and is not split is returned in a step
 that moves no bytes, and it ends its channel for the block, as a pair that fits
