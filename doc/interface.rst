@@ -283,10 +283,12 @@ Latency and throughput
 From the cycle in which a grant is accepted to the cycle in which the first word
 of its block is valid on ``encN_tvalid`` must take at most 16 cycles when nothing
 contends (the lane is idle, the buckets and rings are ready, and no other lane
-or ingress uses the lane's banks). The present design takes 6 + k cycles, where k
-is the number of store words behind the first 32 bytes of the block. That meets
-the limit except for eleven unpaired 1-byte PDUs ahead of the first word, which
-take 17 cycles. This miss is open.
+or ingress uses the lane's banks). The present design takes 5 + k cycles, where k
+is the number of loop steps up to the one that fills the first 32 bytes of the
+block, which is at most 16 cycles for every mix of PDU sizes and CEs due. A PDU
+that is refused ahead of the first word, because it does not fit the grant and
+cannot be split, costs a step of its own, so a grant smaller than the PDUs
+staged for it can take up to 32 cycles. This miss is open.
 
 With PDUs of 32 bytes or more, the block packs one 32-byte ingress word per
 cycle. With PDUs of 1 to 30 bytes staged before the grants in the default ring
