@@ -131,7 +131,7 @@ reads per lane and cycle, and a second subtract in the loop.
 
 The hand-off puts the sort, the quotas and the lane's first pick behind the
 configuration and bucket SRAMs in one cycle. The placement of the flow of
-commit 8b28076 meets setup there, and the routed design meets setup at SS with
+commit aa375ed meets setup there, and the routed design meets setup at SS with
 16.6 ps to spare (``runs/27_four_descriptor_banks``).
 
 The first word is out 5 + k cycles after the grant, where k is the number of

@@ -51,4 +51,10 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``22_port_names...`` (run E)       clock tree   -207      -101,224   +0.3      not routed   not routed    55,674 (69%)
 ``22_port_names...`` (run E)       global route -132      -78,623    -7.7      none         not routed    56,717 (70%)
 ``22_port_names...`` (run E)       final        -143      -84,557    -37.5     none         0             56,717 (70%)
+``27_four_descriptor...`` (A)      placement    +4.6      0          +21.2     3,281 (est.) 7,941 (est.)  55,352 (66%)
+``27_four_descriptor...`` (A)      detail route not timed not timed  not timed none         2             not recorded
+``27_four_descriptor...`` (B)      placement    -2.7      -2.7       +18.3     2,866 (est.) 7,201 (est.)  55,399 (66%)
+``27_four_descriptor...`` (B)      clock tree   -32.8     -52.8      +3.5 FF   not routed   not routed    56,826 (68%)
+``27_four_descriptor...`` (B)      global route +13.5     0          +6.8 FF   none         not routed    56,992 (68%)
+``27_four_descriptor...`` (B)      final        +16.6     0          +2.5 FF   none         0             56,992 (68%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
