@@ -4,7 +4,8 @@ Orrisroot-TBM design review
 The plan was reviewed before design work against the requirements, and a
 second pass worked four more cases through it. The change that took two
 registers out of the grant latency (S4) was reviewed the same way, against the
-requirements, the plan and the specification, and gave S5 to S9. Each row gives the failing case,
+requirements, the plan and the specification, and gave S5 to S9. A review of
+the first full pass to sign-off gave F1 to F10. Each row gives the failing case,
 its severity, the fix or the reason for none, and the test or run that covers
 it. The ``tbm_tb`` runs are those of ``design.json``.
 
@@ -56,7 +57,8 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - high
      - The per-lane rate is measured on staged data with ingress idle, splits
        write no descriptor back, and the specification states the rate with
-       ingress running.
+       ingress running. Since F1 each lane has two banks, and ingress writing
+       one holds only a lane read of that bank.
      - workload run, and the run that measures a lane fed by ingress
    * - R6
      - The large-PDU figure counted accepted beats, so it read 1000 while half
@@ -81,7 +83,7 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        close in one step, and the first head word is requested when the plan
        arrives.
      - ``grant_latency_cycles`` in the workload run. Pairs on one channel give
-       12 cycles, but eleven unpaired 1-byte PDUs still need 17 (see S4).
+       11 cycles, and eleven unpaired 1-byte PDUs 16 (see F2).
    * - R9
      - Below a hand-built trunk the tree builder does not balance gated against
        ungated branches (84 ps against 25 ps).
@@ -139,9 +141,7 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        store's bank control register and the output buffer's bypass register
        were removed. The workload run measures 15 cycles for this case and at
        most 16 over every PDU size (commit 6000215). Eleven unpaired 1-byte
-       PDUs still need 17 cycles by the pipeline's count, and the workload run
-       does not stage them. Closing that needs a cycle out of the plan
-       hand-off and first pick, or two heads per step, and is open.
+       PDUs needed 17 cycles, which F2 closed.
      - ``grant_latency_cycles`` in the workload run
    * - S5
      - The store's SRAM address now comes from the lane's request register
@@ -150,9 +150,11 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        planned SRAM clock lead of 40 ps and the 27 ps margin for the late kit
        update would take that below the margin.
      - high
-     - Open. A one-hot bank vector registered beside the request would take
-       the compare off the path, or the store banks can be given a smaller
-       lead than the others. Neither is built.
+     - Not built. The request address is a mux of three lane registers, so a
+       one-hot vector beside it needs a bank register beside each of them in
+       the lane and a wire to the store. The routed design of
+       ``27_four_descriptor_banks`` meets setup at SS over the whole design
+       (+16.6 ps in the flow's report), so the path stands with that slack.
      - setup at the store SRAM pins after the clock tree and after routing
    * - S6
      - ``encN_tready`` now reaches the output buffer's stored-word count, its
@@ -160,8 +162,10 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        gates. Placement left 12 ps on the count, under the 27 ps margin, and a
        gate's clock pin leads its registers.
      - medium
-     - Open. Precomputing the count for both values of ``tready``, so that the
-       port only selects, would restore the margin.
+     - The output buffer works out its decisions and next state for both
+       values of ``tready`` from registers, and ``tready`` only selects one of
+       the two results ahead of the registers and gate enables. Synthesis
+       keeps both copies.
      - setup from ``enc*_tready`` after the clock tree
    * - S7
      - One bypass select register drives 306 mux selects per lane before the
@@ -169,8 +173,9 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        the port budget of the block is 517 ps from the registers' mean clock
        arrival, less the launching register's own skew.
      - medium
-     - Open. Copies of the select register, one for each group of 32 port bits,
-       would shorten the select's buffer tree.
+     - Ten copies of the select register are loaded with it, one for each
+       32-bit group of ``tdata``, one for ``tkeep`` and one for the control
+       bits, so that each drives 64 select pins at most.
      - output port slack after the clock tree and after routing
    * - S8
      - A refused word keeps ``encN_tvalid`` high until the first ``clk_core``
@@ -185,7 +190,94 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - While the bypass shows the lane's output register, ``enc_tuser`` is not
        reset, so it is unknown after reset until the first word.
      - low
-     - Open. Resetting the lane's 16 user bits would cost 16 flops a lane. The
-       four-state check passes, because ``tvalid``, ``tlast`` and ``tkeep`` are
-       known.
+     - The lane's 16 user bits are reset with ``tkeep`` and ``tlast``. The
+       four-state check judges ``tvalid``, ``tlast`` and ``tkeep``, and a check
+       of ``enc_tuser`` ran outside it.
      - four-state check
+   * - F1
+     - The design had one 256x64 descriptor bank per lane, 512 entries at two
+       lanes against the specification's four banks and 1,024 entries, so
+       small PDUs were staged only half as deep.
+     - high
+     - Four banks whatever the lane count, two per lane at two lanes, ring r in
+       bank r / 4, 64 entries a ring at reset. Each bank chooses its own access,
+       so ingress writing one bank holds only a lane read of that bank. The
+       floorplan stacks each lane's two banks in its band.
+     - ``tbm_tb`` descriptors run (1,024 entries, and a 256-entry ring in
+       each bank), model cases, floorplan check
+   * - F2
+     - Eleven unpaired 1-byte PDUs reached the first word in 17 cycles, and no
+       bench run staged the case, so the latency goal could not see it.
+     - high
+     - The workload run times unpaired 1- and 2-byte PDUs over eight channels
+       with every set of CEs due (17 cycles before the fix). An idle lane now
+       takes its plan in the compute cycle and the padding step follows the
+       loop's last step at once, so the worst case is 16 cycles. A PDU
+       refused ahead of the first word still costs a step (up to 32 cycles in
+       a probe), which is open and listed, and no bench run stages it.
+     - ``grant_latency_cycles`` in the workload run
+   * - F3
+     - The flow timed late port delays up to 30% longer than sign-off, with
+       its own crosstalk and share factors, and took an SRAM clock pin as the
+       port budgets' reference, so repair worked on paths that sign-off did
+       not fail.
+     - high
+     - The flow times with the constraints' derates alone and port delays as
+       given, marks the SRAM views as macros, reads the constraints again on
+       the built tree, and reads the extraction per scene in the final report.
+     - ``23_flow_timing_against_signoff``
+   * - F4
+     - The tree was balanced on an estimate that routing did not keep: 399 to
+       430 ps after the tree became 411 to 513 ps routed.
+     - high
+     - With the flow's timing as sign-off reads it and hold repaired at both
+       corners, routed skew is 29.4 ps at SS and within 60 ps at every corner
+       and mode, but insertion at SS is 407 to 437 ps. The fifth tree of
+       ``25_budgeted_clock_tree`` is open.
+     - ``make check-clock`` on the final extraction
+   * - F5
+     - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and
+       hold buffers made up about 8% of the routed cells.
+     - high
+     - Hold is repaired at SS and FF in both modes behind the tree and at
+       global route. The routed design holds 4,465 hold buffers (11,018
+       before) and meets hold at FF in the flow's report (+2.5 ps).
+     - sign-off slack in ``27_four_descriptor_banks``
+   * - F6
+     - Shift-mode hold on the register port's crossings was met by delaying the
+       whole register clock, which took its insertion over 380 ps.
+     - medium
+     - Open: the scan flop's unconditional checks on D in shift mode are
+       studied in ``25_budgeted_clock_tree``, and the register clock is still
+       delayed. A check that every scan flop takes SE from ``scan_en`` is in
+       the floorplan check.
+     - shift-mode hold at sign-off, floorplan check
+   * - F7
+     - The worst setup path ran from ``grant_valid`` into a configuration
+       SRAM's address, some 250 um from the grant pins, through three hold
+       buffers.
+     - high
+     - The grant pins moved over the prioritization channel, the rows'
+       grant slot is a register settled a cycle ahead, and hold repair no
+       longer pads this path, since the flow now times it as sign-off does.
+     - setup at SS at sign-off
+   * - F8
+     - ``rst_reg_n`` met logic with no buffer, three hold buffers were over the
+       slew limit and one port register was 0.5 ps over its skew limit.
+     - medium
+     - Measured again on the new layout at sign-off; what remains is listed
+       with its figure.
+     - sign-off electrical and clocks checks
+   * - F9
+     - The equivalence proof of the final netlist ended with no answer.
+     - medium
+     - See ``24_final_equivalence`` and the ``eqcheck`` row of
+       ``signoff/pending``.
+     - ``make ci`` eqcheck-final
+   * - F10
+     - CI took 54 to 77 minutes against the 30 it aims at.
+     - low
+     - Open. Its time goes to the clock tree and routing (38 minutes), the
+       equivalence proof of the final netlist (15), placement (10) and the
+       early run and bench (6 each).
+     - ``make ci``
