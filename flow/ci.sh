@@ -126,15 +126,16 @@ else
   skip eqcheck-placed
 fi
 
-# The equivalence proof of the final netlist passes on a proof. With no answer
-# it is open, and only while signoff/pending lists it under eqcheck; a
-# difference or a check that cannot run fails.
+# The final netlist is proved through the placed netlist (tools/README.rst),
+# and passes on a proof of both links. With no answer it is open, and only
+# while signoff/pending lists it under eqcheck; a difference or a check that
+# cannot run fails.
 final_eqcheck() {
   local output status=0
   output=$(make eqcheck EQ_NETLIST=build/$design/final.v EQCHECK_WORK=$PWD/build/$design/eqcheck_final 2>&1) || status=$?
   printf '%s\n' "$output"
   [ $status -eq 0 ] && return 0
-  if printf '%s\n' "$output" | grep -q '^eqcheck: FAIL, no answer (exit 2)$'; then
+  if printf '%s\n' "$output" | grep -qE '^(eqcheck|equivalence): FAIL, no answer \(exit 2\)$'; then
     if grep -q '^eqcheck ' signoff/pending; then
       echo "ci: OPEN: no answer on the final netlist: $(grep '^eqcheck ' signoff/pending)"
       return 3
