@@ -51,6 +51,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``22_port_names...`` (run E)       clock tree   -207      -101,224   +0.3      not routed   not routed    55,674 (69%)
 ``22_port_names...`` (run E)       global route -132      -78,623    -7.7      none         not routed    56,717 (70%)
 ``22_port_names...`` (run E)       final        -143      -84,557    -37.5     none         0             56,717 (70%)
+``24_final_equivalence``           equivalence  not timed not timed  not timed none         none          none
 ``27_four_descriptor...`` (A)      placement    +4.6      0          +21.2     3,281 (est.) 7,941 (est.)  55,352 (66%)
 ``27_four_descriptor...`` (A)      detail route not timed not timed  not timed none         2             not recorded
 ``27_four_descriptor...`` (B)      placement    -2.7      -2.7       +18.3     2,866 (est.) 7,201 (est.)  55,399 (66%)
