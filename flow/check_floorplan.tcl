@@ -557,6 +557,59 @@ verdict [expr {$spread >= 0 && $spread <= 1}] scan_balance \
 verdict [expr {$seen == $scan_total && $scan_total > 0}] scan_coverage \
   "$seen of $scan_total scan flops on the chains"
 
+# Check the scan enable: each scan flop's SE pin is driven from scan_en through
+# buffers or an even number of inverters alone. Shift mode leaves the flops' D
+# pins untimed on the ground that scan_en holds every SE at 1.
+proc scan_enable_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set key [$net getName]
+    if {[info exists ::enable_source($key)]} {
+      lassign $::enable_source($key) source parity
+      return [list $source [expr {($parity + $inversions) % 2}]]
+    }
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] [expr {$inversions % 2}]]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list "" 0]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match INV* $master] || [string match CKINV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master] && ![string match HB* $master]} {
+      return [list $master 0]
+    }
+    set net [[lindex [signal_pins $driver input] 0] getNet]
+  }
+  return [list "" 0]
+}
+set enable_faults 0
+set enable_pins 0
+foreach inst [$block getInsts] {
+  if {![string match $scan_master_pattern [[$inst getMaster] getName]]} continue
+  incr enable_pins
+  set net [[$inst findITerm SE] getNet]
+  lassign [scan_enable_source $net] source parity
+  if {$net ne "NULL"} {
+    set enable_source([$net getName]) [list $source $parity]
+  }
+  if {$source ne "scan_en" || $parity != 0} {
+    incr enable_faults
+    if {$enable_faults <= 10} {
+      puts "check:   [inst_name $inst]/SE is driven from [expr {$source eq {} ? {nothing} : $source}][expr {$parity ? { inverted} : {}}]"
+    }
+  }
+}
+verdict [expr {$enable_pins > 0 && $enable_faults == 0}] scan_enable \
+  "[expr {$enable_pins - $enable_faults}] of $enable_pins scan flops take SE from scan_en through buffers"
+
 set sync_on_chain 0
 foreach inst [$block getInsts] {
   if {[regexp $scan_excluded [inst_name $inst]] && [string match SDF* [[$inst getMaster] getName]]} {
