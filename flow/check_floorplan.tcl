@@ -15,13 +15,7 @@ proc verdict {ok name text} {
   }
 }
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_tags {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_layout_views
 read_def $def_file
 set block [db_block]
 

@@ -5,13 +5,7 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 set def_file [flow_env IMAGE_DEF]
 set image_dir [flow_env IMAGE_DIR]
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_tags {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_layout_views
 read_def $def_file
 set stem [file rootname [file tail $def_file]]
 

@@ -66,7 +66,7 @@ proc corner_liberty_files {corner} {
 }
 
 # Read the technology, the cells of every Vt and the SRAMs.
-proc read_libraries {} {
+proc read_layout_views {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
   foreach vt $::vt_tags {
     read_lef $::platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -74,6 +74,11 @@ proc read_libraries {} {
   foreach macro $::macro_masters {
     read_lef $::platform_dir/lef/$macro.lef
   }
+}
+
+# Read the layout views, then the timing views of each corner.
+proc read_libraries {} {
+  read_layout_views
   set corners [timing_corners]
   if {[llength $corners] > 0} {
     define_corners {*}$corners

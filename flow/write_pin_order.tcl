@@ -5,13 +5,7 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 set def_file [flow_env CHECK_DEF]
 set out_file [flow_env PIN_ORDER_FILE]
 
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt $vt_tags {
-  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-  read_lef $platform_dir/lef/$macro.lef
-}
+read_layout_views
 read_def $def_file
 set block [db_block]
 set die [$block getDieArea]
