@@ -45,8 +45,13 @@ Pins and power
 The outline is a 2:1 rectangle with its long edges east and west. The encoder
 streams leave on the east edge, each within its lane's band. RLC ingress and
 status are on the west edge, the grant and register ports on the north edge, and
-``clk_core``, ``rst_core_n`` and the test ports on the south edge. Signals use M1
-to M7 only. VDD and VSS are M9 straps over the whole block, 21.6 um apart,
+``clk_core``, ``rst_core_n`` and the test ports on the south edge. The die is
+206.28 x 412.56 um. The grant pins lie between x 14 and 60 um, over the
+prioritization logic. ``flow/orrisroot_tbm/pin_order.txt`` lists every signal
+pin with its edge, its place along the edge counted from the west or south
+end, its layer and its centre, so that you can place the SoC's wiring against
+it. The floorplan check fails on any pin that the layout does not hold where
+the file puts it. Signals use M1 to M7 only. VDD and VSS are M9 straps over the whole block, 21.6 um apart,
 where the SoC grid lands. The 3% static IR-drop limit is shared between the block and the SoC
 grid, because their drops add.
 
