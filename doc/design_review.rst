@@ -225,15 +225,17 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - The flow times with the constraints' derates alone and port delays as
        given, marks the SRAM views as macros, reads the constraints again on
        the built tree, and reads the extraction per scene in the final report.
-     - ``23_flow_timing_against_signoff``
+     - flow against sign-off in ``27_four_descriptor_banks``: setup within
+       4 ps, hold at FF 13.6 ps better in the flow, which is open
    * - F4
      - The tree was balanced on an estimate that routing did not keep: 399 to
        430 ps after the tree became 411 to 513 ps routed.
      - high
      - With the flow's timing as sign-off reads it and hold repaired at both
        corners, routed skew is 29.4 ps at SS and within 60 ps at every corner
-       and mode, but insertion at SS is 407 to 437 ps. The fifth tree of
-       ``25_budgeted_clock_tree`` is open.
+       and mode, but insertion at SS is 407 to 437 ps. The fifth tree, with a
+       budget per level and balanced on routed clock nets, is not built, so
+       the row is open.
      - ``make check-clock`` on the final extraction
    * - F5
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and
@@ -242,15 +244,16 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - Hold is repaired at SS and FF in both modes behind the tree and at
        global route. The routed design holds 4,465 hold buffers (11,018
        before) and meets hold at FF in the flow's report (+2.5 ps).
-     - sign-off slack in ``27_four_descriptor_banks``
+     - sign-off slack in ``27_four_descriptor_banks``: -11.1 ps at FF on 35
+       endpoints, open
    * - F6
      - Shift-mode hold on the register port's crossings was met by delaying the
        whole register clock, which took its insertion over 380 ps.
      - medium
-     - Open: the scan flop's unconditional checks on D in shift mode are
-       studied in ``25_budgeted_clock_tree``, and the register clock is still
-       delayed. A check that every scan flop takes SE from ``scan_en`` is in
-       the floorplan check.
+     - Open: the register clock is still delayed, and the scan flop's
+       unconditional checks on D in shift mode are not yet excepted. A check
+       that every scan flop takes SE from ``scan_en`` is in the floorplan
+       check.
      - shift-mode hold at sign-off, floorplan check
    * - F7
      - The worst setup path ran from ``grant_valid`` into a configuration
@@ -265,14 +268,16 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - ``rst_reg_n`` met logic with no buffer, three hold buffers were over the
        slew limit and one port register was 0.5 ps over its skew limit.
      - medium
-     - Measured again on the new layout at sign-off; what remains is listed
-       with its figure.
+     - Open. On the new layout the three hold buffers are gone, but the scan
+       enable's tree has 253 pins over the slew limit and ``rst_reg_n`` has
+       no buffer. Both are listed with their figures.
      - sign-off electrical and clocks checks
    * - F9
      - The equivalence proof of the final netlist ended with no answer.
      - medium
-     - See ``24_final_equivalence`` and the ``eqcheck`` row of
-       ``signoff/pending``.
+     - The final netlist is proved equal to the placed netlist with registers
+       paired by name and clock gates read as enables, and the placed netlist
+       equal to the RTL (``24_final_equivalence``).
      - ``make ci`` eqcheck-final
    * - F10
      - CI took 54 to 77 minutes against the 30 it aims at.

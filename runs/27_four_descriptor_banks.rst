@@ -7,7 +7,8 @@ in the compute cycle, so that eleven unpaired 1-byte PDUs reach the first
 word in 16 cycles, the grant slot of the row memories settled a cycle ahead,
 the output buffer's cycle worked out for both values of ``tready`` (review
 row S6), copies of its bypass select (S7) and reset user bits (S9). The
-flow took the changes of ``23_flow_timing_against_signoff`` at the same time:
+flow took three changes to its timing at the same time (commits 3c54289,
+9e215c4, 399ad8e and daea8df):
 the constraints' derates alone and port delays as given, the SRAM views
 marked as macros, and hold repair at SS and FF in both modes behind the tree
 and at global route. Two runs were made at 8 threads from a clean build folder: run A on commit
@@ -89,6 +90,35 @@ insertion at SS      498.1 ps     436.5 ps     380 ps       check-clock
 grant latency        17, not      16           16 cycles    workload run
                      staged
 ==================== ============ ============ ============ ============
+
+Flow against sign-off
+---------------------
+
+``signoff run --only slack,electrical,clocks,power,ir`` ran on run B's build.
+Its worst slacks, read from its setup and hold reports, against the flow's
+final report on its own extraction:
+
+============== ============= ============= ============= =============
+Mode, corner   Setup, flow   Setup,        Hold, flow    Hold,
+                             sign-off                    sign-off
+============== ============= ============= ============= =============
+func, SS       +16.6 ps      +12.9 ps      +23.9 ps      +15.8 ps
+func, TT       +139.5 ps     +135.5 ps     +12.6 ps      +1.0 ps
+func, FF       +195.6 ps     +192.6 ps     +2.5 ps       -11.1 ps
+shift, SS      +4,632.0 ps   +4,611.3 ps   +23.9 ps      +15.8 ps
+shift, TT      +4,648.5 ps   +4,629.8 ps   +12.6 ps      +1.0 ps
+shift, FF      +4,657.1 ps   +4,640.3 ps   +2.5 ps       -11.1 ps
+============== ============= ============= ============= =============
+
+Setup agrees within 4 ps in functional mode, where run E of
+``22_port_names_and_shift_hold`` read -143.4 ps in the flow against -56.3 ps
+at sign-off. Hold reads 8 to 14 ps better in the flow than at sign-off, and
+the 35 endpoints that miss at FF by up to 11.1 ps (the store's write data into
+``wd_in`` of the SRAMs) come from that gap; its cause is not yet traced.
+Sign-off also found 253 pins over the 0.32 ns slew limit at SS, all on the
+buffer tree of ``scan_en``, which repair built of xp33 and xp67 inverters
+over long wires (worst 0.997 ns at ``rebuffer16472/A``), and ``rst_reg_n``
+still meets logic with no buffer. Power passed.
 
 Not run on this build: the full sign-off with its figure record, the
 equivalence proof of the final netlist, and ``make views``.
