@@ -51,6 +51,12 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``22_port_names...`` (run E)       clock tree   -207      -101,224   +0.3      not routed   not routed    55,674 (69%)
 ``22_port_names...`` (run E)       global route -132      -78,623    -7.7      none         not routed    56,717 (70%)
 ``22_port_names...`` (run E)       final        -143      -84,557    -37.5     none         0             56,717 (70%)
+``25_budgeted_clock_tree`` (2)     clock tree   -151      -51,750    +0.3      not routed   not routed    55,961 (69%)
+``25_budgeted_clock_tree`` (2)     global route -178      -84,806    +0.7      none         not routed    56,871 (70%)
+``25_budgeted_clock_tree`` (2)     final        -169      -19,142    -2.2      none         0             56,871 (70%)
+``25_budgeted_clock_tree`` (3)     clock tree   -205      -72,079    +0.4      not routed   not routed    55,564 (69%)
+``25_budgeted_clock_tree`` (3)     global route -161      -111,058   +0.2      none         not routed    56,105 (70%)
+``25_budgeted_clock_tree`` (3)     final        -146      -51,797    +3.9      none         4             56,105 (70%)
 ``24_final_equivalence``           equivalence  not timed not timed  not timed none         none          none
 ``27_four_descriptor...`` (A)      placement    +4.6      0          +21.2     3,281 (est.) 7,941 (est.)  55,352 (66%)
 ``27_four_descriptor...`` (A)      detail route not timed not timed  not timed none         2             not recorded
