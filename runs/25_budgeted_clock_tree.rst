@@ -239,7 +239,11 @@ The routing stage of tree 3 ended with four M2 end-of-line violations on two
 signal nets (``_098279_`` at x = 23.2 um, y = 72.7 um and ``net21203`` at
 x = 149.6 um, y = 366.3 um), which its two rounds of new routes and a third
 round with another seed did not clear, so the stage stopped after saving its
-database, and the final stage was run by hand on it. Not run on this build:
-the sign-off, the scan shift simulation and the equivalence check of the final
-netlist, whose gates are now other cells of the same function. The next design,
-with 28 SRAMs, was not built.
+database, and the final stage was run by hand on it.
+
+On tree 3's final netlist the scan shift simulation passed (``make scan-shift``
+with the chain list of the clock tree stage, 24 chains), and on its final DEF
+the scan enable check passed for all 20,335 scan flops. Not run on this build:
+the sign-off and the equivalence check of the final netlist, whose gates are
+now other cells of the same function. The next design, with 28 SRAMs, was not
+built.
