@@ -233,9 +233,12 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - high
      - With the flow's timing as sign-off reads it and hold repaired at both
        corners, routed skew is 29.4 ps at SS and within 60 ps at every corner
-       and mode, but insertion at SS is 407 to 437 ps. The fifth tree, with a
-       budget per level and balanced on routed clock nets, is not built, so
-       the row is open.
+       and mode, but insertion at SS is 407 to 437 ps. A fifth tree, with a
+       budget per level, balanced on a routed extraction and with SLVT gates
+       of more drive, met both limits at every corner on the earlier 26-SRAM
+       build (280.6 to 318.8 ps, 38.3 ps at SS, ``25_budgeted_clock_tree``),
+       but left four router violations and 32.6% SLVT, and is not in the
+       landed flow, so the row is open.
      - ``make check-clock`` on the final extraction
    * - F5
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and
@@ -250,8 +253,11 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - Shift-mode hold on the register port's crossings was met by delaying the
        whole register clock, which took its insertion over 380 ps.
      - medium
-     - Open: the register clock is still delayed, and the scan flop's
-       unconditional checks on D in shift mode are not yet excepted. A check
+     - Open in the landed flow, where the register clock is still delayed.
+       The trial of ``25_budgeted_clock_tree`` found the cause (the scan flop's
+       unconditional checks on D) and cut shift-mode hold from the registers
+       to the D pins, which took shift hold at SS from -11.2 ps to met, and
+       took the delay out. A check
        that every scan flop takes SE from ``scan_en`` is in the floorplan
        check.
      - shift-mode hold at sign-off, floorplan check
