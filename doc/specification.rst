@@ -572,4 +572,6 @@ cells have no view there. The ``equiv`` and ``rtl`` checks judge the function.
 An early run of this configuration (``signoff run --early``) on the final layout
 of the flow of commit f78271b, which still holds banned cells, failed
 ``constrained`` on its ``views`` item with the 29 banned masters of that layout,
-as it must before the ECO.
+as it must before the ECO. The ECO stage that writes
+``build/orrisroot_tbm_eco`` is not yet part of the flow, so this configuration
+has not judged an ECO.
