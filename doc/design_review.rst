@@ -274,9 +274,10 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - ``rst_reg_n`` met logic with no buffer, three hold buffers were over the
        slew limit and one port register was 0.5 ps over its skew limit.
      - medium
-     - Open. On the new layout the three hold buffers are gone, but the scan
-       enable's tree has 253 pins over the slew limit and ``rst_reg_n`` has
-       no buffer. Both are listed with their figures.
+     - Open. On the new layout the three hold buffers are gone and port-register
+       skew passes, but the scan enable's tree has 253 pins over the slew
+       limit and ``rst_reg_n`` has no buffer. Both are listed with their
+       figures.
      - sign-off electrical and clocks checks
    * - F9
      - The equivalence proof of the final netlist ended with no answer.

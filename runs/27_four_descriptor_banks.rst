@@ -118,7 +118,9 @@ the 35 endpoints that miss at FF by up to 11.1 ps (the store's write data into
 Sign-off also found 253 pins over the 0.32 ns slew limit at SS, all on the
 buffer tree of ``scan_en``, which repair built of xp33 and xp67 inverters
 over long wires (worst 0.997 ns at ``rebuffer16472/A``), and ``rst_reg_n``
-still meets logic with no buffer. Power passed.
+still meets logic with no buffer. The clocks check passed, port-register
+skew included, and so did power (163.57 mW) and IR drop (2.40% on VDD, 1.89%
+on VSS).
 
 Not run on this build: the full sign-off with its figure record, the
 equivalence proof of the final netlist, and ``make views``.
