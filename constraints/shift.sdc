@@ -13,6 +13,15 @@ set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Leave hold untimed from the registers to the data pins of the scan flops.
+# With scan_en high every scan flop takes SI, so D never reaches its latch,
+# but the kit's scan flop keeps hold and setup checks on D that no condition
+# turns off. Each SE pin is driven from scan_en through buffers alone (the
+# scan enable check of flow/check_floorplan.tcl). Setup stays, so that the
+# crossings keep a bound, the ports keep their hold checks, and the chains,
+# their lockup latches, the SRAMs and the clock gates stay timed.
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {grant_valid grant_data[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {rlc_tdata[*] rlc_tkeep[*] rlc_tuser[*] rlc_tlast rlc_tvalid rlc_sts_ready}]
