@@ -549,29 +549,6 @@ foreach {gate iterm} $sram_gates {
 }
 flow_log [format "added %d delay buffers, registers' mean arrival %.1f ps" $delays $register_mean]
 
-# Delay the register clock to the core registers' mean arrival. Shift mode
-# runs both clocks from one tester edge and times the crossings between them
-# as synchronous paths, so an early register clock breaks their hold.
-set reg_clock_pins [all_registers -clock clk_reg -clock_pins]
-for {set pass 0} {$pass < 4} {incr pass} {
-  estimate_parasitics -placement
-  set reg_arrivals {}
-  foreach pin $reg_clock_pins {
-    set arrival [get_property $pin arrival_max_rise]
-    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      lappend reg_arrivals $arrival
-    }
-  }
-  set reg_mean [expr {[tcl::mathop::+ {*}$reg_arrivals] / [llength $reg_arrivals]}]
-  set count [expr {int(($register_mean - $reg_mean) / $delay_step + 0.5)}]
-  flow_log [format "register clock reached at %.1f ps over %d registers, %d delay buffers to add" \
-    $reg_mean [llength $reg_arrivals] [expr {max(0, $count)}]]
-  if {$count <= 0} {
-    break
-  }
-  incr delays [add_delays $reg_root A $count]
-}
-
 # Keep the hand-built tree, the SRAMs' branches and the delays through repair.
 set delay_cells {}
 foreach inst [$block getInsts] {
