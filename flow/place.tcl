@@ -13,6 +13,11 @@ stitch_scan_chains
 # test_mode, held by case analysis, gets a buffer ahead of its wide fanout.
 insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# rst_reg_n gets one too. The port buffers below leave the reset inputs to
+# repair, which buffers rst_core_n for its fanout but left rst_reg_n, with its
+# few loads, meeting logic directly, where no port may.
+insert_buffer -net rst_reg_n -buffer_cell $port_buffer -buffer_name rst_reg_n_buffer -net_name rst_reg_n_buffered
+
 # Give each switching output and each data input a buffer of its own between
 # the port and the logic, since no port may meet logic directly. The port
 # keeps its net, and with it the net's name, and the logic moves to a new net:
