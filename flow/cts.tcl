@@ -7,6 +7,8 @@ source flow/scan.tcl
 source flow/scan_order.tcl
 
 # Time both modes at SS and FF, so that hold repair sees what sign-off times.
+# The routing stage adds TT, which the tree builder did not fit in memory
+# beside other runs (runs/23_flow_timing_against_signoff, run G).
 set ::timing_corners {slow fast}
 read_stage placed
 source flow/$design/clock.tcl
@@ -21,7 +23,7 @@ estimate_parasitics -placement
 read_constraints
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 detailed_placement
 check_placement -verbose
 

@@ -68,7 +68,15 @@ set dont_use {
 
 # Bar SLVT buffers. Repeaters on long wires gain little from SLVT, and they
 # made up half of the SLVT cells after the first repairs.
-lappend dont_use BUF*_ASAP7_75t_SL HB*_ASAP7_75t_SL
+lappend dont_use BUF*_ASAP7_75t_SL
+
+# Bar the fractional-drive inverters and buffers (INVxp33, INVxp67, the
+# CKINVDC cells of fractional drive, and the hold buffers HB1xp67 to HB4xp67).
+# The late kit update bans them, so repair adds none that the ECO must
+# change: hold repair pads with plain buffers, and repair no longer builds
+# the scan enable's tree of xp33 and xp67 inverters over long wires that
+# broke the slew limit. Synthesis still maps some, which the ECO replaces.
+lappend dont_use INVxp*_ASAP7_75t_* CKINVDCx*p*_ASAP7_75t_* HB*_ASAP7_75t_*
 set port_buffer BUFx2_ASAP7_75t_L
 set output_buffer BUFx4_ASAP7_75t_L
 set input_buffer BUFx4_ASAP7_75t_L
@@ -148,9 +156,10 @@ set mesh_pitch 21.6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 60
-# Repair hold to zero slack. The timing already foretells sign-off with the
-# crosstalk of neighbours, so a margin on top was paid twice, and 5,486 of the
-# ends that hold repair took on behind the tree met hold and missed only the
-# margin.
-set hold_margin 0
+# Repair hold to 5 ps and keep 27 ps of setup (3% of the period) on the
+# paths that take hold buffers. A margin of 20 ps on every end cost 13,877
+# hold buffers behind the tree alone (runs/23_flow_timing_against_signoff,
+# run G).
+set hold_margin 5
+set hold_setup_margin 27
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
