@@ -51,6 +51,14 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``22_port_names...`` (run E)       clock tree   -207      -101,224   +0.3      not routed   not routed    55,674 (69%)
 ``22_port_names...`` (run E)       global route -132      -78,623    -7.7      none         not routed    56,717 (70%)
 ``22_port_names...`` (run E)       final        -143      -84,557    -37.5     none         0             56,717 (70%)
+``23_flow_timing...`` (run E)      final        -59.0     -1,961     -37.4     none         0             56,717 (70%)
+``23_flow_timing...`` (run F)      clock tree   +2.9      0          +4.6      not routed   not routed    54,803 (68%)
+``23_flow_timing...`` (run F)      global route +2.7      0          +8.9      none         not routed    55,066 (68%)
+``23_flow_timing...`` (run F)      final        -3.8      -5.1       -0.7      none         0             55,066 (68%)
+``23_flow_timing...`` (run G)      clock tree   +0.9      0          +19.9     not routed   not routed    55,748 (69%)
+``23_flow_timing...`` (run H)      clock tree   +0.9      0          +6.2      not routed   not routed    54,954 (68%)
+``23_flow_timing...`` (run H)      global route +14.8     0          +9.4      none         not routed    55,224 (68%)
+``23_flow_timing...`` (run H)      final        +17.3     0          +0.7      none         0             55,224 (68%)
 ``25_budgeted_clock_tree`` (2)     clock tree   -151      -51,750    +0.3      not routed   not routed    55,961 (69%)
 ``25_budgeted_clock_tree`` (2)     global route -178      -84,806    +0.7      none         not routed    56,871 (70%)
 ``25_budgeted_clock_tree`` (2)     final        -169      -19,142    -2.2      none         0             56,871 (70%)
