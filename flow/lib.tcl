@@ -267,3 +267,15 @@ proc report_stage {name} {
   puts -nonewline $out $mix
   close $out
 }
+
+# Repair slew and load with the scan enable free in the functional mode, then
+# hold it again. Both modes hold scan_en constant, and the timer computes no
+# slew on a constant net, so repair left the scan enable's tree over the slew
+# limit that sign-off holds it to (253 pins at SS in runs/27_four_descriptor_banks).
+proc repair_design_scan_free {} {
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+  set_scene [lindex [timing_corners] 0]
+}

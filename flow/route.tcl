@@ -3,8 +3,8 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 
-# Time both modes at SS and FF, so that hold repair sees what sign-off times.
-set ::timing_corners {slow fast}
+# Time both modes at SS, TT and FF, so that hold repair sees what sign-off times.
+set ::timing_corners {slow typical fast}
 set ::clock_tree_built 1
 read_stage cts
 
@@ -26,9 +26,9 @@ flow_log "global route without overflow"
 estimate_parasitics -global_routing
 read_constraints
 estimate_parasitics -global_routing
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_design_scan_free
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin
 
 # Legalize and route the moved nets again
 global_route -start_incremental
