@@ -15,6 +15,8 @@ export RTL_FILES := $(CURDIR)/rtl/tbm_pkg.sv $(filter-out $(CURDIR)/rtl/tbm_pkg.
 export SDC_FILE := $(CURDIR)/constraints/func.sdc
 export MACROS := fakeram7_64x256 fakeram_256x128 fakeram_256x64
 export FLOW_HOOKS := tools/hooks
+# Extraction runs in OpenROAD, as sign-off's does (flow/extract.tcl).
+export EXTRACT ?= openroad -no_splash -threads 1 -exit
 
 include tools/tools.mk
 include tools/eqcheck.mk
@@ -28,7 +30,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) constraints/shift.sdc \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
+.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -37,6 +39,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+fix: $(BUILD)/fixed.odb
 final: $(BUILD)/final.odb
 
 # Rewrite a stage's input sum only when the content of its inputs changes, so
@@ -103,9 +106,17 @@ $(SUMS)/route.sum: FORCE $(BUILD)/cts.odb
 $(BUILD)/routed.odb: $(SUMS)/route.sum
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
+# Mend the last hold and slew misses on the routed database, on an extraction
+# made as sign-off makes it
+$(SUMS)/fix.sum: FORCE $(BUILD)/routed.odb
+	$(call content_sum,$(BUILD)/routed.odb flow/fix.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+
+$(BUILD)/fixed.odb: $(SUMS)/fix.sum
+	$(PNR) flow/fix.tcl 2>&1 | tee $(LOGS)/fix.log
+
 # final database and views
-$(SUMS)/final.sum: FORCE $(BUILD)/routed.odb
-	$(call content_sum,$(BUILD)/routed.odb flow/final.tcl $(FLOW_COMMON),$(PNR))
+$(SUMS)/final.sum: FORCE $(BUILD)/fixed.odb
+	$(call content_sum,$(BUILD)/fixed.odb flow/final.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
 
 $(BUILD)/final.odb: $(SUMS)/final.sum
 	$(PNR) flow/final.tcl 2>&1 | tee $(LOGS)/final.log

@@ -6,7 +6,7 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 # Time both modes at every corner that sign-off times.
 set ::timing_corners {slow typical fast}
 set ::clock_tree_built 1
-read_stage routed
+read_stage fixed
 
 # Fill the rows with plain fillers of every Vt, since a gap takes the implant of
 # its neighbours. Decap cells carry M1 shapes that can break spacing to wires
@@ -21,18 +21,17 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
-# Save ahead of extraction, which drops the router's patches
+# Save ahead of extraction, which reads the saved DEF
 save_stage final
 
-# Extract and read the result at each corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/final.spef
-read_parasitics $results_dir/final.spef
+# Extract as sign-off does, and read the result at each corner
+set spef [extract_stage final]
+read_parasitics $spef
 
 # Read the constraints again on the extracted tree, so that the port budgets
 # count from its mean clock arrival, and the extraction again after them: the
 # timer keeps the reduced nets of the first reading, which the loads that the
 # constraints set do not reach.
 read_constraints
-read_parasitics $results_dir/final.spef
+read_parasitics $spef
 report_stage final

@@ -268,6 +268,66 @@ proc report_stage {name} {
   close $out
 }
 
+# Count the router's violations and the nets that they name
+proc read_violations {report} {
+  if {![file exists $report]} {
+    flow_fail "the router wrote no violation report"
+  }
+  set count 0
+  set nets {}
+  set in [open $report]
+  foreach line [split [read $in] \n] {
+    set line [string trim $line]
+    if {[string match "violation type:*" $line]} {
+      incr count
+    } elseif {[string match "srcs:*" $line]} {
+      foreach word [lrange [split $line " "] 1 end] {
+        if {[string match net:* $word]} {
+          lappend nets [string range $word 4 end]
+        }
+      }
+    }
+  }
+  close $in
+  return [list $count [lsort -unique $nets]]
+}
+
+# Route in detail on the signal layers, then route the nets of a violation
+# again from new guides, since the router's last passes can leave a short
+# between two nets that it never moves apart. Returns the violations left and
+# the nets left without wire.
+proc route_in_detail {drc_report} {
+  lassign [split $::signal_layers -] bottom_layer top_layer
+  detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+  lassign [read_violations $drc_report] violations violation_nets
+  for {set round 1} {$round <= 2 && [llength $violation_nets] > 0} {incr round} {
+    flow_log "round $round: routing [llength $violation_nets] nets of $violations violations again"
+    global_route -start_incremental
+    foreach name $violation_nets {
+      set net [[db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
+    lassign [read_violations $drc_report] violations violation_nets
+  }
+
+  # Count the nets left without wire
+  set unrouted 0
+  foreach net [[db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+      flow_log "unrouted net [$net getName]"
+    }
+  }
+  flow_log "router violations $violations, unrouted nets $unrouted"
+  return [list $violations $unrouted]
+}
+
 # Repair slew and load with the scan enable free in the functional mode, then
 # hold it again. Both modes hold scan_en constant, and the timer computes no
 # slew on a constant net, so repair left the scan enable's tree over the slew
@@ -278,4 +338,26 @@ proc repair_design_scan_free {} {
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   set_case_analysis 0 [get_ports scan_en]
   set_scene [lindex [timing_corners] 0]
+}
+
+# Extract a saved stage's layout as sign-off does, with OpenRCX in a session
+# of its own (flow/extract.tcl), on the stage's DEF, with the kit's extraction
+# rules and the via resistances of its wire figures. The layout tool's own
+# extractor spreads a wire's capacitance along it and read hold at FF up to
+# 15 ps better than sign-off (runs/23_flow_timing_against_signoff). Returns the
+# SPEF's path.
+proc extract_stage {name} {
+  set spef $::results_dir/$name.spef
+  file delete -force $spef
+  set ::env(EXTRACT_DEF) $::results_dir/$name.def
+  set ::env(EXTRACT_SPEF) $spef
+  set log $::results_dir/logs/extract_$name.log
+  flow_log "extracting $name, log $log"
+  if {[catch {exec {*}[flow_env EXTRACT] flow/extract.tcl > $log 2>@1} message]} {
+    flow_fail "extraction of $name failed: $message"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    flow_fail "extraction of $name wrote no SPEF"
+  }
+  return $spef
 }

@@ -159,7 +159,12 @@ set clock_max_skew 60
 # Repair hold to 5 ps and keep 27 ps of setup (3% of the period) on the
 # paths that take hold buffers. A margin of 20 ps on every end cost 13,877
 # hold buffers behind the tree alone (runs/23_flow_timing_against_signoff,
-# run G).
+# run G). The last misses are mended after routing on the extraction that
+# sign-off makes (flow/fix.tcl).
 set hold_margin 5
 set hold_setup_margin 27
+# After routing, on sign-off's kind of extraction, hold is repaired to 4 ps:
+# the flow's timing on that extraction agreed with sign-off within 3.8 ps
+# (runs/23_flow_timing_against_signoff).
+set fix_hold_margin 4
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

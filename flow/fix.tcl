@@ -1,0 +1,131 @@
+# Fix stage: the last hold and slew misses, mended on the routed database
+
+source flow/lib.tcl
+source flow/[flow_env DESIGN_NAME]/setup.tcl
+
+# Time both modes at every corner that sign-off times, on sign-off's own kind
+# of extraction of the routed layout.
+set ::timing_corners {slow typical fast}
+set ::clock_tree_built 1
+read_stage routed
+set spef [extract_stage routed]
+read_parasitics $spef
+read_constraints
+read_parasitics $spef
+report_stage fix_start
+
+# Note each instance's master and place, to find what the repairs change
+set block [db_block]
+set start [dict create]
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Keep the clock tree as built: its nets and the cells that drive them
+set clock_objects {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  lappend clock_objects $net
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend clock_objects [$iterm getInst]
+    }
+  }
+}
+set held {}
+foreach object [lsort -unique $clock_objects] {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend held $object
+  }
+}
+flow_log "held [llength $held] clock nets and cells"
+
+# Open an incremental route, then repair slew with the scan enable free, and
+# hold at every scene with setup kept in hand, without moving the routed cells.
+global_route -start_incremental
+repair_design_scan_free
+repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Legalize with the unchanged cells locked, so that only new and resized
+# cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Count the changes, and destroy the wires of every net whose pins changed
+set added 0
+set resized 0
+set moved 0
+set rerouted [dict create]
+set current [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  dict set current $name 1
+  set touched 0
+  if {![dict exists $start $name]} {
+    incr added
+    set touched 1
+  } else {
+    lassign [dict get $start $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} {
+      incr resized
+      set touched 1
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      incr moved
+      set touched 1
+    }
+  }
+  if {$touched} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set rerouted [$net getName] 1
+      }
+    }
+  }
+}
+set removed 0
+dict for {name record} $start {
+  if {![dict exists $current $name]} {
+    incr removed
+  }
+}
+set destroyed 0
+foreach name [dict keys $rerouted] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+flow_log "fix: $added added, $removed removed, $resized resized, $moved moved; routing $destroyed nets again"
+
+# Route the changed nets globally and in detail
+set congestion_report [file normalize $reports_dir/fix_congestion.rpt]
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  flow_fail "the fix stage's global route left overflow, see $congestion_report"
+}
+lassign [route_in_detail [file normalize $reports_dir/fix_drc.rpt]] violations unrouted
+save_stage fixed
+
+if {$violations > 0 || $unrouted > 0} {
+  flow_fail "the fix stage left $violations router violations and $unrouted unrouted nets"
+}
