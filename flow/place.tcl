@@ -18,6 +18,18 @@ insert_buffer -net test_mode -buffer_cell $port_buffer -buffer_name test_mode_bu
 # few loads, meeting logic directly, where no port may.
 insert_buffer -net rst_reg_n -buffer_cell $port_buffer -buffer_name rst_reg_n_buffer -net_name rst_reg_n_buffered
 
+# The buffer of a port that insert_buffer made: the one load of the port's
+# net. dont_touch keeps repair from taking it out again.
+proc port_load {name} {
+  set iterms [[[[db_block] findBTerm $name] getNet] getITerms]
+  if {[llength $iterms] != 1} {
+    flow_fail "port $name has [llength $iterms] loads, not its buffer alone"
+  }
+  return [[lindex $iterms 0] getInst]
+}
+set inserted_buffers [list [[port_load test_mode] getName] [[port_load rst_reg_n] getName]]
+set_dont_touch [get_cells $inserted_buffers]
+
 # Give each switching output and each data input a buffer of its own between
 # the port and the logic, since no port may meet logic directly. The port
 # keeps its net, and with it the net's name, and the logic moves to a new net:
@@ -25,8 +37,11 @@ insert_buffer -net rst_reg_n -buffer_cell $port_buffer -buffer_name rst_reg_n_bu
 # netlist joins a port and a net of one name. dont_touch on an output's buffer
 # keeps repair from swapping it for a slow hold buffer, as the repairs did to
 # the ports' buffers before (one HB1xp67 cost an output 190 ps). An input's
-# buffer drives the input's whole fanout, so repair may size it, and
-# dont_touch on the input's own net keeps the buffer in place.
+# buffer is held the same way, and its port's own net stays free, so that
+# repair can buffer a long wire from the pin: with that net held, the placer
+# pulled some input buffers toward their logic and left up to 314 um of port
+# wire that repair could not touch, and rlc_tuser[6] then had 323 ps of slew
+# at SS against the 320 ps limit.
 proc buffer_port {bterm master prefix} {
   set net [$bterm getNet]
   set name [$bterm getName]
@@ -51,6 +66,7 @@ proc buffer_port {bterm master prefix} {
 }
 
 set output_buffers {}
+set input_buffers {}
 set input_nets {}
 
 set output_master [[ord::get_db] findMaster $output_buffer]
@@ -80,14 +96,14 @@ foreach bterm [[db_block] getBTerms] {
       }
     }
     if {$data && [llength [$net getITerms]] > 0} {
-      buffer_port $bterm $input_master input
+      lappend input_buffers [buffer_port $bterm $input_master input]
       lappend input_nets [$net getName]
     }
   }
 }
 global_connect
 set_dont_touch [get_cells $output_buffers]
-set_dont_touch [get_nets $input_nets]
+set_dont_touch [get_cells $input_buffers]
 flow_log "buffered [llength $output_buffers] outputs and [llength $input_nets] inputs"
 
 # Place again with the chains in.
