@@ -346,12 +346,20 @@ The SRAM clock pins are clocked one stage above the registers' gates, so that
 they lead the registers' mean arrival by about 40 ps at SS and 20 ps at FF. That takes most of the
 SRAMs' 50 ps hold requirement off their input pins and gives the read paths the
 same time. ``clk_reg`` gets a root buffer at its pin and a small tree of its own
-in the north band, with the same limits. Delay buffers ahead of that root then
-bring its registers to the core registers' mean arrival, because shift mode
-runs both clocks from one tester edge and times the register port's crossings
-as synchronous paths; an early register clock broke their hold by 259 ps at
-SS (``runs/20_full_signoff``). The register clock's insertion then equals the
-core's mean arrival, over the 380 ps limit at SS.
+in the north band, with the same limits. Shift mode runs both clocks from
+one tester edge, and the register port's crossings from ``clk_reg`` into
+``clk_core`` end at scan flops' D pins. With ``scan_en`` high every scan flop
+takes SI, so D never reaches its latch, but the kit's scan flop keeps setup
+and hold checks on D that no condition turns off. The shift-mode constraints
+therefore leave hold untimed from registers to the D pins of the scan flops,
+with the reason written beside the exception; setup stays, and so do the
+chains, their lockup latches, the SRAMs and the clock gates. The proof is the
+floorplan check's scan enable check, which fails unless every scan flop's SE
+pin is driven from ``scan_en`` through buffers alone. The register clock
+therefore gets no delay: until commit ebe04a7 delay buffers ahead of its root
+brought its registers to the core registers' mean arrival, over the 380 ps
+limit at SS, since an early register clock had broken those crossings' hold
+by 259 ps at SS (``runs/20_full_signoff``).
 
 The tree is built by ``flow/orrisroot_tbm/clock.tcl`` on the placed design, and
 every object in it is found by query. The spines run midway between the macro
