@@ -141,13 +141,21 @@ $(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/final.odb flow/abstract.tcl
-	MODE=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_$*.log
+# Extract the views' parasitics in OpenROAD with the kit's via resistances, as
+# sign-off does. The layout tool's own extraction of the final database read
+# 5% more capacitance and 1.4% less resistance, and gave the timing models
+# about 15 ps less clock insertion at SS.
+$(BUILD)/views.spef: $(BUILD)/final.def flow/extract.tcl
+	@mkdir -p $(@D) $(LOGS)
+	VIEWS_DEF=$< VIEWS_SPEF=$@ openroad -no_splash -exit flow/extract.tcl 2>&1 | tee $(LOGS)/views_extract.log
+
+$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/final.odb $(BUILD)/views.spef flow/abstract.tcl
+	MODE=$* VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(BUILD)/views.spef $(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME)_func.sdc ;
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/final.spef flow/views.tcl
-	CORNER=$* VIEWS_DIR=$(VIEWS) $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/views.spef flow/views.tcl
+	CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(BUILD)/views.spef $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
 
 $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS)/$(DESIGN_NAME)_%.lib ;
 

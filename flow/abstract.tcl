@@ -5,12 +5,13 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 
 set mode [flow_env MODE]
 set views_dir [flow_env VIEWS_DIR]
+set spef_file [flow_env VIEWS_SPEF]
 file mkdir $views_dir
 
 read_libraries
 read_db $results_dir/final.odb
 source $platform_dir/setRC.tcl
-read_spef $results_dir/final.spef
+read_spef $spef_file
 
 # Write the mode's constraints with the port budgets resolved on the built tree
 set ::clock_tree_built 1

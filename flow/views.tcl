@@ -5,6 +5,7 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 
 set corner [flow_env CORNER]
 set views_dir [flow_env VIEWS_DIR]
+set spef_file [flow_env VIEWS_SPEF]
 file mkdir $views_dir
 
 # Take the corner's cell libraries in place of the slow ones
@@ -31,9 +32,10 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 file delete $model_sdc
 source $platform_dir/setRC.tcl
-read_spef $results_dir/final.spef
+read_spef $spef_file
 
 # Write the model and the corner's parasitics
 write_timing_model -library_name ${design}_${corner} $views_dir/${design}_${corner}.lib
-file copy -force $results_dir/final.spef $views_dir/${design}_${corner}.spef
+file copy -force $spef_file $views_dir/${design}_${corner}.spef
+file mtime $views_dir/${design}_${corner}.spef [clock seconds]
 flow_log "wrote the $corner views"
