@@ -159,6 +159,15 @@ $(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/views.spef flow/views
 
 $(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS)/$(DESIGN_NAME)_%.lib ;
 
+# Hold the views to the die, the pin order, the corners and the modes. The
+# check builds nothing, so that a missing view fails it.
+.PHONY: check-views
+check-views:
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/check_views.py --views $(VIEWS) --design $(DESIGN_NAME) --def $(BUILD)/final.def \
+		--pin-order flow/$(DESIGN_NAME)/pin_order.txt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
+		--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) 2>&1 | tee $(LOGS)/check_views.log
+
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(BUILD)/placed.def openroad -exit flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
