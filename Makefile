@@ -128,45 +128,68 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py
 		$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach file,$(GDS_CELLS),--gds $(file)) 2>&1 | tee $(LOGS)/gds.log
 
 # hand-off views: GDS, abstract, netlist, constraints by mode, and Liberty and
-# SPEF by corner, each corner in a session of its own
-VIEWS := $(BUILD)/views
+# SPEF by corner, each corner in a session of its own. They are built for the
+# frozen design and for the ECO design on the updated kit, each into views/ of
+# its results folder. The ECO's folder and kit copy are those that make eco
+# and make kit write.
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
+VIEW_DESIGNS := frozen eco
+VIEW_RESULTS_frozen := $(BUILD)
+VIEW_KIT_frozen := $(PLATFORM_DIR)
+VIEW_RESULTS_eco := $(CURDIR)/build/$(DESIGN_NAME)_eco
+VIEW_KIT_eco := $(CURDIR)/build/kit/asap7
+VIEWS := $(BUILD)/views
 
-views: $(VIEWS)/$(DESIGN_NAME).gds $(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN_NAME)_$(mode).sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN_NAME)_$(corner).lib $(VIEWS)/$(DESIGN_NAME)_$(corner).spef)
+.PHONY: views check-views $(foreach design,$(VIEW_DESIGNS),views-$(design) check-views-$(design))
+views: $(foreach design,$(VIEW_DESIGNS),views-$(design))
 
-$(VIEWS)/$(DESIGN_NAME).gds: $(BUILD)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
+# Check every design's views, all of them even where one fails.
+check-views:
+	@status=0; for design in $(VIEW_DESIGNS); do $(MAKE) --no-print-directory check-views-$$design || status=1; done; exit $$status
+
+# Rules for the views of one design, from its results folder and kit
+define view_rules
+views-$(1): $(2)/views/$(DESIGN_NAME).gds $(2)/views/$(DESIGN_NAME).lef $(2)/views/$(DESIGN_NAME).v \
+	$(foreach mode,$(VIEW_MODES),$(2)/views/$(DESIGN_NAME)_$(mode).sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(DESIGN_NAME)_$(corner).lib $(2)/views/$(DESIGN_NAME)_$(corner).spef)
+
+$(2)/views/$(DESIGN_NAME).gds: $(2)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 # Extract the views' parasitics in OpenROAD with the kit's via resistances, as
 # sign-off does. The layout tool's own extraction of the final database read
 # 5% more capacitance and 1.4% less resistance, and gave the timing models
 # about 15 ps less clock insertion at SS.
-$(BUILD)/views.spef: $(BUILD)/final.def flow/extract.tcl
-	@mkdir -p $(@D) $(LOGS)
-	VIEWS_DEF=$< VIEWS_SPEF=$@ openroad -no_splash -exit flow/extract.tcl 2>&1 | tee $(LOGS)/views_extract.log
+$(2)/views.spef: $(2)/final.def flow/extract.tcl
+	@mkdir -p $(2)/logs
+	PLATFORM_DIR=$(3) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports VIEWS_DEF=$$< VIEWS_SPEF=$$@ \
+		openroad -no_splash -exit flow/extract.tcl 2>&1 | tee $(2)/logs/views_extract.log
 
-$(VIEWS)/$(DESIGN_NAME)_%.sdc: $(BUILD)/final.odb $(BUILD)/views.spef flow/abstract.tcl
-	MODE=$* VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(BUILD)/views.spef $(PNR) flow/abstract.tcl 2>&1 | tee $(LOGS)/views_$*.log
+$(2)/views/$(DESIGN_NAME)_%.sdc: $(2)/final.odb $(2)/views.spef flow/abstract.tcl
+	PLATFORM_DIR=$(3) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports MODE=$$* VIEWS_DIR=$(2)/views VIEWS_SPEF=$(2)/views.spef \
+		$(PNR) flow/abstract.tcl 2>&1 | tee $(2)/logs/views_$$*.log
 
-$(VIEWS)/$(DESIGN_NAME).lef $(VIEWS)/$(DESIGN_NAME).v: $(VIEWS)/$(DESIGN_NAME)_func.sdc ;
+$(2)/views/$(DESIGN_NAME).lef $(2)/views/$(DESIGN_NAME).v: $(2)/views/$(DESIGN_NAME)_func.sdc ;
 
-$(VIEWS)/$(DESIGN_NAME)_%.lib: $(BUILD)/final.odb $(BUILD)/views.spef flow/views.tcl
-	CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_SPEF=$(BUILD)/views.spef $(PNR) flow/views.tcl 2>&1 | tee $(LOGS)/views_$*.log
+$(2)/views/$(DESIGN_NAME)_%.lib: $(2)/final.odb $(2)/views.spef flow/views.tcl
+	PLATFORM_DIR=$(3) RESULTS_DIR=$(2) REPORTS_DIR=$(2)/reports CORNER=$$* VIEWS_DIR=$(2)/views VIEWS_SPEF=$(2)/views.spef \
+		$(PNR) flow/views.tcl 2>&1 | tee $(2)/logs/views_$$*.log
 
-$(VIEWS)/$(DESIGN_NAME)_%.spef: $(VIEWS)/$(DESIGN_NAME)_%.lib ;
+$(2)/views/$(DESIGN_NAME)_%.spef: $(2)/views/$(DESIGN_NAME)_%.lib ;
 
-# Hold the views to the die, the pin order, the corners and the modes. The
-# check builds nothing, so that a missing view fails it.
-.PHONY: check-views
-check-views:
-	@mkdir -p $(LOGS)
-	$(PYTHON_EXE) flow/check_views.py --views $(VIEWS) --design $(DESIGN_NAME) --def $(BUILD)/final.def \
+# Hold the views to the frozen die and pin order, which the ECO keeps, and to
+# the corners and modes. The check builds nothing, so that a missing view
+# fails it.
+check-views-$(1):
+	@mkdir -p $(2)/logs
+	$(PYTHON_EXE) flow/check_views.py --views $(2)/views --design $(DESIGN_NAME) --def $(BUILD)/final.def \
 		--pin-order flow/$(DESIGN_NAME)/pin_order.txt $(foreach lef,$(GDS_LEFS),--lef $(lef)) \
-		--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) 2>&1 | tee $(LOGS)/check_views.log
+		--corners $(VIEW_CORNERS) --modes $(VIEW_MODES) 2>&1 | tee $(2)/logs/check_views.log
+endef
+
+$(foreach design,$(VIEW_DESIGNS),$(eval $(call view_rules,$(design),$(VIEW_RESULTS_$(design)),$(VIEW_KIT_$(design)))))
 
 # Hold the placed design to the floorplan and scan targets.
 check-floorplan: $(BUILD)/placed.odb
