@@ -105,7 +105,9 @@ Corner       Before routing, estimated    Final, layout tool's SPEF    Final, si
 SS, core     407.2 to 436.5, skew 29.4    404.3 to 472.0, skew 67.7    418.8 to 486.3, skew 67.5
 SS, register 420.7 to 430.0, skew 9.3     420.5 to 429.8, skew 9.3     417.6 to 426.5, skew 8.9
 TT, core     303.2 to 328.5, skew 25.3    306.0 to 353.4, skew 47.4    319.8 to 370.3, skew 50.4
+TT, register 304.7 to 312.0, skew 7.4     304.3 to 311.0, skew 6.6     302.6 to 308.9, skew 6.3
 FF, core     244.4 to 268.7, skew 24.3    251.2 to 287.4, skew 36.2    263.9 to 307.1, skew 43.2
+FF, register 236.9 to 243.1, skew 6.3     236.4 to 241.3, skew 5.0     235.2 to 240.2, skew 5.0
 ============ ============================ ============================ ===============================
 
 All figures are in ps at the registers' clock pins. On the final layout the
