@@ -2,22 +2,80 @@ Orrisroot-TBM integration notes
 ===============================
 
 Orrisroot-TBM is delivered as a hard block for the baseband SoC, which carries
-two instances, one per cell group. This page gives what you need to place, connect
-and time an instance. The behaviour at the ports is in ``doc/interface.rst``.
+two instances, one per cell group. Both instances are the same block with the
+same views. This page gives what you need to place, connect and time an
+instance. The behaviour at the ports is in ``doc/interface.rst``.
 
-Clocks and resets
------------------
+Outline and pins
+----------------
 
-Connect ``clk_core`` to the 1,105.92 MHz core clock from the clock block below the
-instance. The pin is at the southwest corner. The block's own tree is built to an
-insertion delay of at most 380 ps at SS with 60 ps of skew, and you balance the
-scheduler and encoder clocks to its measured figure. ``clk_reg`` is the 125 MHz register clock and may have any
-phase relation to ``clk_core``.
+The die is 206.28 x 412.56 um (85,103 um2), a 2:1 rectangle with its long
+edges east and west. ``flow/orrisroot_tbm/pin_order.txt`` lists every signal
+pin with its edge, its place along the edge counted from the west or south
+end, its layer and its centre, so that you can place the SoC's wiring against
+it. The floorplan check and ``make check-views`` fail on any pin that the
+layout or the abstract does not hold where the file puts it.
 
-Both resets are active low and may be driven asynchronously. Each is
-synchronized inside the block. Keep the clocks running while a reset is
-asserted, and hold ``rst_core_n`` low for at least 8 core cycles and ``rst_reg_n``
-for at least 4 register cycles.
+====== ===== ===== ============================================ ==================
+Edge   Layer Pins  Ports                                        Span (um)
+====== ===== ===== ============================================ ==================
+north  M5    98    ``grant_*``                                  x 14.1 to 60.4
+north  M5    85    ``reg_*``, ``clk_reg``, ``rst_reg_n``        x 112.4 to 120.5
+east   M6    307   ``enc0_*``                                   y 70.9 to 149.3
+east   M6    307   ``enc1_*``                                   y 258.6 to 337.0
+west   M4    373   ``rlc_t*``, ``rlc_sts_*``                    y 34.2 to 69.9
+south  M5    1     ``clk_core``                                 x 3.08
+south  M5    51    ``scan_*``, ``test_mode``, ``rst_core_n``    x 5.1 to 201.1
+====== ===== ===== ============================================ ==================
+
+Each encoder stream leaves within its lane's band, and the grant pins lie over
+the prioritization logic. Signals use M1 to M7 only. The abstract blocks every
+layer that the block uses over the whole die, M8 and M9 included, so no SoC
+wiring can cross the block. Note that the M9 obstruction covers the supply
+straps too.
+
+Clocks
+------
+
+Connect ``clk_core`` to the 1,105.92 MHz core clock from the clock block below
+the instance. The pin is on the south edge at x 3.08 um, at the southwest
+corner. ``clk_reg`` is the 125 MHz register clock, on the north edge beside
+the register port, and may have any phase relation to ``clk_core``.
+
+The block's tree is built for at most 380 ps of insertion at SS with 60 ps of
+skew, and it does not meet that yet. Balance the scheduler and encoder clocks
+to the arrivals at the block's registers, which ``make check-clock`` measures
+(ps, functional mode):
+
+============ ===================================== =====================================
+Corner       Run B, tree before routing             Run B, final layout, sign-off's
+             (``runs/27_four_descriptor_banks``)    extraction (``runs/28_hand_off_views``)
+============ ===================================== =====================================
+SS, core     407.2 to 436.5, skew 29.4             418.8 to 486.3, skew 67.5
+SS, register 420.7 to 430.0, skew 9.3              417.6 to 426.5, skew 8.9
+TT, core     303.2 to 328.5, skew 25.3             319.8 to 370.3, skew 50.4
+TT, register 304.7 to 312.0, skew 7.4              302.6 to 308.9, skew 6.3
+FF, core     244.4 to 268.7, skew 24.3             263.9 to 307.1, skew 43.2
+FF, register 236.9 to 243.1, skew 6.3              235.2 to 240.2, skew 5.0
+============ ===================================== =====================================
+
+The first column gives the figures of ``runs/27_four_descriptor_banks``
+(its register rows at TT and FF are in ``runs/28_hand_off_views``), which
+that run read on the clock tree database with estimated wires. Use the
+second, from the routed design of the same run. The timing models carry the same tree
+as their clock tree path arcs, so an SoC timer that reads them sees it.
+
+Resets
+------
+
+Both resets are active low and may be asserted asynchronously. Each is
+synchronized inside the block to its own clock. Keep both clocks running while
+a reset is asserted, because every register outside the two synchronizers has a
+synchronous reset. Hold ``rst_core_n`` low for at least 8 ``clk_core`` cycles
+and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles. The resets may be asserted
+and released in any order. What each reset does alone is given in
+``doc/interface.rst`` under "Clocks and resets". ``rst_core_n`` is on the south
+edge and ``rst_reg_n`` on the north edge.
 
 Port timing
 -----------
@@ -32,68 +90,110 @@ Ports                        Clock       Outside delay (max)    Neighbour
 ``enc*``                     clk_core    360 ps                 CRC and LDPC encoder chain
 ``rlc_*``                    clk_core    450 ps                 RLC DMA, across the die
 ``reg_*``                    clk_reg     3.6 ns                 register bus
+``scan_*`` (shift only)      both        2 ns at 100 MHz        tester
 ============================ =========== ====================== ==========================
 
-Inputs are driven as by a ``BUFx4_ASAP7_75t_R`` (``BUFx2`` on the register port),
-and outputs see 4 fF (6 fF on ``rlc_*``). No port meets logic: each data input
-and scan input drives one buffer beside its pin, and each switching output and
-scan output is driven by a ``BUFx4_ASAP7_75t_L`` of its own.
+Every minimum delay is 0. Inputs are driven as by a ``BUFx4_ASAP7_75t_R``
+(``BUFx2`` on the register port), and outputs see 4 fF (6 fF on ``rlc_*``). No
+port meets logic. Each data input and scan input drives one buffer beside its
+pin, and each switching output and scan output is driven by a
+``BUFx4_ASAP7_75t_L`` of its own. The resets are bounded by one period of their
+clock to the synchronizers and have no hold check. The scan ports are untimed in
+functional mode.
 
-Pins and power
---------------
+Power
+-----
 
-The outline is a 2:1 rectangle with its long edges east and west. The encoder
-streams leave on the east edge, each within its lane's band. RLC ingress and
-status are on the west edge, the grant and register ports on the north edge, and
-``clk_core``, ``rst_core_n`` and the test ports on the south edge. The die is
-206.28 x 412.56 um. The grant pins lie between x 14 and 60 um, over the
-prioritization logic. ``flow/orrisroot_tbm/pin_order.txt`` lists every signal
-pin with its edge, its place along the edge counted from the west or south
-end, its layer and its centre, so that you can place the SoC's wiring against
-it. The floorplan check fails on any pin that the layout does not hold where
-the file puts it. Signals use M1 to M7 only. VDD and VSS are M9 straps over the whole block, 21.6 um apart,
-where the SoC grid lands. The 3% static IR-drop limit is shared between the block and the SoC
-grid, because their drops add.
+VDD and VSS are M9 straps 1.6 um wide that run the height of the block, each
+net every 21.6 um, where the SoC grid lands. The static IR-drop limit of 3% per rail is
+shared between the block and the SoC grid, because their drops add. Fed at its
+M9 straps, the block itself drops 2.40% on VDD and 1.89% on VSS at the
+workload's 163.57 mW (sign-off on run B, ``runs/27_four_descriptor_banks``). The
+SoC grid must therefore hold its own drop at the block's straps to 0.60% on
+VDD (4.2 mV at 0.70 V) and 1.11% on VSS (7.8 mV).
+
+Registers
+---------
+
+The register map, with each register's address, access, reset value and
+fields, is in ``doc/interface.rst`` under "Register port", and the order of
+accesses that meet on one address or memory is under "Where requests meet".
+Each instance answers every address on its own port, unmapped ones as 0, so
+the SoC's register bus must select the instance before its port.
 
 Test
 ----
 
-In shift mode drive ``scan_en`` and ``test_mode`` high and clock both clocks at up to
-100 MHz from one tester edge. There are 24 chains from ``scan_in[i]`` to
+In shift mode drive ``scan_en`` and ``test_mode`` high and clock both clocks at
+up to 100 MHz from one tester edge. There are 24 chains from ``scan_in[i]`` to
 ``scan_out[i]``. The scan flops have only an inverted output, so each chain
-inverts or passes its data depending on the number of inversions along it, which
-the test program takes from the chain listing of the hand-off. Stitching writes
-that listing as ``scan_chains.txt``, one line for each flop and lockup latch in
-shift order with its clock, and a chain of n flops inverts when n is odd.
+inverts or passes its data depending on the number of inversions along it,
+which the test program takes from the chain listing of the hand-off. Stitching
+writes that listing as ``scan_chains.txt``, one line for each flop and lockup
+latch in shift order with its clock, and a chain of n flops inverts when n is
+odd.
 
 Hand-off views
 --------------
 
-``make views`` builds the views from the final database into
-``build/orrisroot_tbm/views/``:
+``make views`` builds the views of the frozen design into
+``build/orrisroot_tbm/views/`` and those of the late kit update's ECO design
+into ``build/orrisroot_tbm_eco/views/``. ``make check-views`` then checks both
+sets, and fails on any view that is missing or does not read.
 
-================================ =============================================
-File                             Content
-================================ =============================================
-``orrisroot_tbm.gds``            layout, with the SRAMs as empty cells
-``orrisroot_tbm.lef``            abstract, every used layer blocked over the die
-``orrisroot_tbm.v``              final netlist
-``orrisroot_tbm_func.sdc``       functional constraints
-``orrisroot_tbm_shift.sdc``      scan shift constraints
-``orrisroot_tbm_CORNER.lib``     timing model at SS, TT and FF
-``orrisroot_tbm_CORNER.spef``    parasitics at SS, TT and FF
-================================ =============================================
+============================== ================================================= ==================================================
+File                           Built from                                        Checked by ``make check-views``
+============================== ================================================= ==================================================
+``orrisroot_tbm.gds``          the final DEF merged with the kit's cell layouts, top cell named as the block, outline equal to
+                               SRAMs as empty cells named as the kit's macros    the die
+``orrisroot_tbm.lef``          the final database, every used layer blocked      size equal to the die, CLASS BLOCK, VDD and VSS,
+                               over the die                                      every pin on its layer, centre and edge of the
+                                                                                 pin order file
+``orrisroot_tbm.v``            the final database, taps and fillers included     module and end read, ports equal to the pin
+                                                                                 order, every master in the kit's LEFs
+``orrisroot_tbm_func.sdc``     ``constraints/func.sdc`` read on the final        clocks present, ``scan_en`` held at 0, only ports
+                               database with the views' extraction               and leaf pins named
+``orrisroot_tbm_shift.sdc``    ``constraints/shift.sdc``, the same way           clocks present, ``scan_en`` held at 1, only ports
+                                                                                 and leaf pins named
+``orrisroot_tbm_CORNER.lib``   the final database at SS, TT or FF, one corner    every pin, and clock to output, clock insertion and
+                               a session, from the functional constraints        setup plus insertion falling from SS to TT to FF
+                               without the port drivers and the views'
+                               extraction
+``orrisroot_tbm_CORNER.spef``  OpenROAD's extraction of the final DEF with the   design name, every net closed
+                               kit's rules and via resistances
+============================== ================================================= ==================================================
 
-The kit draws no layout for its SRAMs, so their cells in the GDS are empty and
-named as the kit's macros. Merge your SRAM layouts into those cells before you
-stream the SoC.
+The kit draws no layout for its SRAMs. Merge your SRAM layouts into their empty
+cells before you stream the SoC. The netlist holds the taps and fillers, which
+have no timing view, so a timer reads them as empty boxes.
 
-Each timing model is written in a session that loads only its corner, from the
-functional constraints without the port drivers, so that no arc carries the
-slow driver's delay. The port budgets in the SDC files are resolved against
-the built tree, with ``-reference_pin`` at the register nearest the mean clock
-arrival. The kit's extraction rules have one model, so the three SPEF files
-are equal.
+The SPEF is the one that sign-off extracts: on run B it is equal to sign-off's
+line for line. The kit has one set of extraction rules, so the three SPEF files
+are equal. The layout tool's own extraction, which the final stage writes as
+``final.spef``, read 5% more capacitance and put the models' clock insertion up
+to 23 ps early, so the views do not use it.
 
-The late kit update is not built yet. The README lists what is closed and what
-is open.
+Each timing model is written in a session that loads only its corner, so that
+the fast model cannot take the slow corner's clock-to-output delays. The port drivers are left out of the model's constraints, since they
+name the slow library and would add the slow driver's delay to every arc from
+an input. The model writer leaves out the exceptions with ``-to`` or
+``-through`` in the constraints, so the models time the reset bound and the
+scan outputs as ordinary paths, which is tighter than the block's own timing.
+The port budgets in the SDC files are resolved against the built tree, with
+``-reference_pin`` at the register nearest the mean clock arrival at SS.
+
+The ECO design's views come from ``build/orrisroot_tbm_eco/``, which
+``make eco`` writes, on the updated kit copy of ``make kit``, whose Liberty and
+extraction rules carry the raised wire capacitance. They are held to the frozen
+design's die and pin order, since the ECO must keep both.
+
+What was run
+------------
+
+``make views`` and ``make check-views`` have run on the frozen design's run B
+(``runs/28_hand_off_views``), and every check of its views passed. The
+netlist read and linked in OpenSTA with the SS libraries. The ECO design's
+views have not been built, because no ECO database was at hand, so
+``make check-views`` fails on them. No SoC-level timing has read the models,
+sign-off has not run on the views, and the GDS has had no LVS against the
+netlist. The README lists what is closed and what is open.
