@@ -139,7 +139,6 @@ VIEW_RESULTS_frozen := $(BUILD)
 VIEW_KIT_frozen := $(PLATFORM_DIR)
 VIEW_RESULTS_eco := $(CURDIR)/build/$(DESIGN_NAME)_eco
 VIEW_KIT_eco := $(CURDIR)/build/kit/asap7
-VIEWS := $(BUILD)/views
 
 .PHONY: views check-views $(foreach design,$(VIEW_DESIGNS),views-$(design) check-views-$(design))
 views: $(foreach design,$(VIEW_DESIGNS),views-$(design))
