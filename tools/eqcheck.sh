@@ -2,14 +2,22 @@
 # Equivalence check of a netlist against the RTL
 
 # usage: tools/eqcheck.sh NETLIST STAGES WORK
+#        tools/eqcheck.sh --key NETLIST STAGES
 # NETLIST is a netlist of the flow, STAGES the folder of inner stages that the
 # synthesis behind it wrote, WORK an empty or earlier work folder. The design
 # comes from DESIGN_NAME, RTL_DIR, RTL_FILES, PLATFORM_DIR and MACROS, as in
-# synthesis. Only an exit of 0 is a pass.
+# synthesis. Only an exit of 0 is a pass. A pass leaves WORK/proved.txt, the
+# key of what was proved, which --key prints for another run to compare with.
 set -euo pipefail
 
-if [[ $# -ne 3 ]]; then
+key_only=0
+if [[ ${1:-} == --key ]]; then
+  key_only=1
+  shift
+fi
+if [[ $# -ne $((3 - key_only)) ]]; then
   echo "usage: tools/eqcheck.sh NETLIST STAGES WORK" >&2
+  echo "       tools/eqcheck.sh --key NETLIST STAGES" >&2
   exit 1
 fi
 netlist=$(readlink -f "$1")
@@ -28,10 +36,27 @@ for input in "$netlist" "$stages/hints.lec"; do
   fi
 done
 
+# Key a proof by the content of the netlist, the RTL, the hints and these
+# scripts, and by the settings and tools that shape the job.
+proof_key() {
+  (cd "$netlist_dir" && sha256sum "$(basename "$netlist")") &&
+    sha256sum $RTL_FILES "$tools_dir/eqcheck.sh" "$tools_dir/eqcheck_strip_ports.tcl" "$tools_dir/eqcheck_job.yaml.in" &&
+    (cd "$stages" && find . -type f | LC_ALL=C sort | xargs -d '\n' sha256sum) &&
+    echo "design $DESIGN_NAME, macros $MACROS, parameters $parameters, removed ports $removed_ports" &&
+    eqcheck --version &&
+    gatesyn --version
+}
+netlist_dir=$(dirname "$netlist")
+key=$(proof_key)
+if [[ $key_only -eq 1 ]]; then
+  printf '%s\n' "$key"
+  exit 0
+fi
+
 # Work in the real folder, because the checker refuses paths through links.
 mkdir -p "$3"
 work=$(readlink -f "$3")
-rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log" "$work/difference.vcd"
+rm -rf "$work/in" "$work"/eqcheck.work.* "$work/report.json" "$work/eqcheck.log" "$work/difference.vcd" "$work/proved.txt"
 mkdir -p "$work/in"
 
 # Collect the slow Liberty that synthesis reads, LVT first, macros last.
@@ -87,7 +112,10 @@ status=0
 (cd "$work" && eqcheck --config job.yaml) > "$work/stdout.txt" 2>&1 || status=$?
 grep -v "search is at work" "$work/stdout.txt" | grep -E "Verdict|diagnosis|assume" || true
 case $status in
-  0) echo "eqcheck: PASS, the netlist is equivalent to the RTL" ;;
+  0)
+    printf '%s\n' "$key" > "$work/proved.txt"
+    echo "eqcheck: PASS, the netlist is equivalent to the RTL"
+    ;;
   1) echo "eqcheck: FAIL, the netlist differs from the RTL (exit 1, waves in $work/difference.vcd)" ;;
   2) echo "eqcheck: FAIL, no answer (exit 2)" ;;
   *) echo "eqcheck: FAIL, the check could not run (exit $status)" ;;

@@ -5,8 +5,10 @@
 # The proof goes through the placed netlist of the same build (EQCHECK_PLACED,
 # placed.v beside NETLIST by default). eqcheck proves the placed netlist equal
 # to the RTL with tools/eqcheck.sh, then Yosys and ABC prove NETLIST equal to
-# the placed netlist with the registers paired by name. Only an exit of 0 is a
-# pass, and 2 is no answer.
+# the placed netlist with the registers paired by name. EQCHECK_PLACED_PROOF
+# names the work folder of an earlier tools/eqcheck.sh run, whose pass stands
+# for the first link when its key matches. Only an exit of 0 is a pass, and 2
+# is no answer.
 set -euo pipefail
 
 if [[ $# -ne 3 ]]; then
@@ -39,11 +41,21 @@ rm -rf "$work/layout"
 mkdir -p "$work/layout"
 layout=$work/layout
 
-# Prove the placed netlist equal to the RTL.
+# Prove the placed netlist equal to the RTL, unless an earlier pass on the
+# same netlist, RTL, hints and scripts stands.
 echo "equivalence: link 1, $placed against the RTL"
 start=$SECONDS
 status=0
-"$tools_dir/eqcheck.sh" "$placed" "$2" "$work/placed" || status=$?
+proof=${EQCHECK_PLACED_PROOF:-}
+if [[ -n $proof && -f $proof/proved.txt ]] &&
+   "$tools_dir/eqcheck.sh" --key "$placed" "$2" | cmp -s - "$proof/proved.txt"; then
+  echo "equivalence: link 1 passed in $proof on the same inputs (proved.txt)"
+else
+  if [[ -n $proof ]]; then
+    echo "equivalence: no pass in $proof on the same inputs, so link 1 runs here"
+  fi
+  "$tools_dir/eqcheck.sh" "$placed" "$2" "$work/placed" || status=$?
+fi
 echo "equivalence: link 1 took $((SECONDS - start)) s"
 if [[ $status -eq 2 ]]; then
   echo "equivalence: FAIL, no answer (exit 2)"

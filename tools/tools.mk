@@ -14,7 +14,7 @@ SYNTH_COUNT = gatesyn counts --top $(DESIGN_NAME) --threads $(NUM_CORES) \
 PNR = laypnr -exit
 
 # four-state simulation
-FOUR_STATE_SIM = poppy sim
+FOUR_STATE_SIM = poppy sim --threads 1 --build-threads 2
 
 # scan shift simulation
 SCAN_SIM = poppy sim -nospecify --threads 1 --build-threads 2
