@@ -169,7 +169,7 @@ scan-shift: $(SCAN_NETLIST)
 # Judge the constraints and taps of the placed design.
 EARLY_OUT ?= build/signoff/$(DESIGN_NAME).early
 early: $(BUILD)/placed.odb
-	signoff run signoff/$(DESIGN_NAME).toml --early $(BUILD)/placed.def --out $(EARLY_OUT) 2>&1 | tee $(LOGS)/early.log
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_CORES) --early $(BUILD)/placed.def --out $(EARLY_OUT) 2>&1 | tee $(LOGS)/early.log
 
 # Draw a stage's layout (IMAGE_STAGE, the placement by default) for runs/ and
 # its congestion map under build/.

@@ -7,13 +7,29 @@ design=orrisroot_tbm
 config=signoff/$design.toml
 logs=build/ci
 mkdir -p "$logs"
+rm -f "$logs"/*.result
 
-passed=0
-failed=0
-open=0
-placed=0
+# make names the build's files by their real path
+results=$(pwd -P)/build/$design
 
-# Run one step, log it and count it.
+# Share the cores. The checks beside the layout run one at a time on a fixed
+# share, and placement and the clock tree take the rest. Routing waits for
+# those checks and then takes every core, so that no step's thread count
+# depends on how the others are timed. CI_CORES sets the total.
+cores=${CI_CORES:-$(nproc)}
+check_threads=$(((cores + 3) / 4))
+[ "$check_threads" -lt 2 ] && check_threads=2
+[ "$check_threads" -gt 4 ] && check_threads=4
+layout_threads=$((cores - check_threads))
+[ "$layout_threads" -lt 1 ] && layout_threads=1
+echo "ci: $cores cores: placement and clock tree on $layout_threads, the checks beside them on $check_threads, routing and what follows on $cores"
+
+# Every step, in the order of the report. A step without a result fails.
+steps=(model-cases four-state bench place placed-slack check-floorplan scan-shift eqcheck-placed early
+  cts route final final-slack eqcheck-final)
+
+# Run one step, log it and record its result. cat prints each report in one
+# write, so that the lines of steps that run side by side do not mix.
 step() {
   local name=$1
   shift
@@ -22,29 +38,46 @@ step() {
   echo "ci: $name: $*"
   local status=0
   "$@" >"$log" 2>&1 || status=$?
+  local took=$((SECONDS - start))
   if [ $status -eq 0 ]; then
-    passed=$((passed + 1))
-    echo "ci: $name passed in $((SECONDS - start)) s"
+    echo passed >"$logs/$name.result"
+    echo "ci: $name passed in $took s"
     return 0
   fi
   # A step that ends with 3 is a miss that signoff/pending lists: it is open,
   # not passed, and does not fail the run.
   if [ $status -eq 3 ]; then
-    open=$((open + 1))
-    echo "ci: $name OPEN in $((SECONDS - start)) s, listed in signoff/pending:"
-    grep '^ci: OPEN' "$log" | sed 's/^/    /'
+    echo open >"$logs/$name.result"
+    cat <<<"ci: $name OPEN in $took s, listed in signoff/pending:
+$(grep '^ci: OPEN' "$log" | sed 's/^/    /')"
     return 0
   fi
-  failed=$((failed + 1))
-  echo "ci: $name FAILED in $((SECONDS - start)) s, last lines of $log:"
-  tail -n 15 "$log" | sed 's/^/    /'
+  echo failed >"$logs/$name.result"
+  cat <<<"ci: $name FAILED in $took s, last lines of $log:
+$(tail -n 15 "$log" | sed 's/^/    /')"
   return 1
 }
 
-# A step that depends on the placement fails without running when there is none.
+# A step that depends on a failed one fails without running.
 skip() {
-  failed=$((failed + 1))
-  echo "ci: $1 FAILED: not run, because a stage before it failed"
+  echo failed >"$logs/$1.result"
+  echo "ci: $1 FAILED: not run, because $2 failed"
+}
+
+# Wait for a step of another lane, and succeed if it passed.
+wait_for() {
+  local name=$1
+  until [ -e "$logs/$name.result" ]; do
+    kill -0 $$ 2>/dev/null || exit 1
+    sleep 5
+  done
+  [ "$(cat "$logs/$name.result")" = passed ]
+}
+
+# A check beside the layout makes only its own target: -o keeps make from
+# remaking the placement, or its input sums, while the layout goes on.
+check_make() {
+  make -o "$results/placed.odb" NUM_CORES=$check_threads "$@"
 }
 
 # Pass a sign-off run by its verdict. OPEN and PARTIAL pass, FAIL and ERROR fail.
@@ -59,27 +92,6 @@ signoff_verdict() {
     *) return 1 ;;
   esac
 }
-
-# lock, design, testbench, coverage and mutants
-step bench signoff_verdict run "$config" --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
-
-# reference model cases and the four-state check
-step model-cases make model-cases
-step four-state make four-state
-
-# placement, floorplan check and early sign-off
-if step place make place; then
-  placed=1
-fi
-if [ $placed -eq 1 ]; then
-  step check-floorplan make check-floorplan
-  step scan-shift make scan-shift
-  step early make early EARLY_OUT=build/signoff/ci-early
-else
-  skip check-floorplan
-  skip scan-shift
-  skip early
-fi
 
 # Negative slack passes only while signoff/pending lists it under the key.
 listed_slack() {
@@ -118,21 +130,15 @@ final_slack() {
   return $status
 }
 
-if [ $placed -eq 1 ]; then
-  step placed-slack placed_slack
-  step eqcheck-placed make eqcheck EQ_NETLIST=build/$design/placed.v EQCHECK_WORK=$PWD/build/$design/eqcheck_placed
-else
-  skip placed-slack
-  skip eqcheck-placed
-fi
-
 # The final netlist is proved through the placed netlist (tools/README.rst),
-# and passes on a proof of both links. With no answer it is open, and only
-# while signoff/pending lists it under eqcheck; a difference or a check that
-# cannot run fails.
+# and passes on a proof of both links. The first link is the pass of
+# eqcheck-placed when it holds for the same placed netlist and RTL, and runs
+# again otherwise. With no answer it is open, and only while signoff/pending
+# lists it under eqcheck; a difference or a check that cannot run fails.
 final_eqcheck() {
   local output status=0
-  output=$(make eqcheck EQ_NETLIST=build/$design/final.v EQCHECK_WORK=$PWD/build/$design/eqcheck_final 2>&1) || status=$?
+  output=$(make eqcheck EQ_NETLIST=build/$design/final.v EQCHECK_WORK=$results/eqcheck_final \
+    EQCHECK_PLACED_PROOF=$results/eqcheck_placed EQCHECK_THREADS=$cores 2>&1) || status=$?
   printf '%s\n' "$output"
   [ $status -eq 0 ] && return 0
   if printf '%s\n' "$output" | grep -qE '^(eqcheck|equivalence): FAIL, no answer \(exit 2\)$'; then
@@ -145,23 +151,77 @@ final_eqcheck() {
   return 1
 }
 
-# clock tree, routing and the final database; the router stage fails on a
-# violation or an unrouted net
-routed=0
-if [ $placed -eq 1 ]; then
-  if step route make final; then
-    routed=1
+# Checks beside the layout: the reference model cases, the four-state check,
+# and lock, design, testbench, coverage and mutants, then, once the placement
+# is saved, its slack, the floorplan and scan check, the scan shift, the
+# proof of the placed netlist and the early sign-off run.
+beside_layout() {
+  step model-cases check_make model-cases
+  step four-state check_make four-state
+  step bench signoff_verdict run "$config" -j $check_threads --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+  if wait_for place; then
+    step placed-slack placed_slack
+    step check-floorplan check_make check-floorplan
+    step scan-shift check_make scan-shift
+    step eqcheck-placed check_make eqcheck EQ_NETLIST=build/$design/placed.v EQCHECK_WORK=$results/eqcheck_placed EQCHECK_THREADS=$check_threads
+    step early check_make early EARLY_OUT=build/signoff/ci-early
+  else
+    for name in placed-slack check-floorplan scan-shift eqcheck-placed early; do
+      skip $name place
+    done
   fi
-else
-  skip route
+}
+beside_layout &
+beside=$!
+
+# Run a layout stage by its target, unless a stage before it failed.
+failed_stage=""
+layout_stage() {
+  local stage=$1 threads=$2
+  if [ -n "$failed_stage" ]; then
+    skip $stage $failed_stage
+  elif ! step $stage make $stage NUM_CORES=$threads; then
+    failed_stage=$stage
+  fi
+}
+
+layout_stage place $layout_threads
+layout_stage cts $layout_threads
+
+# Routing takes every core, so it waits for the checks beside the layout.
+if [ -z "$failed_stage" ] && kill -0 $beside 2>/dev/null; then
+  echo "ci: routing waits for the checks beside the layout"
 fi
-if [ $routed -eq 1 ]; then
+wait $beside
+
+# The routing stage fails on a violation or an unrouted net.
+layout_stage route $cores
+layout_stage final $cores
+
+if [ -z "$failed_stage" ]; then
   step final-slack final_slack
   step eqcheck-final final_eqcheck
 else
-  skip final-slack
-  skip eqcheck-final
+  skip final-slack $failed_stage
+  skip eqcheck-final $failed_stage
 fi
 
+# Count the results.
+passed=0
+open=0
+failed=0
+for name in "${steps[@]}"; do
+  result=$(cat "$logs/$name.result" 2>/dev/null || echo none)
+  case $result in
+    passed) passed=$((passed + 1)) ;;
+    open) open=$((open + 1)) ;;
+    failed) failed=$((failed + 1)) ;;
+    *)
+      failed=$((failed + 1))
+      echo "ci: $name FAILED: it left no result"
+      ;;
+  esac
+done
+echo "ci: took $SECONDS s"
 echo "$passed passed, $open open and listed in signoff/pending, $failed failed"
 [ $failed -eq 0 ]
