@@ -289,7 +289,9 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
    * - F10
      - CI took 54 to 77 minutes against the 30 it aims at.
      - low
-     - Open. Its time goes to the clock tree and routing (38 minutes), the
-       equivalence proof of the final netlist (15), placement (10) and the
-       early run and bench (6 each).
+     - Open. The bench and the checks on the placement now run beside the
+       layout, the final proof reuses the placed netlist's proof, and routing
+       takes every core, for an expected 44 to 54 minutes, not yet measured
+       (``28_ci_beside_the_layout``). The layout stages (48 minutes on 8
+       threads) and the final proof's second link (4 to 6) stay in line.
      - ``make ci``

@@ -64,4 +64,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``27_four_descriptor...`` (B)      clock tree   -32.8     -52.8      +3.5 FF   not routed   not routed    56,826 (68%)
 ``27_four_descriptor...`` (B)      global route +13.5     0          +6.8 FF   none         not routed    56,992 (68%)
 ``27_four_descriptor...`` (B)      final        +16.6     0          +2.5 FF   none         0             56,992 (68%)
+``28_ci_beside_the_layout``        CI steps     not timed not timed  not timed none         none          none
 ================================== ============ ========= ========== ========= ============ ============= ==================
