@@ -289,7 +289,10 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
    * - F10
      - CI took 54 to 77 minutes against the 30 it aims at.
      - low
-     - Open. Its time goes to the clock tree and routing (38 minutes), the
-       equivalence proof of the final netlist (15), placement (10) and the
-       early run and bench (6 each).
+     - Open. The bench and the checks on the placement now run beside the
+       layout and the final proof reuses the placed netlist's proof, for an
+       expected 50 to 60 minutes with the layout on 8 threads, not yet
+       measured (``29_ci_beside_the_layout``); the layout keeps the thread
+       count of the recorded runs, so that CI reproduces their figures. The layout stages (48 minutes on 8
+       threads) and the final proof's second link (4 to 6) stay in line.
      - ``make ci``
