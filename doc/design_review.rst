@@ -213,9 +213,12 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        with every set of CEs due (17 cycles before the fix). An idle lane now
        takes its plan in the compute cycle and the padding step follows the
        loop's last step at once, so the worst case is 16 cycles. A PDU
-       refused ahead of the first word still costs a step (up to 32 cycles in
-       a probe), which is open and listed, and no bench run stages it.
-     - ``grant_latency_cycles`` in the workload run
+       refused ahead of the first word still costs a step, and the PDU
+       behind it a second one. The workload run stages a refused 40-byte TM
+       PDU on every channel under a 33-byte grant, which takes 32 cycles
+       (sign-off's bench and goals on commit e882d43). That miss is open and
+       listed.
+     - ``grant_latency_cycles`` in the workload run, and the goal on it
    * - F3
      - The flow timed late port delays up to 30% longer than sign-off, with
        its own crosstalk and share factors, and took an SRAM clock pin as the

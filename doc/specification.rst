@@ -179,7 +179,8 @@ for it can take up to 16 more steps. Ten 1-byte PDUs and, on every channel, a
 refused 40-byte TM PDU with a 1-byte PDU behind it, under a 33-byte grant, took
 32 cycles in the same probe, and one refused PDU after ten 1-byte ones took 17.
 The 16-cycle limit therefore holds only while no PDU is refused ahead of the
-first word. This case is open.
+first word. This case is open. The workload run stages it on each lane, with
+two of the ten 1-byte PDUs on channels 0 and 1, and measures 32 cycles.
 
 To meet this latency, the store and the output buffer leave out two registers.
 The store has no bank control register, so a granted lane request drives the SRAM's address and
