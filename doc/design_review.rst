@@ -227,16 +227,23 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - high
      - The flow times with the constraints' derates alone and port delays as
        given, marks the SRAM views as macros, reads the constraints again on
-       the built tree, and reads the extraction per scene in the final report.
-     - flow against sign-off in ``27_four_descriptor_banks``: setup within
-       4 ps, hold at FF 13.6 ps better in the flow, which is open
+       the built tree, and reads the extraction per scene in the final report
+       (``23_flow_timing_against_signoff``). The last gap, 13.6 ps of hold at
+       FF, was the layout tool's own extractor: the fix and final stages now
+       extract with OpenRCX as sign-off does, and on run B's routed layout
+       the flow then read hold at FF -11.0 ps on 34 ends against sign-off's
+       -11.1 ps on 35, and setup +12.7 against +12.9 ps.
+     - the fix stage's first report in ``30_hold_fixed_after_routing``
    * - F4
      - The tree was balanced on an estimate that routing did not keep: 399 to
        430 ps after the tree became 411 to 513 ps routed.
      - high
      - With the flow's timing as sign-off reads it and hold repaired at both
-       corners, routed skew is 29.4 ps at SS and within 60 ps at every corner
-       and mode, but insertion at SS is 407 to 437 ps. A fifth tree, with a
+       corners, the tree stage's estimate gave 29.4 ps of skew at SS on run B,
+       but on the final extraction run C reads 420.6 to 485.0 ps with 64.4 ps
+       of skew at SS (run B: 418.8 to 486.3 ps, 67.5 ps), so both limits are
+       missed at SS and met at TT and FF (``30_hold_fixed_after_routing``).
+       The register clock, no longer delayed, meets both. A fifth tree, with a
        budget per level, balanced on a routed extraction and with SLVT gates
        of more drive, met both limits at every corner on the earlier 26-SRAM
        build (280.6 to 318.8 ps, 38.3 ps at SS, ``25_budgeted_clock_tree``),
@@ -247,22 +254,26 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and
        hold buffers made up about 8% of the routed cells.
      - high
-     - Hold is repaired at SS and FF in both modes behind the tree and at
-       global route. The routed design holds 4,465 hold buffers (11,018
-       before) and meets hold at FF in the flow's report (+2.5 ps).
-     - sign-off slack in ``27_four_descriptor_banks``: -11.1 ps at FF on 35
-       endpoints, open
+     - Hold is repaired at SS and FF in both modes behind the tree, at SS,
+       TT and FF at global route, and once more after routing on an
+       extraction equal to sign-off's, with plain buffers only and 27 ps of
+       setup kept on the padded paths. Run C's final report reads hold
+       +10.2 ps at FF and setup +24.8 ps at SS, with 6,525 hold buffers
+       (BUFx2 and BUFx4; 11,018 of the kit's hold buffers before). Sign-off
+       reads hold +10.2 ps at FF and setup +24.7 ps at SS on run C, in both
+       modes, and the slack check passes.
+     - sign-off slack in ``30_hold_fixed_after_routing``
    * - F6
      - Shift-mode hold on the register port's crossings was met by delaying the
        whole register clock, which took its insertion over 380 ps.
      - medium
-     - Open in the landed flow, where the register clock is still delayed.
-       The trial of ``25_budgeted_clock_tree`` found the cause (the scan flop's
-       unconditional checks on D) and cut shift-mode hold from the registers
-       to the D pins, which took shift hold at SS from -11.2 ps to met, and
-       took the delay out. A check
-       that every scan flop takes SE from ``scan_en`` is in the floorplan
-       check.
+     - Fixed at the cause: with ``scan_en`` high the scan flop takes SI, but
+       the kit's SDFH keeps unconditional checks on D, so shift mode now
+       leaves hold untimed from registers to scan flops' D pins, with its
+       reason in the constraints, and the register clock is no longer
+       delayed (88.0 to 93.2 ps at SS on run C's final extraction). The
+       floorplan check's scan enable check, that every SE pin is driven from
+       ``scan_en`` through buffers alone, is the exception's proof.
      - shift-mode hold at sign-off, floorplan check
    * - F7
      - The worst setup path ran from ``grant_valid`` into a configuration
@@ -277,10 +288,14 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - ``rst_reg_n`` met logic with no buffer, three hold buffers were over the
        slew limit and one port register was 0.5 ps over its skew limit.
      - medium
-     - Open. On the new layout the three hold buffers are gone and port-register
-       skew passes, but the scan enable's tree has 253 pins over the slew
-       limit and ``rst_reg_n`` has no buffer. Both are listed with their
-       figures.
+     - ``rst_reg_n`` now gets a buffer after its pin. Repair may no longer
+       use fractional-drive inverters, and slew is repaired with ``scan_en``
+       free at global route and after routing, since both modes hold it
+       constant. The inputs' buffers are held and their ports' nets left
+       free, so that repair buffers a long port wire (run B had 314 um on
+       ``rlc_tuser[6]``, 323 ps of slew). Port-register skew passed on run B.
+       Sign-off's electrical check passes on run C: slew, capacitance and
+       every port's buffer (``30_hold_fixed_after_routing``).
      - sign-off electrical and clocks checks
    * - F9
      - The equivalence proof of the final netlist ended with no answer.

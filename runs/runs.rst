@@ -74,4 +74,10 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``27_four_descriptor...`` (B)      final        +16.6     0          +2.5 FF   none         0             56,992 (68%)
 ``28_hand_off_views`` (B)          views        not timed not timed  not timed none         none          56,992 (68%)
 ``29_ci_beside_the_layout``        CI steps     not timed not timed  not timed none         none          none
+``30_hold_fixed...`` (C)           placement    +8.6      0          +20.4     not recorded not recorded  55,405 (66%)
+``30_hold_fixed...`` (C)           clock tree   -14.1     -27.6      +6.4 FF   not routed   not routed    56,730 (68%)
+``30_hold_fixed...`` (C)           global route +8.1      0          +8.9 FF   none         not routed    57,002 (68%)
+``30_hold_fixed...`` (C)           fix          +23.9     0          +2.4 FF   none         0             57,002 (68%)
+``30_hold_fixed...`` (C)           final        +24.8     0          +10.2 FF  none         0             57,064 (68%)
+``31_refused_pdu_flags``           synthesis    not timed not timed  not timed none         none          51,126 with macros
 ================================== ============ ========= ========== ========= ============ ============= ==================
