@@ -131,8 +131,8 @@ reads per lane and cycle, and a second subtract in the loop.
 
 The hand-off puts the sort, the quotas and the lane's first pick behind the
 configuration and bucket SRAMs in one cycle. The placement of the flow of
-commit aa375ed meets setup there, and the routed design meets setup at SS with
-16.6 ps to spare (``runs/27_four_descriptor_banks``).
+commit 7961e90 meets setup there, and sign-off reads setup at SS with 24.7 ps
+to spare on the routed design (``runs/30_hold_fixed_after_routing``).
 
 The first word is out 5 + k cycles after the grant, where k is the number of
 loop steps up to the one that fills it. A lane reads one store word and pops one
@@ -403,11 +403,19 @@ arrival beside them, and fails where a register clock pin has no arrival or a
 limit is passed. Insertion is the latest late arrival and skew the spread of
 late arrivals, with the constraints' derates. ``CHECK_DB`` and ``CHECK_SPEF``
 take it to the final extraction. There, in
-``runs/22_port_names_and_shift_hold.rst``, the core clock reaches its registers
-at 420.4 to 498.1 ps with 77.6 ps of skew at SS, and passes both limits at TT
-and FF; the register clock reaches its registers at 411.3 to 421.5 ps at SS.
-Both miss the insertion limit at SS, and the core clock misses the skew limit
-there.
+``runs/30_hold_fixed_after_routing.rst``, the core clock reaches its registers
+at 420.6 to 485.0 ps with 64.4 ps of skew at SS, and passes both limits at TT
+and FF; the register clock, no longer delayed, reaches its registers at 88.0
+to 93.2 ps at SS and meets both limits everywhere. The core clock misses both
+limits at SS. The tree is balanced on the placement's wire estimate, which put
+the registers' mean arrival at 418.3 ps, and routing spreads the far taps.
+
+After routing, the fix stage (``flow/fix.tcl``) extracts the routed layout with
+OpenRCX as sign-off does (``flow/extract.tcl``: the kit's rules and each cut
+layer's resistance from the kit's wire figures), repairs slew with ``scan_en``
+free and hold at every corner and mode to 4 ps on that extraction, keeping
+27 ps of setup and the clock tree, and routes the changed nets again. The
+final stage extracts the same way, so that its report agrees with sign-off.
 
 Power grid
 ----------
