@@ -31,7 +31,7 @@ removed_ports=${EQCHECK_REMOVED_PORTS:-scan_out}
 
 for input in "$netlist" "$stages/hints.lec"; do
   if [[ ! -f $input ]]; then
-    echo "eqcheck: missing $input" >&2
+    echo "equivalence: missing $input" >&2
     exit 1
   fi
 done
@@ -68,11 +68,11 @@ for macro in $MACROS; do
   libraries+=("$PLATFORM_DIR/lib/NLDM/$macro.lib")
 done
 for library in "${libraries[@]}"; do
-  [[ -f $library ]] || { echo "eqcheck: missing $library" >&2; exit 1; }
+  [[ -f $library ]] || { echo "equivalence: missing $library" >&2; exit 1; }
 done
 
 # Write the reference from the RTL with the macros as black boxes.
-echo "eqcheck: writing the reference"
+echo "equivalence: writing the reference"
 reference_options=()
 for library in "${libraries[@]}"; do
   reference_options+=(--lib "$library")
@@ -88,10 +88,10 @@ for setting in $parameters; do
 done
 gatesyn ref --top "$DESIGN_NAME" "${reference_options[@]}" -I "$RTL_DIR" \
   --threads "$threads" --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL_FILES \
-  > "$work/ref.log" 2>&1 || { cat "$work/ref.log" >&2; echo "eqcheck: the reference failed" >&2; exit 1; }
+  > "$work/ref.log" 2>&1 || { cat "$work/ref.log" >&2; echo "equivalence: the reference failed" >&2; exit 1; }
 
 # Copy the netlist without the scan outputs, and the stages.
-echo "eqcheck: copying $netlist"
+echo "equivalence: copying $netlist"
 tclsh "$tools_dir/eqcheck_strip_ports.tcl" "$netlist" "$work/in/netlist.v" $removed_ports
 cp -r "$stages" "$work/in/stages"
 
@@ -104,20 +104,20 @@ sed -e "s|@TOP@|$DESIGN_NAME|g" \
     "$tools_dir/eqcheck_job.yaml.in" > "$work/job.yaml"
 
 # Run the check.
-echo "eqcheck: proving $netlist against the RTL in $work, up to $wall s on $threads threads"
-echo "eqcheck: clk_core and clk_reg both count, so glitches and clock-domain crossings are not checked (control_rule off)"
-echo "eqcheck: scan_en and test_mode are held at 0, so the scan path and test mode are not checked"
-echo "eqcheck: registers are free (mode replace) and an x of the RTL may take any value (golden_x dont_care)"
+echo "equivalence: proving $netlist against the RTL in $work, up to $wall s on $threads threads"
+echo "equivalence: clk_core and clk_reg both count, so glitches and clock-domain crossings are not checked (control_rule off)"
+echo "equivalence: scan_en and test_mode are held at 0, so the scan path and test mode are not checked"
+echo "equivalence: registers are free (mode replace) and an x of the RTL may take any value (golden_x dont_care)"
 status=0
 (cd "$work" && eqcheck --config job.yaml) > "$work/stdout.txt" 2>&1 || status=$?
 grep -v "search is at work" "$work/stdout.txt" | grep -E "Verdict|diagnosis|assume" || true
 case $status in
   0)
     printf '%s\n' "$key" > "$work/proved.txt"
-    echo "eqcheck: PASS, the netlist is equivalent to the RTL"
+    echo "equivalence: PASS, the netlist is equivalent to the RTL"
     ;;
-  1) echo "eqcheck: FAIL, the netlist differs from the RTL (exit 1, waves in $work/difference.vcd)" ;;
-  2) echo "eqcheck: FAIL, no answer (exit 2)" ;;
-  *) echo "eqcheck: FAIL, the check could not run (exit $status)" ;;
+  1) echo "equivalence: FAIL, the netlist differs from the RTL (exit 1, waves in $work/difference.vcd)" ;;
+  2) echo "equivalence: FAIL, no answer (exit 2)" ;;
+  *) echo "equivalence: FAIL, the check could not run (exit $status)" ;;
 esac
 exit $status

@@ -18,3 +18,6 @@ FOUR_STATE_SIM = poppy sim --threads 1 --build-threads 2
 
 # scan shift simulation
 SCAN_SIM = poppy sim -nospecify --threads 1 --build-threads 2
+
+# equivalence
+include tools/eqcheck.mk
