@@ -143,14 +143,18 @@ proc eco_decomposition {cells name} {
     return ""
   }
   lassign [eco_three_input_tables] majority parity
+  # Split a majority gate as i3 and (i1 or i2), or (i1 and i2), so that i3
+  # passes one fast gate. A single AOI222xp33 in its place, with its stack of
+  # three, made the prioritization's chains of majority gates the worst paths.
   if {[dict size $outputs] == 1} {
     set table [lindex [dict values $outputs] 0]
-    set pins {A1 i1 A2 i2 B1 i1 B2 i3 C1 i2 C2 i3}
+    set gates [list [list OR2x2 either {A i1 B i2}] [list AND2x2 both {A i1 B i2}]]
+    set pins {A1 i3 A2 either B both}
     if {$table eq $majority} {
-      return [list [list AO222x2 out $pins]]
+      return [lappend gates [list AO21x2 out $pins]]
     }
     if {$table eq [eco_inverted $majority]} {
-      return [list [list AOI222xp33 out $pins]]
+      return [lappend gates [list AOI21xp5 out $pins]]
     }
     return ""
   }
@@ -311,7 +315,7 @@ proc eco_decompose {cells inst gates masters inputs} {
   foreach gate $kept {
     lassign $gate output pins master
     if {![info exists net($output)]} {
-      set net($output) [odb::dbNet_create $block ${prefix}_eco_$output]
+      set net($output) [odb::dbNet_create $block ${prefix}_eco_${output}_y]
     }
     set new [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_eco_$output]
     if {$status ne "NONE"} {
