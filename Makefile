@@ -240,6 +240,32 @@ check-kit: build/kit/banned.txt
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/kit/check.py --kit $(KIT_INSTALLED) --copy $(KIT_COPY) 2>&1 | tee $(LOGS)/check_kit.log
 
+# Move the signed-off layout onto the updated kit by ECO, in a results folder of
+# its own, with the GDS merged as for the signed-off layout and the synthesized
+# netlist's banned cells replaced alike. To start from a database made
+# elsewhere, copy it into build/$(DESIGN_NAME) and give make -o with the full
+# paths of its final.odb and synth.v.
+ECO_BUILD := $(CURDIR)/build/$(DESIGN_NAME)_eco
+ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
+.PHONY: eco
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+
+$(ECO_BUILD)/final.odb: $(BUILD)/final.odb build/kit/banned.txt eco/eco.tcl eco/cells.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(PNR) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_NAME) --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box '^fakeram' \
+		$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach file,$(GDS_CELLS),--gds $(file)) 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+$(ECO_BUILD)/synth.v: $(BUILD)/synth.v build/kit/banned.txt eco/synth.tcl eco/cells.tcl flow/lib.tcl flow/$(DESIGN_NAME)/setup.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(PNR) eco/synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/synth.log
+
 clean:
 	rm -rf $(BUILD)
 
