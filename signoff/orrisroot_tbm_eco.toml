@@ -1,9 +1,13 @@
 # Orrisroot-TBM after the late kit update
 #
-# Run with -D results=build/orrisroot_tbm_eco, so that the included
-# configuration's files are the ECO's. Without it the final layout is the
-# frozen start itself, and the frozen check fails.
-include = ["signoff/orrisroot_tbm.limits.toml", "signoff/orrisroot_tbm.toml"]
+# Run with -D results=build/orrisroot_tbm_eco after make eco, so that the
+# included configuration's files are the ECO's: its final.def, final.gds and
+# synth.v, the signed-off synthesized netlist with the banned cells replaced
+# as the ECO replaces them. Without it the final layout is the frozen start
+# itself, and the frozen check fails. The ECO writes the cells that it removes
+# or moves as frozen_except.toml in its folder, which comes in here.
+include = ["signoff/orrisroot_tbm.limits.toml", "signoff/orrisroot_tbm.toml",
+           "build/orrisroot_tbm_eco/frozen_except.toml"]
 
 # updated Liberty and extraction rules, from make kit
 # The sign-off Liberty has no banned cell at all, so a banned instance left in
@@ -31,11 +35,11 @@ rcx = "build/kit/asap7/rcx_patterns.rules"
 # against the signed-off layout
 # Function is judged by equiv and rtl, since the start's banned cells have no
 # view here. Placement holds every start cell, so the ECO lists the cells that
-# it removes or moves under except, with this reason.
+# it removes or moves under except (frozen_except.toml), with this reason.
 [frozen]
 start = "build/orrisroot_tbm/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the ECO removes or resizes the banned instances and legalizes what it resizes; macros and all other cells stay in place"
+reason = "the ECO splits the full adders and majority gates into allowed gates and legalizes the cells that it widens; macros and all other cells stay in place"
 
 # instances changed by the ECO
 [[goal]]
