@@ -7,7 +7,9 @@ clock tree. Hold before the tree is only a guide. Overflow before global routing
 is the router's estimate at placement (tracks over 115% of what detailed routing
 fills with ease), and the DRC count there is its forecast of first-pass
 violations. Area is standard-cell area with the utilization of the core,
-macros included.
+macros included. The ECO's row is timed on the raised wire capacitance of the
+late kit update, and its overflow is that of the incremental global route,
+which detailed routing resolved.
 
 ================================== ============ ========= ========== ========= ============ ============= ==================
 Run                                Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow     DRC count     Area (um2)
@@ -51,4 +53,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``22_port_names...`` (run E)       clock tree   -207      -101,224   +0.3      not routed   not routed    55,674 (69%)
 ``22_port_names...`` (run E)       global route -132      -78,623    -7.7      none         not routed    56,717 (70%)
 ``22_port_names...`` (run E)       final        -143      -84,557    -37.5     none         0             56,717 (70%)
+``26_kit_update_eco``              ECO final    -149      -165,976   -45.8     64 edges     0             58,557 (73%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
