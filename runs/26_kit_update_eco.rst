@@ -169,6 +169,15 @@ The ECO held the clock tree's cells and nets, so the raised capacitance of its
 wires accounts for at least part of the rise, but the start was not judged on
 the updated kit to tell how much.
 
+Checks seen to fail
+-------------------
+
+The script's check for banned instances, run on the unchanged start, failed
+with all 29 banned masters and their counts (``flow: ERROR banned instances
+left: INVxp33_ASAP7_75t_R 5266 ...``). With ``INVxp33_ASAP7_75t_R`` taken out
+of a copy of the kit's list, the script stopped before reading the database
+(``flow: ERROR the Liberty bars 45 cells, the kit lists 44 of those read``).
+
 Not run
 -------
 
