@@ -58,7 +58,7 @@ In a split, the input with the least setup slack reaches each output through
 one gate (``B1`` of the AOI22, or ``A1`` of the AOI21).
 
 A first run split each majority gate into one ``AOI222xp33``. Its stack of three
-made the prioritization's chains of ten majority gates the worst paths, -195.8
+made the prioritization's chains of about ten majority gates the worst paths, -195.8
 ps at SS after routing, against -149.2 ps with the split above:
 
 .. code-block:: text
