@@ -111,34 +111,75 @@ Pipeline and latency
 
 The numbers are cycles after the grant is accepted, when nothing contends.
 
-===== ===============================================================================
+===== =========================================================================================
 Cycle Step
-===== ===============================================================================
+===== =========================================================================================
 0     grant accepted, bucket and configuration rows read when the pipeline slot is free
-1     channels sorted by priority, round-1 quotas, buckets debited, plan register loaded
-2     plan taken by the lane
-3     first segment picked from the prefetched heads, CE subPDUs set up
-4     remaining-grant loop closes the step, and its granted request addresses the bank
-5     SRAM read and crossbar into the register at the lane's input
-6     byte rotation and merge into the lane's output register
-7     lane's output register drives ``encN_tvalid`` through the output buffer's bypass
-===== ===============================================================================
+1     channels sorted by priority, round-1 quotas, buckets debited, plan taken by the idle lane
+2     first segment picked from the prefetched heads, CE subPDUs set up
+3     remaining-grant loop closes the step, and its granted request addresses the bank
+4     SRAM read and crossbar into the register at the lane's input
+5     byte rotation and merge into the lane's output register
+6     lane's output register drives ``encN_tvalid`` through the output buffer's bypass
+===== =========================================================================================
 
-A first word that one step fills is out in 7 cycles, and in general the first
-word is out 6 + k cycles after the grant, where k is the number of loop steps
-that fill it. A lane reads one store word and pops one descriptor per cycle, so
-k is the number of store words behind the first 32 bytes. Pairs of PDUs of up to
-14 bytes for one ring and UE share a word and close in one step. One channel of
-1-byte pairs fills the word in 6 steps (12 cycles), and seven 1-byte PDUs on
-seven channels with two pairs on the eighth need 9 (15 cycles). The workload run
-measures at most 16 cycles over every PDU size, the most being fourteen 1-byte
-PDUs on random channels, of which one pair forms ahead of the first word.
+An idle lane takes its plan straight from the compute stage. The plan register
+holds a plan only while its lane is still busy with the previous block, and the
+lane takes it from there in its first idle cycle. Closing two heads in one loop
+step would save the same cycle, but it needs two descriptor pops and two store
+reads per lane and cycle, and a second subtract in the loop.
 
-The worst case is eleven unpaired 1-byte PDUs, whose 3-byte subPDUs need 11
-steps, so their first word is out in 17 cycles, one over the 16-cycle limit. The
-workload run does not stage that case. Meeting the limit there needs one more
-cycle out of the plan hand-off and the first pick (cycles 2 and 3), or two heads
-closed per step, and neither is built.
+The hand-off puts the sort, the quotas and the lane's first pick behind the
+configuration and bucket SRAMs in one cycle. The placement of the flow of
+commit aa375ed meets setup there, and the routed design meets setup at SS with
+16.6 ps to spare (``runs/27_four_descriptor_banks``).
+
+The first word is out 5 + k cycles after the grant, where k is the number of
+loop steps up to the one that fills it. A lane reads one store word and pops one
+descriptor per cycle, so a step closes one MAC SDU subPDU, or two PDUs of up to
+14 bytes for one ring and UE that share a store word as a pair. The word starts
+with the CEs that fit, c bytes in all (7 for the contention resolution identity,
+2 for the timing advance and 1 each for DRX and long DRX). A segment of 30 bytes
+or more fills the word in its first step, and the shortest subPDU is an unpaired
+1-byte PDU with its 2-byte subheader, so the word is full after at most
+ceil((32 - c) / 3) steps. If the loop ends first, because fewer than 3 bytes are
+left, a split piece has filled the block or no channel has more to send, the
+padding step follows in the next cycle. At most ten 3-byte subPDUs lie below
+byte 32, so that step is step 11 at the latest.
+
+================================================ ========= ===== ======
+CEs due                                          c (bytes) k     Cycles
+================================================ ========= ===== ======
+none, DRX alone or long DRX alone                0 or 1    11    16
+any other mix of timing advance, DRX, long DRX   2 to 4    10    15
+contention resolution identity alone             7         9     14
+identity and one or two of the others            8 to 10   8     13
+all four                                         11        7     12
+================================================ ========= ===== ======
+
+The worst uncontended case is therefore 16 cycles: eleven unpaired 1-byte PDUs
+spread over any of the eight channels with no CE, DRX alone or long DRX alone, or
+ten of them with the padding closing the word. A pair that its channel's round-1
+quota cuts sends its PDUs in two steps, as unpaired PDUs do, and a long
+segment's continuation words follow the step that filled the first word, so
+neither gives a longer case. One channel of 1-byte pairs fills the word in 6
+steps (11 cycles). A simulator probe on commit addd934, which adds two timing
+changes to the frozen RTL, gave each row of the table with eleven unpaired
+1-byte PDUs on eight channels, and 16 cycles for ten of them under a 30- to
+34-byte grant and under a 500-byte grant whose rings run dry. On the frozen RTL
+the workload run, which times these unpaired cases with every set of CEs due,
+measures at most 16 cycles.
+
+A PDU that does not fit the bytes left and is not split is returned in a step
+that moves no bytes, and it ends its channel for the block, as a pair that fits
+only its first PDU does. The pick may already have taken the next PDU of that
+ring for the following step, which then returns it unsent as well. Each channel
+can end once ahead of the first word, so a grant smaller than the PDUs staged
+for it can take up to 16 more steps. Ten 1-byte PDUs and, on every channel, a
+refused 40-byte TM PDU with a 1-byte PDU behind it, under a 33-byte grant, took
+32 cycles in the same probe, and one refused PDU after ten 1-byte ones took 17.
+The 16-cycle limit therefore holds only while no PDU is refused ahead of the
+first word. This case is open.
 
 To meet this latency, the store and the output buffer leave out two registers.
 The store has no bank control register, so a granted lane request drives the SRAM's address and
@@ -165,6 +206,11 @@ subheader and the L-field format, so the loop holds one subtract, one compare an
 the selection of the next channel. Its budget is 60% of the period after
 placement.
 
+The loop ends when fewer than 3 bytes are left, after a split, or when the pick
+finds no channel with more to send. The padding step follows in the next cycle,
+because it starts from those conditions rather than from the loop's done flag,
+which is set a cycle later.
+
 Throughput
 ----------
 
@@ -189,8 +235,7 @@ Sizing
 ------
 
 ``LANES`` on ``orrisroot_tbm`` sets the size, within 2 to 5, planned at 4. Each lane
-brings a packer lane, an output buffer with its two SRAMs, two descriptor banks
-and an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
+brings a packer lane, an output buffer with its two SRAMs and an encoder stream. ``LANES`` is chosen at the first synthesis to come nearest
 78,000 placed cells, and the memories, streams and floorplan follow it. The first
 synthesis gave 163,603 cells at four lanes and 93,853 at two (counts by unit in
 ``runs/01_first_synthesis.rst``). With 10 to 15% of buffering added at placement,
@@ -200,10 +245,11 @@ encoder streams. The reset ring layout gives each of the 16 rings 64 store
 words, so that the whole store is in use and each lane reads only its own two
 bank groups.
 
-The descriptor banks follow from the rings. A bank of 256 entries holds the
-rings of four channels, so each lane of eight channels has two banks, and the
-block has 2 x ``LANES``. At two lanes that gives 4 banks and 1,024 entries.
-The reset layout gives each ring a quarter of its bank, 64 entries, to match
+The descriptor memory does not follow the lane count. It is always four banks
+of 256 entries, 1,024 in all, shared out evenly over the lanes, so ``LANES``
+must divide 4 (2 or 4 within the range). At two lanes each lane has two banks
+of four rings, and at four lanes each has one bank of eight. The reset layout
+gives each ring an equal share of its bank, 64 entries at two lanes, to match
 its 64 store words, so that the 16 rings use all 1,024 entries.
 
 Floorplan
@@ -212,12 +258,13 @@ Floorplan
 The outline is a 2:1 rectangle, long edges east and west, at 62% starting
 utilization (cells and macros over the core). With A the synthesized cell area
 and M the macro area, the core is W = sqrt((A + M) / 0.62 / 2) wide and 2W tall.
-At two lanes the 26 macros take M = 38,144 um2 (20 x 1,556 + 4 x 1,404 +
-2 x 702). The outline was fixed at RTL freeze from the synthesis of commit
-8fd54c3, whose cells take A = 12,119 um2 with scan flops, so the core is
-200.88 x 401.76 um (62.28% utilization) and the die 203.04 x 406.08 um. The
-scripts derive it from the netlist, so that the late kit update's ECO keeps it
-by keeping the netlist's area.
+At two lanes the 28 macros take M = 39,549 um2 (20 x 1,556 + 4 x 1,404 +
+4 x 702). The outline was fixed at RTL freeze from the synthesis of commit
+7704807, whose cells take A = 12,268 um2 with scan flops, so the core is
+204.12 x 408.24 um (62.18% utilization) and the die 206.28 x 412.56 um, or
+85,103 um2 against the 87,000 um2 that the outline goal allows. The scripts
+derive it from the netlist, so that the late kit update's ECO keeps it by
+keeping the netlist's area.
 
 The data flows from west to east: RLC ingress enters on the west edge, crosses
 the west store column into the store channel, the lanes read the store through
@@ -230,18 +277,19 @@ east. Coordinates are in the die, as placed.
 Region                   x (um)                Content
 ======================== ===================== =================================================
 south band               whole width, y < 16   clock root, reset and scan ports
-prioritization column    1.1 to 17.8           bucket and configuration SRAMs, y 68 to 404
+prioritization column    1.1 to 17.8           bucket SRAMs above configuration SRAMs, y 74 to 410
 prioritization channel   17.8 to 32.1          prioritization logic and ingress below it
 store column west        32.1 to 65.4          eight store banks (even numbers)
 store channel            65.4 to 93.1          write bus, bank arbitration, crossbar
 store column east        93.1 to 126.4         eight store banks (odd numbers)
-lane strip               126.4 to 168.7        lane 0 south, lane 1 north, descriptor banks
-output buffer column     168.7 to 202.0        each lane's two output buffer banks
-north band               y above 390.6         grant input, register port
+lane strip               126.4 to 172.0        lane 0 south, lane 1 north, each with its two
+                                               descriptor banks stacked against the store
+output buffer column     172.0 to 205.2        each lane's two output buffer banks
+north band               y above 391.6         grant input, register port
 ======================== ===================== =================================================
 
-The north band is 12.35 um high at this size, below the 14 um of the other
-channels. Its rows run along the band, so they keep their tap cells.
+The north band is 18.83 um high at this size. Its rows run along the band, so
+they keep their tap cells.
 
 Every channel that holds rows is at least 14 um wide, because narrower rows get
 no tap cells, and any narrower gap is blocked. Stacked SRAMs stand 0.144 um
@@ -256,11 +304,19 @@ placement's congestion map.
 ============ ================================================================
 Edge         Pins
 ============ ================================================================
-north        grant, register port with ``clk_reg`` and ``rst_reg_n``
+north        grant over the prioritization channel, register port with
+             ``clk_reg`` and ``rst_reg_n``
 west         RLC ingress and status, y 16 to 100 um
 east         each lane's encoder stream within its lane band
 south        ``clk_core`` at x = 2 um, ``rst_core_n``, scan and test ports
 ============ ================================================================
+
+The grant pins lie between x 14 and 60 um, over the prioritization channel,
+because the grant's UE addresses all four prioritization SRAMs in the cycle in
+which it arrives. The file ``flow/orrisroot_tbm/pin_order.txt`` gives every
+pin's edge, place, layer and centre. It is written by ``make pin-order`` from
+the placed design, and the floorplan check fails on any pin that is not where
+the file puts it.
 
 Clock tree
 ----------
@@ -373,9 +429,11 @@ engine and the register file have their own gates.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8fd54c3, after the first full pass to GDS. A later
-RTL change needs a reason from a report, a review finding or a failing test,
-and the open findings S5 to S9 of ``doc/design_review.rst`` are such reasons.
+The RTL was first frozen at commit 8fd54c3, after the first full pass to GDS.
+Four descriptor banks (F1 of ``doc/design_review.rst``), the grant latency
+(F2), the grant's path into the prioritization SRAMs (F7) and the review rows
+S6, S7 and S9 changed it again, and it is frozen at commit 7704807. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 Late kit update
 ---------------
@@ -514,4 +572,6 @@ cells have no view there. The ``equiv`` and ``rtl`` checks judge the function.
 An early run of this configuration (``signoff run --early``) on the final layout
 of the flow of commit f78271b, which still holds banned cells, failed
 ``constrained`` on its ``views`` item with the 29 banned masters of that layout,
-as it must before the ECO.
+as it must before the ECO. The ECO stage that writes
+``build/orrisroot_tbm_eco`` is not yet part of the flow, so this configuration
+has not judged an ECO.
