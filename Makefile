@@ -242,20 +242,43 @@ check-kit: build/kit/banned.txt
 
 # Move the signed-off layout onto the updated kit by ECO, in a results folder of
 # its own, with the GDS merged as for the signed-off layout and the synthesized
-# netlist's banned cells replaced alike. To start from a database made
-# elsewhere, copy it into build/$(DESIGN_NAME) and give make -o with the full
-# paths of its final.odb and synth.v.
+# netlist's banned cells replaced alike. The ECO reads final.odb, final.def and
+# synth.v of the signed-off build. To start from a database made elsewhere,
+# copy those into build/$(DESIGN_NAME) and give make -o with the full paths of
+# its final.odb and synth.v, so that make does not build them again.
+#
+# The layout tool repairs on OpenRCX extractions that openroad makes from a DEF
+# in a step of its own (EXTRACT), with the kit copy's rules, since its own
+# extraction reads hold better than sign-off does (tools/README.rst).
 ECO_BUILD := $(CURDIR)/build/$(DESIGN_NAME)_eco
 ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
 	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
+ECO_COMMON := build/kit/banned.txt eco/lib.tcl eco/cells.tcl $(FLOW_COMMON)
+EXTRACT = openroad -exit eco/extract.tcl
 .PHONY: eco
-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/eco_final.rpt
 
-$(ECO_BUILD)/final.odb: $(BUILD)/final.odb build/kit/banned.txt eco/eco.tcl eco/cells.tcl $(FLOW_COMMON)
+$(ECO_BUILD)/start.spef: $(BUILD)/final.def build/kit/banned.txt eco/extract.tcl
 	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) 2>&1 | tee $(ECO_BUILD)/logs/extract_start.log
+
+# swaps, splits and repair on the start's extraction, then routing
+$(ECO_BUILD)/routed.odb: $(BUILD)/final.odb $(ECO_BUILD)/start.spef eco/eco.tcl $(ECO_COMMON)
 	$(ECO_ENV) $(PNR) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 
-$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v $(ECO_BUILD)/final.spef: $(ECO_BUILD)/final.odb ;
+$(ECO_BUILD)/routed.def: $(ECO_BUILD)/routed.odb ;
+
+$(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.def eco/extract.tcl
+	$(ECO_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) 2>&1 | tee $(ECO_BUILD)/logs/extract_$*.log
+
+# a round of repair on the routed extraction, fill and the checks
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef eco/repair.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/repair.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
+
+$(ECO_BUILD)/reports/eco_final.rpt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef eco/report.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) eco/report.tcl 2>&1 | tee $(ECO_BUILD)/logs/report.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_NAME) --out $@ \
