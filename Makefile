@@ -277,6 +277,15 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef eco/rep
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
 
+# Take the final ECO as the routed one, for another round of repair on its
+# extraction where the final report still misses. make eco, with the same -o
+# words, then runs that round and what follows.
+.PHONY: eco-again
+eco-again: $(ECO_BUILD)/final.spef
+	cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/routed.odb
+	cp $(ECO_BUILD)/final.def $(ECO_BUILD)/routed.def
+	cp $(ECO_BUILD)/final.spef $(ECO_BUILD)/routed.spef
+
 $(ECO_BUILD)/reports/eco_final.rpt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef eco/report.tcl $(ECO_COMMON)
 	$(ECO_ENV) $(PNR) eco/report.tcl 2>&1 | tee $(ECO_BUILD)/logs/report.log
 

@@ -59,7 +59,8 @@ eco_check_none_banned $cells
 eco_timing swap
 eco_step "replaced the banned instances"
 
-# Repair on the start's extraction
+# Buffer the inputs at their pins, then repair on the start's extraction
+eco_buffer_inputs $cells 250
 set held [eco_hold_clocks]
 eco_repair $eco_hold_margin $eco_hold_setup_margin
 eco_release $held

@@ -130,11 +130,54 @@ proc eco_release {held} {
 # with allowed cells and without moving placed cells. Hold repair keeps the
 # flow's setup margin on the paths that it pads, so that its buffers take no
 # setup that sign-off needs, and setup comes once more for what sizing took.
+# Slew repair runs with the scan enable free, because under its case analysis
+# the layout tool gives the enable's buffer tree no slew, while sign-off reads
+# up to 0.39 ns there.
 proc eco_repair {hold_margin setup_margin} {
+  unset_case_analysis [get_ports scan_en]
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_cell_moves -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves
   repair_timing -setup -skip_cell_moves -skip_pin_swap
+}
+
+# Put a buffer beside the pin of each input port whose net meets logic other
+# than a buffer, or reaches a cell further than the given distance in um from
+# the pin, so that repair can size the driver of the long wire. Clocks and the
+# scan enable keep their trees. Returns the new buffers.
+proc eco_buffer_inputs {cells distance} {
+  set added {}
+  foreach bterm [[db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] eq "scan_en" || [llength [get_clocks -quiet [$bterm getName]]] > 0} continue
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set far 0
+    set logic 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+      set master [[$iterm getInst] getMaster]
+      set cell [expr {[dict exists $cells [$master getName]] ? [dict get $cells [$master getName]] : {}}]
+      if {$cell eq {} || [llength [dict get $cell inputs]] != 1 || [dict values [dict get $cell outputs]] ne "01"} {
+        set logic 1
+      }
+    }
+    if {!$logic && $far <= [to_dbu $distance]} continue
+
+    # Free the port's net for the insertion, since the flow leaves port nets
+    # dont_touch, and hold it again, now from the pin to the new buffer
+    set touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set buffer [insert_buffer -net [$net getName] -buffer_cell $::input_buffer \
+      -location [list [to_um $pin_x] [to_um $pin_y]] -buffer_name eco_port_buffer -net_name eco_port_net]
+    $net setDoNotTouch $touch
+    flow_log [format "buffered input %s, which reached %.1f um%s" [$bterm getName] [to_um $far] \
+      [expr {$logic ? " and met logic" : ""}]]
+    lappend added $buffer
+  }
+  return $added
 }
 
 # Legalize with the cells of a record that kept their width locked, so that

@@ -17,10 +17,13 @@ eco_read_design $results_dir/routed.odb $results_dir/routed.spef
 eco_timing routed
 eco_step "timed the routed ECO"
 
-# Repair what the extraction shows, and route the cells that changed
+# Repair what the extraction shows, and route the cells that changed. A
+# round on the final layout starts by taking its fillers out.
+remove_fillers
 set before [eco_cells]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
+eco_buffer_inputs $cells 250
 set held [eco_hold_clocks]
 eco_repair $eco_hold_margin $eco_hold_setup_margin
 eco_release $held
