@@ -130,13 +130,13 @@ proc eco_release {held} {
 # with allowed cells and without moving placed cells. Hold repair keeps the
 # flow's setup margin on the paths that it pads, so that its buffers take no
 # setup that sign-off needs, and setup comes once more for what sizing took.
-# Slew repair runs with the scan enable free, because under its case analysis
-# the layout tool gives the enable's buffer tree no slew, while sign-off reads
-# up to 0.39 ns there.
+# Slew repair runs with the scan enable and test mode free, because under
+# their case analysis the layout tool gives their buffer trees no slew, while
+# sign-off reads up to 0.39 ns there.
 proc eco_repair {hold_margin setup_margin} {
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -skip_cell_moves -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves
   repair_timing -setup -skip_cell_moves -skip_pin_swap
