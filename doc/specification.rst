@@ -566,12 +566,12 @@ cells added, removed and resized). Run it with ``-D
 results=build/orrisroot_tbm_eco``. It needs the ECO's ``final.def``, ``final.gds``
 and a synthesized netlist ``synth.v`` without banned cells in that folder, the
 signed-off ``build/orrisroot_tbm/final.def``, the copy from ``make kit``, and,
-under ``[frozen]`` ``except``, the cells that the ECO removes or moves, which the
-ECO script must list. The frozen table keeps no logic, since the start's banned
+under ``[frozen]`` ``except``, the cells that the ECO removes or moves, which
+``make eco`` writes as ``frozen_except.toml`` in its folder. The frozen table keeps no logic, since the start's banned
 cells have no view there. The ``equiv`` and ``rtl`` checks judge the function.
 An early run of this configuration (``signoff run --early``) on the final layout
 of the flow of commit f78271b, which still holds banned cells, failed
 ``constrained`` on its ``views`` item with the 29 banned masters of that layout,
-as it must before the ECO. The ECO stage that writes
-``build/orrisroot_tbm_eco`` is not yet part of the flow, so this configuration
-has not judged an ECO.
+as it must before the ECO. ``make eco`` writes ``build/orrisroot_tbm_eco``,
+and this configuration's slack, electrical, frozen and size checks judged
+its run on the four-bank build (``runs/28_kit_update_eco_four_banks``).

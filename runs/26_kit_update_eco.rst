@@ -1,6 +1,9 @@
 Kit update ECO on the routed test bed
 =====================================
 
+The ECO was run again on the four-bank build, with its repairs on OpenRCX
+extractions, in ``28_kit_update_eco_four_banks``.
+
 ``make eco`` moves the signed-off layout onto the late kit update. This run
 took it on a copy of the final layout of the flow of commit f78271b (142,626
 cells, the figures of run E in ``22_port_names_and_shift_hold``), whose RTL is

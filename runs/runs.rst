@@ -7,8 +7,9 @@ clock tree. Hold before the tree is only a guide. Overflow before global routing
 is the router's estimate at placement (tracks over 115% of what detailed routing
 fills with ease), and the DRC count there is its forecast of first-pass
 violations. Area is standard-cell area with the utilization of the core,
-macros included. The ECO's row is timed on the raised wire capacitance of the
-late kit update, and its overflow is that of the incremental global route,
+macros included. The ECO rows are timed on the raised wire capacitance of the
+late kit update, those of ``28_kit_update_eco_four_banks`` on OpenRCX
+extractions, and their overflow is that of the incremental global route,
 which detailed routing resolved.
 
 ================================== ============ ========= ========== ========= ============ ============= ==================
@@ -67,4 +68,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``27_four_descriptor...`` (B)      clock tree   -32.8     -52.8      +3.5 FF   not routed   not routed    56,826 (68%)
 ``27_four_descriptor...`` (B)      global route +13.5     0          +6.8 FF   none         not routed    56,992 (68%)
 ``27_four_descriptor...`` (B)      final        +16.6     0          +2.5 FF   none         0             56,992 (68%)
+``28_kit_update_eco...`` (1)       ECO final    +0.9      0          +6.4 FF   12 edges     0             57,507 (69%)
+``28_kit_update_eco...`` (2)       ECO final    +0.3      0          +9.8 FF   14 edges     0             57,508 (69%)
+``28_kit_update_eco...`` (3)       ECO final    +0.9      0          +8.1 FF   16 edges     0             57,508 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
