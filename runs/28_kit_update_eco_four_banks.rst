@@ -103,7 +103,7 @@ against +12.9 ps. The swaps cost hold at every corner, where ``BUFx2``
 replaces the slower ``HB1xp67`` on padded paths. The first round's hold
 repair took 2,941 buffers (2,940 in ECO 1) and resized 548 cells, where the
 26-SRAM build took 17,817, and the routed extraction then read no miss. Hold repair in
-later rounds still padded ends that met hold narrowly (RSZ-9495): 97 buffers
+later rounds still padded ends that met hold narrowly: 97 buffers
 in ECO 2's second round and 3 in its third.
 
 In ECO 2 the second round's slew repair put a ``BUFx2`` on the 300 um wire
