@@ -285,6 +285,64 @@ check-kit: build/kit/banned.txt
 	@mkdir -p $(LOGS)
 	$(PYTHON_EXE) flow/kit/check.py --kit $(KIT_INSTALLED) --copy $(KIT_COPY) 2>&1 | tee $(LOGS)/check_kit.log
 
+# Move the signed-off layout onto the updated kit by ECO, in a results folder of
+# its own, with the GDS merged as for the signed-off layout and the synthesized
+# netlist's banned cells replaced alike. The ECO reads final.odb, final.def and
+# synth.v of the signed-off build. To start from a database made elsewhere,
+# copy those into build/$(DESIGN_NAME) and give make -o with the full paths of
+# its final.odb and synth.v, so that make does not build them again.
+#
+# The layout tool repairs on OpenRCX extractions that openroad makes from a DEF
+# in a step of its own (flow/extract.tcl), with the kit copy's rules and wire
+# figures, since its own extraction reads hold better than sign-off does
+# (tools/README.rst).
+ECO_BUILD := $(CURDIR)/build/$(DESIGN_NAME)_eco
+ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
+	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
+ECO_COMMON := build/kit/banned.txt eco/lib.tcl eco/cells.tcl $(FLOW_COMMON)
+.PHONY: eco
+eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/eco_final.rpt
+
+$(ECO_BUILD)/start.spef: $(BUILD)/final.def build/kit/banned.txt flow/extract.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_start.log
+
+# swaps, splits and repair on the start's extraction, then routing
+$(ECO_BUILD)/routed.odb: $(BUILD)/final.odb $(ECO_BUILD)/start.spef eco/eco.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/routed.def: $(ECO_BUILD)/routed.odb ;
+
+$(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.def flow/extract.tcl
+	$(ECO_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_$*.log
+
+# a round of repair on the routed extraction, fill and the checks
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef eco/repair.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/repair.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
+
+# Take the final ECO as the routed one, for another round of repair on its
+# extraction where the final report still misses. make eco, with the same -o
+# words, then runs that round and what follows.
+.PHONY: eco-again
+eco-again: $(ECO_BUILD)/final.spef
+	cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/routed.odb
+	cp $(ECO_BUILD)/final.def $(ECO_BUILD)/routed.def
+	cp $(ECO_BUILD)/final.spef $(ECO_BUILD)/routed.spef
+
+$(ECO_BUILD)/reports/eco_final.rpt: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef eco/report.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) eco/report.tcl 2>&1 | tee $(ECO_BUILD)/logs/report.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $< --top $(DESIGN_NAME) --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --black-box '^fakeram' \
+		$(foreach lef,$(GDS_LEFS),--lef $(lef)) $(foreach file,$(GDS_CELLS),--gds $(file)) 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+$(ECO_BUILD)/synth.v: $(BUILD)/synth.v build/kit/banned.txt eco/synth.tcl eco/cells.tcl flow/lib.tcl flow/$(DESIGN_NAME)/setup.tcl
+	@mkdir -p $(ECO_BUILD)/logs
+	$(ECO_ENV) $(PNR) eco/synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/synth.log
+
 clean:
 	rm -rf $(BUILD)
 

@@ -7,7 +7,10 @@ clock tree. Hold before the tree is only a guide. Overflow before global routing
 is the router's estimate at placement (tracks over 115% of what detailed routing
 fills with ease), and the DRC count there is its forecast of first-pass
 violations. Area is standard-cell area with the utilization of the core,
-macros included.
+macros included. The ECO rows are timed on the raised wire capacitance of the
+late kit update, those of ``32_kit_update_eco_four_banks`` on OpenRCX
+extractions, and their overflow is that of the incremental global route,
+which detailed routing resolved.
 
 ================================== ============ ========= ========== ========= ============ ============= ==================
 Run                                Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow     DRC count     Area (um2)
@@ -66,6 +69,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``25_budgeted_clock_tree`` (3)     global route -161      -111,058   +0.2      none         not routed    56,105 (70%)
 ``25_budgeted_clock_tree`` (3)     final        -146      -51,797    +3.9      none         4             56,105 (70%)
 ``24_final_equivalence``           equivalence  not timed not timed  not timed none         none          none
+``26_kit_update_eco``              ECO final    -149      -165,976   -45.8     64 edges     0             58,557 (73%)
 ``27_four_descriptor...`` (A)      placement    +4.6      0          +21.2     3,281 (est.) 7,941 (est.)  55,352 (66%)
 ``27_four_descriptor...`` (A)      detail route not timed not timed  not timed none         2             not recorded
 ``27_four_descriptor...`` (B)      placement    -2.7      -2.7       +18.3     2,866 (est.) 7,201 (est.)  55,399 (66%)
@@ -80,4 +84,7 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``30_hold_fixed...`` (C)           fix          +23.9     0          +2.4 FF   none         0             57,002 (68%)
 ``30_hold_fixed...`` (C)           final        +24.8     0          +10.2 FF  none         0             57,064 (68%)
 ``31_refused_pdu_flags``           synthesis    not timed not timed  not timed none         none          51,126 with macros
+``32_kit_update_eco...`` (1)       ECO final    +0.9      0          +6.4 FF   12 edges     0             57,507 (69%)
+``32_kit_update_eco...`` (2)       ECO final    +0.3      0          +9.8 FF   14 edges     0             57,508 (69%)
+``32_kit_update_eco...`` (3)       ECO final    +0.9      0          +8.1 FF   16 edges     0             57,508 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
