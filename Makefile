@@ -19,7 +19,6 @@ export FLOW_HOOKS := tools/hooks
 export EXTRACT ?= openroad -no_splash -threads 1 -exit
 
 include tools/tools.mk
-include tools/eqcheck.mk
 
 BUILD := $(RESULTS_DIR)
 SUMS := $(BUILD)/sums
@@ -30,7 +29,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) constraints/shift.sdc \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: eqcheck model-cases four-state all synth synth-units floorplan place cts check-clock route fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
+.PHONY: equivalence model-cases four-state all synth synth-units floorplan place cts check-clock route fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -231,9 +230,9 @@ $(BUILD)/placed.v: $(BUILD)/placed.odb ;
 
 # Prove the placed netlist equal to the RTL.
 EQ_NETLIST ?= $(BUILD)/placed.v
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	@mkdir -p $(LOGS)
-	$(EQCHECK) $< $(EQCHECK_STAGES) $(EQCHECK_WORK) 2>&1 | tee $(LOGS)/eqcheck.log
+	$(EQUIVALENCE) $< $(EQ_STAGES) $(EQ_WORK) 2>&1 | tee $(LOGS)/equivalence.log
 
 # Check the reference model against hand-derived blocks.
 CHECKS := $(CURDIR)/build/checks
@@ -264,7 +263,7 @@ signoff:
 	done; \
 	$(MAKE) check-clock CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || { echo "signoff: check-clock FAILED"; status=1; }; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAIN_LIST=$(BUILD)/scan_chains_cts.txt || { echo "signoff: scan-shift FAILED"; status=1; }; \
-	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/final.v || { echo "signoff: eqcheck FAILED"; status=1; }; \
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/final.v || { echo "signoff: equivalence FAILED"; status=1; }; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	exit $$status
 

@@ -303,7 +303,7 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
      - The final netlist is proved equal to the placed netlist with registers
        paired by name and clock gates read as enables, and the placed netlist
        equal to the RTL (``24_final_equivalence``).
-     - ``make ci`` eqcheck-final
+     - ``make ci`` equivalence-final
    * - F10
      - CI took 54 to 77 minutes against the 30 it aims at.
      - low

@@ -26,8 +26,8 @@ check_threads=$((cores - layout_threads))
 echo "ci: $cores cores: the layout stages on $layout_threads, the checks beside them on $check_threads"
 
 # Every step, in the order of the report. A step without a result fails.
-steps=(model-cases four-state bench place placed-slack check-floorplan scan-shift eqcheck-placed early
-  cts route final final-slack eqcheck-final)
+steps=(model-cases four-state bench place placed-slack check-floorplan scan-shift equivalence-placed early
+  cts route final final-slack equivalence-final)
 
 # Run one step, log it and record its result. cat prints each report in one
 # write, so that the lines of steps that run side by side do not mix.
@@ -133,21 +133,21 @@ final_slack() {
 
 # The final netlist is proved through the placed netlist (tools/README.rst),
 # and passes on a proof of both links. The first link is the pass of
-# eqcheck-placed when it holds for the same placed netlist and RTL, and runs
+# equivalence-placed when it holds for the same placed netlist and RTL, and runs
 # again otherwise. With no answer it is open, and only while signoff/pending
-# lists it under eqcheck; a difference or a check that cannot run fails.
-final_eqcheck() {
+# lists it under equivalence; a difference or a check that cannot run fails.
+final_equivalence() {
   local output status=0
-  output=$(make eqcheck EQ_NETLIST=build/$design/final.v EQCHECK_WORK=$results/eqcheck_final \
-    EQCHECK_PLACED_PROOF=$results/eqcheck_placed EQCHECK_THREADS=$cores 2>&1) || status=$?
+  output=$(make equivalence EQ_NETLIST=build/$design/final.v EQ_WORK=$results/equivalence_final \
+    EQ_PLACED_PROOF=$results/equivalence_placed EQ_THREADS=$cores 2>&1) || status=$?
   printf '%s\n' "$output"
   [ $status -eq 0 ] && return 0
-  if printf '%s\n' "$output" | grep -qE '^(eqcheck|equivalence): FAIL, no answer \(exit 2\)$'; then
-    if grep -q '^eqcheck ' signoff/pending; then
-      echo "ci: OPEN: no answer on the final netlist: $(grep '^eqcheck ' signoff/pending)"
+  if printf '%s\n' "$output" | grep -qE '^equivalence: FAIL, no answer \(exit 2\)$'; then
+    if grep -q '^equivalence ' signoff/pending; then
+      echo "ci: OPEN: no answer on the final netlist: $(grep '^equivalence ' signoff/pending)"
       return 3
     fi
-    echo "ci: no answer on the final netlist, and signoff/pending lists no eqcheck row"
+    echo "ci: no answer on the final netlist, and signoff/pending lists no equivalence row"
   fi
   return 1
 }
@@ -164,10 +164,10 @@ beside_layout() {
     step placed-slack placed_slack
     step check-floorplan check_make check-floorplan
     step scan-shift check_make scan-shift
-    step eqcheck-placed check_make eqcheck EQ_NETLIST=build/$design/placed.v EQCHECK_WORK=$results/eqcheck_placed EQCHECK_THREADS=$check_threads
+    step equivalence-placed check_make equivalence EQ_NETLIST=build/$design/placed.v EQ_WORK=$results/equivalence_placed EQ_THREADS=$check_threads
     step early check_make early EARLY_OUT=build/signoff/ci-early
   else
-    for name in placed-slack check-floorplan scan-shift eqcheck-placed early; do
+    for name in placed-slack check-floorplan scan-shift equivalence-placed early; do
       skip $name place
     done
   fi
@@ -202,10 +202,10 @@ wait $beside
 
 if [ -z "$failed_stage" ]; then
   step final-slack final_slack
-  step eqcheck-final final_eqcheck
+  step equivalence-final final_equivalence
 else
   skip final-slack $failed_stage
-  skip eqcheck-final $failed_stage
+  skip equivalence-final $failed_stage
 fi
 
 # Count the results.

@@ -74,7 +74,7 @@ the enable of its registers. ABC's ``cec`` proved that in 59 s:
 
 The final netlist is now proved in two links. The checker proves the placed
 netlist equal to the RTL, as in CI, and Yosys and ABC prove the final netlist
-equal to the placed one. ``make eqcheck`` takes this route for the netlists
+equal to the placed one. ``make equivalence`` takes this route for the netlists
 after the clock tree, so the final step of ``make ci`` uses it.
 
 A copy of the final netlist with the buffer of ``enc0_tlast`` turned into an
