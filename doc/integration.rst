@@ -43,27 +43,23 @@ corner. ``clk_reg`` is the 125 MHz register clock, on the north edge beside
 the register port, and may have any phase relation to ``clk_core``.
 
 The block's tree is built for at most 380 ps of insertion at SS with 60 ps of
-skew, and it does not meet that yet. Balance the scheduler and encoder clocks
-to the arrivals at the block's registers, which ``make check-clock`` measures
-(ps, functional mode):
+skew, and it does not meet that at SS yet. Balance the scheduler and encoder
+clocks to the arrivals at the block's registers, which ``make check-clock``
+measures on the final layout with the extraction that sign-off makes (ps, both
+modes alike, run C of ``runs/30_hold_fixed_after_routing``):
 
-============ ===================================== =====================================
-Corner       Run B, tree before routing             Run B, final layout, sign-off's
-             (``runs/27_four_descriptor_banks``)    extraction (``runs/28_hand_off_views``)
-============ ===================================== =====================================
-SS, core     407.2 to 436.5, skew 29.4             418.8 to 486.3, skew 67.5
-SS, register 420.7 to 430.0, skew 9.3              417.6 to 426.5, skew 8.9
-TT, core     303.2 to 328.5, skew 25.3             319.8 to 370.3, skew 50.4
-TT, register 304.7 to 312.0, skew 7.4              302.6 to 308.9, skew 6.3
-FF, core     244.4 to 268.7, skew 24.3             263.9 to 307.1, skew 43.2
-FF, register 236.9 to 243.1, skew 6.3              235.2 to 240.2, skew 5.0
-============ ===================================== =====================================
+======== ============================= =========================
+Corner   ``clk_core``                  ``clk_reg``
+======== ============================= =========================
+SS       420.6 to 485.0, skew 64.4     88.0 to 93.2, skew 5.1
+TT       321.9 to 367.1, skew 45.2     65.4 to 69.3, skew 3.9
+FF       266.3 to 300.2, skew 33.9     53.1 to 56.4, skew 3.3
+======== ============================= =========================
 
-The first column gives the figures of ``runs/27_four_descriptor_banks``
-(its register rows at TT and FF are in ``runs/28_hand_off_views``), which
-that run read on the clock tree database with estimated wires. Use the
-second, from the routed design of the same run. The timing models carry the same tree
-as their clock tree path arcs, so an SoC timer that reads them sees it.
+The register clock is no longer delayed to the core clock's arrival, since
+shift mode does not time hold into the scan flops' D pins. The timing models
+carry the tree as their clock tree path arcs, so an SoC timer that reads them
+sees it.
 
 Resets
 ------
@@ -95,9 +91,12 @@ Ports                        Clock       Outside delay (max)    Neighbour
 
 Every minimum delay is 0. Inputs are driven as by a ``BUFx4_ASAP7_75t_R``
 (``BUFx2`` on the register port), and outputs see 4 fF (6 fF on ``rlc_*``). No
-port meets logic. Each data input and scan input drives one buffer beside its
-pin, and each switching output and scan output is driven by a
-``BUFx4_ASAP7_75t_L`` of its own. The resets are bounded by one period of their
+port meets logic. Each data input and scan input drives one
+``BUFx4_ASAP7_75t_L`` of its own, and each switching output and scan output is
+driven by one. The placer puts these buffers near their logic, not at the pin:
+on run C the farthest input buffer (``rlc_tlast``) stands 110 um from its pin
+and the farthest output buffers about 80 um, so the SoC's wire to a pin sees
+that much more of the block's own wire. The resets are bounded by one period of their
 clock to the synchronizers and have no hold check. The scan ports are untimed in
 functional mode.
 
@@ -167,11 +166,11 @@ The kit draws no layout for its SRAMs. Merge your SRAM layouts into their empty
 cells before you stream the SoC. The netlist holds the taps and fillers, which
 have no timing view, so a timer reads them as empty boxes.
 
-The SPEF is the one that sign-off extracts: on run B it is equal to sign-off's
-line for line. The kit has one set of extraction rules, so the three SPEF files
-are equal. The layout tool's own extraction, which the final stage writes as
-``final.spef``, read 5% more capacitance and put the models' clock insertion up
-to 23 ps early, so the views do not use it.
+The SPEF is the final stage's, which OpenROAD extracts as sign-off does: on
+run B it was equal to sign-off's line for line. The kit has one set of
+extraction rules, so the three SPEF files are equal. The layout tool's own
+extraction, which the final stage used before, read 5% more capacitance and put
+the models' clock insertion up to 23 ps early.
 
 Each timing model is written in a session that loads only its corner, so that
 the fast model cannot take the slow corner's clock-to-output delays. The port drivers are left out of the model's constraints, since they
