@@ -61,9 +61,9 @@ eco_step "replaced the banned instances"
 
 # Buffer the inputs at their pins, then repair on the start's extraction
 eco_buffer_inputs $cells 250
-set held [eco_hold_clocks]
+set held [hold_clock_tree]
 eco_repair $eco_hold_margin $eco_hold_setup_margin
-eco_release $held
+release_held $held
 eco_check_none_banned $cells
 eco_timing repair
 eco_step "repaired"

@@ -96,36 +96,6 @@ proc eco_outline {} {
   return [list [eco_box [$block getDieArea]] [eco_box [$block getCoreArea]]]
 }
 
-# Hold the clock tree through repair: its nets and the cells that drive them.
-# Returns what was not held before, for eco_release.
-proc eco_hold_clocks {} {
-  set objects {}
-  foreach net [[db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    lappend objects $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend objects [$iterm getInst]
-      }
-    }
-  }
-  set held {}
-  foreach object [lsort -unique $objects] {
-    if {![$object isDoNotTouch]} {
-      $object setDoNotTouch 1
-      lappend held $object
-    }
-  }
-  flow_log "held [llength $held] clock nets and cells through repair"
-  return $held
-}
-
-proc eco_release {held} {
-  foreach object $held {
-    $object setDoNotTouch 0
-  }
-}
-
 # Repair slew and load, then setup, then hold at every corner in both modes,
 # with allowed cells and without moving placed cells. Hold repair keeps the
 # flow's setup margin on the paths that it pads, so that its buffers take no

@@ -24,9 +24,9 @@ set before [eco_cells]
 set_routing_layers -signal $signal_layers -clock $signal_layers
 global_route -start_incremental
 eco_buffer_inputs $cells 250
-set held [eco_hold_clocks]
+set held [hold_clock_tree]
 eco_repair $eco_hold_margin $eco_hold_setup_margin
-eco_release $held
+release_held $held
 eco_check_none_banned $cells
 eco_timing repair2
 eco_step "repaired"

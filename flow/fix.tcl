@@ -22,33 +22,14 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the clock tree as built: its nets and the cells that drive them
-set clock_objects {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  lappend clock_objects $net
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend clock_objects [$iterm getInst]
-    }
-  }
-}
-set held {}
-foreach object [lsort -unique $clock_objects] {
-  if {![$object isDoNotTouch]} {
-    $object setDoNotTouch 1
-    lappend held $object
-  }
-}
-flow_log "held [llength $held] clock nets and cells"
+set held [hold_clock_tree]
 
 # Open an incremental route, then repair slew with the scan enable free, and
 # hold at every scene with setup kept in hand, without moving the routed cells.
 global_route -start_incremental
 repair_design_scan_free
 repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
-foreach object $held {
-  $object setDoNotTouch 0
-}
+release_held $held
 
 # Legalize with the unchanged cells locked, so that only new and resized
 # cells move

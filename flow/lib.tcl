@@ -361,3 +361,33 @@ proc extract_stage {name} {
   }
   return $spef
 }
+
+# Hold the clock tree through repair: its nets and the cells that drive them.
+# Returns what was not held before, for release_held.
+proc hold_clock_tree {} {
+  set objects {}
+  foreach net [[db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    lappend objects $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend objects [$iterm getInst]
+      }
+    }
+  }
+  set held {}
+  foreach object [lsort -unique $objects] {
+    if {![$object isDoNotTouch]} {
+      $object setDoNotTouch 1
+      lappend held $object
+    }
+  }
+  flow_log "held [llength $held] clock nets and cells"
+  return $held
+}
+
+proc release_held {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
