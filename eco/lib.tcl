@@ -159,15 +159,10 @@ proc eco_legalize {record} {
     if {![dict exists $record $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     set master [[ord::get_db] findMaster [lindex [dict get $record $name] 0]]
     if {[$master getWidth] == [[$inst getMaster] getWidth]} {
-      $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  legalize_around $locked
   eco_step "legalized with [llength $locked] cells locked"
 }
 

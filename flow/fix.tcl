@@ -38,15 +38,10 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $start $name] || [$inst getPlacementStatus] ne "PLACED"} continue
   if {[lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_around $locked
 
 # Count the changes, and destroy the wires of every net whose pins changed
 set added 0

@@ -391,3 +391,16 @@ proc release_held {held} {
     $object setDoNotTouch 0
   }
 }
+
+# Legalize with the given placed instances locked, so that only the others
+# move, and place them again after.
+proc legalize_around {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
