@@ -146,6 +146,27 @@ hold shift FF      +10.2        +10.2
    FAIL  slack        42 of 43 items passed, 2028 s
          fail pending/*: nothing fails under the pending row orrisroot_tbm:slack:*: remove the row
 
+   PASS  clocks       16 of 16 items passed, 5086 s
+   PASS  power        4 of 4 items passed, 5276 s
+   PASS  ir           2 of 2 items passed, 6005 s
+   figures: power_mw=163.74 period_ns=0.90422 setup_slack_ns=0.024671 hold_slack_ns=0.010239
+
 Every slack and electrical item passed: setup and hold at every corner in both
 modes, slew, capacitance and the port buffers. The only failures were the two
-pending rows that nothing failed under any more, and both rows are gone.
+pending rows that nothing failed under any more, and both rows are gone. The
+clocks check passed with port-register skew of 34.4 ps at SS on the core
+clock (limit 45.2 ps) and 0.5 ps on the register clock, and clock slew of
+23.9 ps at TT (limit 60 ps); sign-off's own clock skew figure is 60.5 ps, which
+it does not bar. Power is 163.74 mW in the workload run at TT, of which the
+SRAMs' Liberty gives 133.9 mW, and static IR drop 2.40% on VDD and 1.88% on
+VSS (limit 3%), worst at the first descriptor bank. The whole sign-off run,
+with its gate-level simulation, equivalence, DRC, LVS and the rest, was not
+made on run C.
+
+The fix stage again
+-------------------
+
+After commits that moved the fix stage's clock-tree hold and its
+legalization into procedures shared with the ECO (``flow/lib.tcl``), the fix
+stage ran once more at 8 threads on a copy of run C's routed database. Its
+``fixed.def`` was byte for byte run C's, so those commits change no result.
