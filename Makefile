@@ -250,21 +250,25 @@ four-state:
 	$(FOUR_STATE_SIM) -f $(CHECKS)/four_state.f --top tbm_xcheck_tb 2>&1 | tee $(CHECKS)/four_state.log
 	grep -q '^XCHECK PASS' $(CHECKS)/four_state.log
 
-# Rebuild from a clean build folder to GDS and the views, then run sign-off
-# and the project's own checks. Every check runs, and the target fails if any
-# of them fails.
+# Rebuild the frozen design and its late kit update ECO from clean build
+# folders, each to GDS and the views, then run the project's own checks and
+# sign-off on both. Every check runs, and the target fails if any of them
+# fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
+ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_eco
 signoff:
 	$(MAKE) clean
 	$(MAKE) views
 	@status=0; \
-	for check in check-floorplan four-state model-cases; do \
+	for check in check-floorplan four-state model-cases check-kit check-views; do \
 		$(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
 	$(MAKE) check-clock CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || { echo "signoff: check-clock FAILED"; status=1; }; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAIN_LIST=$(BUILD)/scan_chains_cts.txt || { echo "signoff: scan-shift FAILED"; status=1; }; \
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/final.v || { echo "signoff: equivalence FAILED"; status=1; }; \
 	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	signoff run signoff/$(DESIGN_NAME)_eco.toml -D results=build/$(DESIGN_NAME)_eco --out $(ECO_SIGNOFF_OUT) 2>&1 \
+		| tee $(ECO_BUILD)/logs/signoff.log || status=1; \
 	exit $$status
 
 # Write the late kit update over the installed kit as a copy under build/kit,
@@ -343,6 +347,6 @@ $(ECO_BUILD)/synth.v: $(BUILD)/synth.v build/kit/banned.txt eco/synth.tcl eco/ce
 	$(ECO_ENV) $(PNR) eco/synth.tcl 2>&1 | tee $(ECO_BUILD)/logs/synth.log
 
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) build/kit
 
 FORCE:
