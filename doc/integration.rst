@@ -106,10 +106,12 @@ Power
 VDD and VSS are M9 straps 1.6 um wide that run the height of the block, each
 net every 21.6 um, where the SoC grid lands. The static IR-drop limit of 3% per rail is
 shared between the block and the SoC grid, because their drops add. Fed at its
-M9 straps, the block itself drops 2.40% on VDD and 1.89% on VSS at the
-workload's 163.57 mW (sign-off on run B, ``runs/27_four_descriptor_banks``). The
-SoC grid must therefore hold its own drop at the block's straps to 0.60% on
-VDD (4.2 mV at 0.70 V) and 1.11% on VSS (7.8 mV).
+M9 straps, the block itself drops 2.40% on VDD and 1.88% on VSS at the
+workload's 163.74 mW (sign-off on run C, ``runs/30_hold_fixed_after_routing``;
+an estimate, since the SRAMs' power comes from their typical-only Liberty).
+The SoC grid must therefore hold its own drop at the block's straps to 0.60%
+on VDD (4.2 mV at 0.70 V) and 1.12% on VSS (7.8 mV). The ECO design's drop
+has not been measured.
 
 Registers
 ---------
@@ -189,10 +191,11 @@ design's die and pin order, since the ECO must keep both.
 What was run
 ------------
 
-``make views`` and ``make check-views`` have run on the frozen design's run B
-(``runs/28_hand_off_views``), and every check of its views passed. The
-netlist read and linked in OpenSTA with the SS libraries. The ECO design's
-views have not been built, because no ECO database was at hand, so
-``make check-views`` fails on them. No SoC-level timing has read the models,
-sign-off has not run on the views, and the GDS has had no LVS against the
-netlist. The README lists what is closed and what is open.
+``make views`` and ``make check-views`` have run on run C of
+``runs/30_hold_fixed_after_routing`` and on its late kit update ECO
+(``runs/33_kit_update_eco_on_run_c``), and every check of both sets of views
+passed; on run B they had run first (``runs/28_hand_off_views``). On run B
+the netlist read and linked in OpenSTA with the SS libraries. No SoC-level
+timing has read the models, sign-off has not run on the views, and the GDS
+has had no LVS against the netlist. The README lists what is closed and what
+is open.
