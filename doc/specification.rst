@@ -517,7 +517,12 @@ The instance counts are those of the final layout of the flow of commit
 f78271b, 27,048 of its 142,626 placed cells other than fill, decap, taps and
 macros, so the ECO will touch about one cell in five. The flow has changed
 since, so these counts only give the ECO's scale. Most are the hold buffers
-``HB1xp67`` and the inverters ``INVxp33`` and ``INVxp67`` in RVT.
+``HB1xp67`` and the inverters ``INVxp33`` and ``INVxp67`` in RVT. Since commit
+2a82b2e repair may not use the fractional-drive inverters and buffers, so
+only synthesis maps them: run C's final layout (``runs/30_hold_fixed_after_routing``)
+holds 2,487 of them (5 of them ``HB1xp67``), 1,225 full adders and majority gates and 348 SLVT XOR and
+XNOR gates, and its ECO changed 7,912 instances
+(``runs/33_kit_update_eco_on_run_c``).
 
 A ban is applied in two ways, because the ECO and sign-off need different
 things. In ``build/kit/asap7`` each banned cell keeps its Liberty group with
@@ -591,4 +596,5 @@ of the flow of commit f78271b, which still holds banned cells, failed
 ``constrained`` on its ``views`` item with the 29 banned masters of that layout,
 as it must before the ECO. ``make eco`` writes ``build/orrisroot_tbm_eco``,
 and this configuration's slack, electrical, frozen and size checks judged
-its run on the four-bank build (``runs/32_kit_update_eco_four_banks``).
+its run on the four-bank build (``runs/32_kit_update_eco_four_banks``) and
+then on run C (``runs/33_kit_update_eco_on_run_c``).

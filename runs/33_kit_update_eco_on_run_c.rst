@@ -49,9 +49,9 @@ What the ECO changed
 
 The kit copy bars 45 cells. The ECO swapped 2,469 + 2 INVxp33 and 8 + 3
 INVxp67 for INVx1 of the same Vt, and 348 SLVT XOR and XNOR gates for their
-LVT twins, and split 1,225 full adders and majority gates into 3,634 allowed
-gates. Run C held no hold buffer of the kit, since its repair may not use
-them. Five inputs got a buffer at their pin, and hold repair added 171 and then
+LVT twins, 5 HB1xp67 for BUFx2, and split 1,225 full adders and majority
+gates into 3,634 allowed gates. All of these came from synthesis, since run
+C's repair may not use the banned cells. Five inputs got a buffer at their pin, and hold repair added 171 and then
 2 buffers. The ECO's own count against run C:
 
 .. code-block:: text
