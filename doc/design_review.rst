@@ -307,10 +307,11 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
    * - F10
      - CI took 54 to 77 minutes against the 30 it aims at.
      - low
-     - Open. The bench and the checks on the placement now run beside the
-       layout and the final proof reuses the placed netlist's proof, for an
-       expected 50 to 60 minutes with the layout on 8 threads, not yet
-       measured (``29_ci_beside_the_layout``); the layout keeps the thread
-       count of the recorded runs, so that CI reproduces their figures. The layout stages (48 minutes on 8
+     - Open, at 35 minutes. The bench and the checks on the placement run
+       beside the layout, and the final proof reuses the placed netlist's
+       proof; the layout keeps the thread count of the recorded runs, so
+       that CI reproduces their figures. A fresh clone of commit 4c48fb2
+       passed all 14 steps in 2,110 s, 1,846 s of them the layout stages in
+       line (``29_ci_beside_the_layout``). The layout stages (48 minutes on 8
        threads) and the final proof's second link (4 to 6) stay in line.
      - ``make ci``

@@ -116,3 +116,23 @@ runs. The expected times of the placement, clock tree and routing rows above
 are therefore those of the fresh clone, and the whole is about 50 to 60
 minutes on 15 cores, with the fix stage after routing in line as well. This
 was not measured.
+
+The fresh clone
+---------------
+
+``.ci/run`` on a fresh clone of commit 4c48fb2, with an empty HOME, on 15
+cores and beside a sign-off run of the ECO design, passed all 14 steps:
+
+.. code-block:: text
+
+   ci: 15 cores: the layout stages on 8, the checks beside them on 4
+   model-cases 34 s, four-state 1 s, bench 667 s, placed-slack 0 s,
+   check-floorplan 52 s, scan-shift 5 s, equivalence-placed 44 s, early 421 s
+   place 277 s, cts 514 s, route 455 s, final 600 s (with the fix stage),
+   final-slack 0 s, equivalence-final 264 s
+   ci: took 2110 s
+   14 passed, 0 open and listed in signoff/pending, 0 failed
+
+The layout lane took 1,846 s and the final proof 264 s after it; the checks
+beside the layout ended before routing did. The final DEF equalled run C's
+(``30_hold_fixed_after_routing``) byte for byte, and so did its final report.
