@@ -73,9 +73,25 @@ Sign-off of the ECO
 
 @ECO_SIGNOFF@
 
+The project's own checks on the ECO
+-----------------------------------
+
+* The clock check on the ECO's final extraction (``flow/check_clock.tcl`` with
+  the kit copy as the platform; ps, both modes alike): the core clock 428.6
+  to 492.9 ps with 64.3 ps of skew at SS, over both limits as on run C; 328.4
+  to 373.4 ps and 45.0 ps at TT and 271.6 to 305.5 ps and 33.9 ps at FF,
+  within them; the register clock 88.9 to 94.1 ps at SS with 5.3 ps.
+* ``make scan-shift`` on the ECO's final netlist with run C's chain list:
+  all 24 chains shifted.
+* ``make equivalence`` on the ECO's final netlist, with run C's placed
+  netlist as the middle of the two links and run C's proof of it as the
+  first: passes, with registers paired by name and clock gates read as
+  enables.
+* ``make views`` and ``make check-views`` for the ECO: every check passes.
+
 What was not run
 ----------------
 
-The ECO's whole sign-off run, its gate-level simulation, equivalence proof,
-DRC, LVS, power and IR checks, ``make check-clock`` on the ECO, its scan shift
-simulation and its floorplan check were not run.
+The ECO's whole sign-off run, with its gate-level simulation, equivalence,
+DRC, LVS, power and IR checks, and the floorplan check on the ECO were not
+run.
