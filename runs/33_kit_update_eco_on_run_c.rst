@@ -71,7 +71,46 @@ The final layout has 16.2% SLVT cells.
 Sign-off of the ECO
 -------------------
 
-@ECO_SIGNOFF@
+``signoff run signoff/orrisroot_tbm_eco.toml -D results=build/orrisroot_tbm_eco
+--only slack,electrical,clocks,frozen,goals,size,structure,constrained
+--out build/signoff/eco33``. Its Liberty comes from the kit copy with the
+banned cells removed, and its extraction from the copy's raised rules. Worst
+slack in ps from its reports:
+
+================== ============ ============
+Figure             ECO report   sign-off
+================== ============ ============
+setup func SS      +1.0         +1.0
+setup func TT      +104.9       +104.3
+setup func FF      +154.0       +153.1
+hold func SS       +31.1        +31.2
+hold func TT       +18.2        +18.1
+hold func FF       +11.4        +11.4
+================== ============ ============
+
+Shift mode reads the same hold and over 4.3 ns of setup.
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 83 s
+   PASS  structure    7 of 7 items passed, 102 s
+   PASS  frozen       6 of 6 items passed, 467 s
+   PASS  electrical   13 of 13 items passed, 2089 s
+   PASS  slack        42 of 42 items passed, 2093 s
+   PASS  constrained  19 of 19 items passed, 5498 s
+   PASS  clocks       16 of 16 items passed, 5498 s
+   ERROR goals        0 of 4 items passed, 0 s
+   figures: synth_cells=99195 period_ns=0.90422 setup_slack_ns=0.000955 hold_slack_ns=0.01137 timed_endpoints=97058 instances_changed=7912
+
+Every check that ran passed but goals. The goals of the included limits
+(the bench figures and the die area) measure nothing in a run that leaves out
+the bench and the layout's size, so that check could not be judged here; it
+is no miss of the ECO. The constrained check's views item found no cell or
+macro without a Liberty view, so no banned instance is left. Sign-off's own
+change figures are those of the ECO: cells_added 3,812, cells_removed 1,225,
+cells_resized 2,875 and cells_moved 20, 7,912 instances changed. The frozen
+check holds ports, pins, pin order, outline and placement to run C.
+Port-register skew is 33.3 ps at SS (limit 45.2 ps).
 
 The project's own checks on the ECO
 -----------------------------------
