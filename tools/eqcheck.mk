@@ -22,7 +22,9 @@ EQCHECK = $(if $(filter $(EQCHECK_LAYOUT_NETLISTS),$(EQ_NETLIST)),tools/eqcheck_
 # The names that the rest of the project uses: the command, the stages, the
 # work folder (EQ_WORK), the threads (EQ_THREADS) and an earlier proof of the
 # placed netlist that the layout route may take as its first link
-# (EQ_PLACED_PROOF).
+# (EQ_PLACED_PROOF), with the placed netlist that it proved (EQ_PLACED, by
+# default placed.v beside the netlist).
 EQUIVALENCE = $(EQCHECK)
 EQ_STAGES = $(EQCHECK_STAGES)
 export EQCHECK_PLACED_PROOF = $(EQ_PLACED_PROOF)
+export EQCHECK_PLACED = $(EQ_PLACED)
