@@ -21,6 +21,7 @@ export EXTRACT ?= openroad -no_splash -threads 1 -exit
 include tools/tools.mk
 
 BUILD := $(RESULTS_DIR)
+ECO_BUILD := $(CURDIR)/build/$(DESIGN_NAME)_eco
 SUMS := $(BUILD)/sums
 LOGS := $(BUILD)/logs
 UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store \
@@ -91,12 +92,15 @@ $(BUILD)/cts.odb: $(SUMS)/cts.sum
 # and mode, and fail over a limit. CHECK_DB checks another database.
 CHECK_CORNERS := SS TT FF
 CHECK_MODES := func shift
-check-clock: $(BUILD)/cts.odb
-	@mkdir -p $(LOGS)
+define clock_checks
+	@mkdir -p $(2)
 	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PNR) flow/check_clock.tcl > $(LOGS)/check_clock_$${mode}_$${corner}.log 2>&1 || status=1; \
-	  grep '^flow: ' $(LOGS)/check_clock_$${mode}_$${corner}.log | grep -v 'flow: found\|flow: hook'; \
-	done; done; exit $$status
+	  $(1) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner $(PNR) flow/check_clock.tcl > $(2)/check_clock_$$$${mode}_$$$${corner}.log 2>&1 || status=1; \
+	  grep '^flow: ' $(2)/check_clock_$$$${mode}_$$$${corner}.log | grep -v 'flow: found\|flow: hook'; \
+	done; done; exit $$$$status
+endef
+check-clock: $(BUILD)/cts.odb
+	$(call clock_checks,,$(LOGS))
 
 # routing
 $(SUMS)/route.sum: FORCE $(BUILD)/cts.odb
@@ -231,8 +235,8 @@ $(BUILD)/placed.v: $(BUILD)/placed.odb ;
 # Prove the placed netlist equal to the RTL.
 EQ_NETLIST ?= $(BUILD)/placed.v
 equivalence: $(EQ_NETLIST)
-	@mkdir -p $(LOGS)
-	$(EQUIVALENCE) $< $(EQ_STAGES) $(EQ_WORK) 2>&1 | tee $(LOGS)/equivalence.log
+	@mkdir -p $(dir $(EQ_WORK))
+	$(EQUIVALENCE) $< $(EQ_STAGES) $(EQ_WORK) 2>&1 | tee $(EQ_WORK).log
 
 # Check the reference model against hand-derived blocks.
 CHECKS := $(CURDIR)/build/checks
@@ -252,24 +256,59 @@ four-state:
 
 # Rebuild the frozen design and its late kit update ECO from clean build
 # folders, each to GDS and the views, then run the project's own checks and
-# sign-off on both. Every check runs, and the target fails if any of them
-# fails.
+# sign-off on both. The frozen design's sign-off starts once its views are
+# built and runs beside the ECO, the ECO's sign-off beside the own checks, each
+# on SIGNOFF_CORES cores; SIGNOFF_FLAGS passes more options (--record). Every
+# check runs, and the target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_eco
+SIGNOFF_CORES ?= 4
+SIGNOFF_FLAGS ?=
+SIGNOFF_CHECKS := check-floorplan four-state model-cases check-kit check-views check-clock-final scan-shift-final \
+	equivalence-final check-clock-eco scan-shift-eco equivalence-eco
 signoff:
 	$(MAKE) clean
-	$(MAKE) views
-	@status=0; \
-	for check in check-floorplan four-state model-cases check-kit check-views; do \
+	$(MAKE) views-frozen
+	@mkdir -p build/signoff; status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
+		> build/signoff/$(DESIGN_NAME).log 2>&1 & frozen=$$!; \
+	eco=; if $(MAKE) views-eco; then \
+		signoff run signoff/$(DESIGN_NAME)_eco.toml -D results=build/$(DESIGN_NAME)_eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+			--out $(ECO_SIGNOFF_OUT) > build/signoff/$(DESIGN_NAME)_eco.log 2>&1 & eco=$$!; \
+	else echo "signoff: the ECO FAILED"; status=1; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
 		$(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
-	$(MAKE) check-clock CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef || { echo "signoff: check-clock FAILED"; status=1; }; \
-	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAIN_LIST=$(BUILD)/scan_chains_cts.txt || { echo "signoff: scan-shift FAILED"; status=1; }; \
-	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/final.v || { echo "signoff: equivalence FAILED"; status=1; }; \
-	signoff run signoff/$(DESIGN_NAME).toml --out $(SIGNOFF_OUT) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
-	signoff run signoff/$(DESIGN_NAME)_eco.toml -D results=build/$(DESIGN_NAME)_eco --out $(ECO_SIGNOFF_OUT) 2>&1 \
-		| tee $(ECO_BUILD)/logs/signoff.log || status=1; \
+	wait $$frozen || { echo "signoff: sign-off of the frozen design FAILED"; status=1; }; \
+	tail -n 45 build/signoff/$(DESIGN_NAME).log; \
+	if [ -n "$$eco" ]; then \
+		wait $$eco || { echo "signoff: sign-off of the ECO FAILED"; status=1; }; \
+		tail -n 45 build/signoff/$(DESIGN_NAME)_eco.log; \
+	fi; \
 	exit $$status
+
+# The own checks of make signoff on the final frozen design and on the ECO.
+# The ECO keeps the frozen scan chains, and its netlist is proved equal to the
+# frozen placed netlist through the frozen final proof.
+.PHONY: check-clock-final scan-shift-final equivalence-final check-clock-eco scan-shift-eco equivalence-eco
+check-clock-final: $(BUILD)/final.odb $(BUILD)/final.spef
+	$(call clock_checks,CHECK_DB=$(BUILD)/final.odb CHECK_SPEF=$(BUILD)/final.spef,$(LOGS))
+
+scan-shift-final: $(BUILD)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(BUILD)/final.v SCAN_CHAIN_LIST=$(BUILD)/scan_chains_cts.txt SCAN_WORK=$(BUILD)/scan_shift_final
+
+equivalence-final: $(BUILD)/final.v
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/final.v EQ_WORK=$(BUILD)/equivalence_final
+
+check-clock-eco: $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.spef
+	$(call clock_checks,$(ECO_ENV) CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.spef,$(ECO_BUILD)/logs)
+
+scan-shift-eco: $(ECO_BUILD)/final.v
+	$(MAKE) scan-shift SCAN_NETLIST=$(ECO_BUILD)/final.v SCAN_CHAIN_LIST=$(BUILD)/scan_chains_cts.txt SCAN_WORK=$(ECO_BUILD)/scan_shift
+
+equivalence-eco: $(ECO_BUILD)/final.v
+	$(MAKE) equivalence EQ_NETLIST=$(ECO_BUILD)/final.v EQ_WORK=$(ECO_BUILD)/equivalence_final \
+		EQ_PLACED=$(BUILD)/placed.v EQ_PLACED_PROOF=$(BUILD)/equivalence_final
 
 # Write the late kit update over the installed kit as a copy under build/kit,
 # and hold the copy to the stated update. KIT_COPY checks another copy.
@@ -299,7 +338,6 @@ check-kit: build/kit/banned.txt
 # in a step of its own (flow/extract.tcl), with the kit copy's rules and wire
 # figures, since its own extraction reads hold better than sign-off does
 # (tools/README.rst).
-ECO_BUILD := $(CURDIR)/build/$(DESIGN_NAME)_eco
 ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
 	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
 ECO_COMMON := build/kit/banned.txt eco/lib.tcl eco/cells.tcl $(FLOW_COMMON)
