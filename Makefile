@@ -256,10 +256,10 @@ four-state:
 
 # Rebuild the frozen design and its late kit update ECO from clean build
 # folders, each to GDS and the views, then run the project's own checks and
-# sign-off on both. The frozen design's sign-off starts once its views are
-# built and runs beside the ECO, the ECO's sign-off beside the own checks, each
-# on SIGNOFF_CORES cores; SIGNOFF_FLAGS passes more options (--record). Every
-# check runs, and the target fails if any of them fails.
+# sign-off on both (flow/signoff.sh). The frozen design's sign-off starts once
+# its views are built and runs beside the ECO, the ECO's sign-off beside the
+# own checks, each on SIGNOFF_CORES cores; SIGNOFF_FLAGS passes more options
+# (--record). Every check runs, and the target fails if any of them fails.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)
 ECO_SIGNOFF_OUT ?= build/signoff/$(DESIGN_NAME)_eco
 SIGNOFF_CORES ?= 4
@@ -269,23 +269,8 @@ SIGNOFF_CHECKS := check-floorplan four-state model-cases check-kit check-views c
 signoff:
 	$(MAKE) clean
 	$(MAKE) views-frozen
-	@mkdir -p build/signoff; status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) \
-		> build/signoff/$(DESIGN_NAME).log 2>&1 & frozen=$$!; \
-	eco=; if $(MAKE) views-eco; then \
-		signoff run signoff/$(DESIGN_NAME)_eco.toml -D results=build/$(DESIGN_NAME)_eco -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
-			--out $(ECO_SIGNOFF_OUT) > build/signoff/$(DESIGN_NAME)_eco.log 2>&1 & eco=$$!; \
-	else echo "signoff: the ECO FAILED"; status=1; fi; \
-	for check in $(SIGNOFF_CHECKS); do \
-		$(MAKE) $$check || { echo "signoff: $$check FAILED"; status=1; }; \
-	done; \
-	wait $$frozen || { echo "signoff: sign-off of the frozen design FAILED"; status=1; }; \
-	tail -n 45 build/signoff/$(DESIGN_NAME).log; \
-	if [ -n "$$eco" ]; then \
-		wait $$eco || { echo "signoff: sign-off of the ECO FAILED"; status=1; }; \
-		tail -n 45 build/signoff/$(DESIGN_NAME)_eco.log; \
-	fi; \
-	exit $$status
+	SIGNOFF_CORES=$(SIGNOFF_CORES) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" SIGNOFF_OUT=$(SIGNOFF_OUT) \
+		ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) SIGNOFF_CHECKS="$(SIGNOFF_CHECKS)" flow/signoff.sh
 
 # The own checks of make signoff on the final frozen design and on the ECO.
 # The ECO keeps the frozen scan chains, and its netlist is proved equal to the
