@@ -11,6 +11,7 @@ class tbm_monitor;
   int           ingress_beats;
 
   int     reset_cycles;
+  int     reset_length;
   longint release_cycle;
   bit     released;
 
@@ -59,6 +60,22 @@ class tbm_monitor;
     hold_valid = '0;
     hold_sts_valid = 0;
     drop_packet();
+  endfunction
+
+  // The core reset leaves through two synchronizer stages, and the registers
+  // behind them reset on the clock, so rlc_tready rises on the third core edge
+  // after rst_core_n and on no earlier one.
+  function void check_release();
+    longint since = ctx.cycle - release_cycle;
+    if (reset_length < 2 || since > 3) begin
+      return;
+    end
+    if (since < 3) begin
+      ctx.check(ctx.vif.rlc_tready === 1'b0,
+                $sformatf("rlc_tready high after core edge %0d of the reset release, inside the synchronizer", since));
+    end else begin
+      ctx.check(ctx.vif.rlc_tready === 1'b1, "rlc_tready still low after core edge 3 of the reset release");
+    end
   endfunction
 
   function void sample_ingress();
@@ -140,8 +157,10 @@ class tbm_monitor;
       if (!released) begin
         released = 1;
         release_cycle = ctx.cycle;
+        reset_length = reset_cycles;
         reset_cycles = 0;
       end
+      check_release();
       if (!ctx.judging) begin
         continue;
       end
