@@ -700,6 +700,7 @@ class tbm_tests;
     env.wait_quiet();
     env.regs.read(16'h0005, value);
     env.regs.write(16'h0001, 32'hF);
+    reports_beside_drops(66);
 
     // store ring full with 4-word PDUs, two past its size
     lane = LANES - 1;
@@ -747,6 +748,47 @@ class tbm_tests;
     env.regs.read(16'h0004, value);
     env.regs.read(16'h0100, value);
     env.regs.read(16'h0200, value);
+  endtask
+
+  // Close a block on every lane while each beat of the stream is dropped. The
+  // stream may be held for the drop reports, so the lanes' records must reach
+  // the status port before the stream has ended.
+  task reports_beside_drops(int first_ue);
+    int waited = 0;
+    bit reported = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.configure_ue_random(first_ue + lane);
+      for (int c = 0; c < 8; c++) begin
+        void'(env.stage(first_ue + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 20 + c));
+      end
+    end
+    env.settle_ingress();
+
+    // one-beat PDUs for lanes that do not exist, back to back
+    for (int i = 0; i < 600; i++) begin
+      env.ingress.push(env.factory.make(first_ue, LANES + i % (8 - LANES), i % 8, tbm_pdu_factory::FORMAT_TM, 15 + i % 18), 0, 1);
+    end
+    ctx.core_cycles(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.grant(first_ue + lane, lane, 200);
+    end
+
+    // wait for the grants, then for every record of their blocks
+    while (!(env.grants.idle() && env.grants.sent == env.sb.grants_seen) && waited < 2000) begin
+      ctx.core_cycle();
+      waited++;
+    end
+    while (!reported && !env.ingress.idle()) begin
+      reported = 1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        reported &= env.sb.lane_quiet(lane);
+      end
+      ctx.core_cycle();
+    end
+    ctx.check(reported, "lane records held back until the dropped stream ended");
+    ctx.note($sformatf("lane records in with %0d dropped PDUs still to send", env.ingress.queue.size()));
+    env.settle_ingress();
+    env.wait_quiet();
   endtask
 
   // quotas, round 2, CEs, padding, subheaders, back-to-back grants and refill
