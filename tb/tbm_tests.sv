@@ -448,6 +448,55 @@ class tbm_tests;
       traffic.run(15);
       traffic.drain();
     end
+    for (int round = 0; round < 3; round++) begin
+      reset_inside_blocks(76, round);
+    end
+  endtask
+
+  // A core reset while both lanes step through a block, then a block for the
+  // same UEs, whose served bytes and corrections must not carry the cut block.
+  task reset_inside_blocks(int first_ue, int round);
+    int cut;
+    int length;
+    int value;
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.configure_ue_random(first_ue + lane);
+      for (int i = 0; i < 40; i++) begin
+        void'(env.stage(first_ue + lane, lane, i % 8, tbm_pdu_factory::FORMAT_TM, 15 + (i * 7 + round) % 16));
+      end
+    end
+    env.settle_ingress();
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.grant(first_ue + lane, lane, 1500);
+    end
+    while (!(env.grants.idle() && env.grants.sent == env.sb.grants_seen)) begin
+      ctx.core_cycle();
+    end
+    cut = 3 + 8 * round + $urandom_range(0, 7);
+    ctx.note($sformatf("core reset %0d cycles into both lanes' blocks", cut));
+    ctx.core_cycles(cut);
+    env.core_reset(8);
+    env.regs.write(16'h0003, 0);
+
+    // the same UEs again, with a quota on every channel
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < 8; c++) begin
+        env.set_bucket(first_ue + lane, c, 10 + 9 * c);
+        length = 8 + 5 * c + round;
+        void'(env.stage(first_ue + lane, lane, c, tbm_pdu_factory::FORMAT_TM, length));
+        void'(env.stage(first_ue + lane, lane, c, tbm_pdu_factory::FORMAT_TM, length + 20));
+      end
+    end
+    env.settle_ingress();
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.grant(first_ue + lane, lane, 300 + 40 * round);
+    end
+    env.wait_quiet();
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int c = 0; c < 8; c++) begin
+        env.regs.read(16'h2000 + 8 * (first_ue + lane) + c, value);
+      end
+    end
   endtask
 
   // a grant, a PDU and bucket and configuration accesses right after a core reset
