@@ -21,9 +21,10 @@ echo "signoff: sign-off of the frozen design on $cores cores, log build/signoff/
 signoff run "signoff/$design.toml" -j "$cores" $flags --out "$frozen_out" > "build/signoff/$design.log" 2>&1 &
 frozen=$!
 
-# Build the ECO and its views, then start its sign-off beside the own checks
+# Build the ECO, with its synthesized netlist, and its views, then start its
+# sign-off beside the own checks
 eco=
-if "$make" views-eco; then
+if "$make" eco views-eco; then
   echo "signoff: sign-off of the ECO on $cores cores, log build/signoff/${design}_eco.log"
   # shellcheck disable=SC2086
   signoff run "signoff/${design}_eco.toml" -D "results=build/${design}_eco" -j "$cores" $flags --out "$eco_out" \
