@@ -248,7 +248,13 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        of more drive, met both limits at every corner on the earlier 26-SRAM
        build (280.6 to 318.8 ps, 38.3 ps at SS, ``25_budgeted_clock_tree``),
        but left four router violations and 32.6% SLVT, and is not in the
-       landed flow, so the row is open.
+       landed flow. A sixth attempt works on run C's routed database: every
+       clock cell goes to its SLVT twin, and the delay buffers that the tree
+       stage counted on its estimate are taken out above the latest registers
+       and their nets routed again. After two passes it reads 339.1 to
+       380.8 ps and 41.7 ps of skew at SS, 0.8 ps over the insertion limit,
+       with no hold repair after it (``35_clock_cells_and_delays_after_routing``,
+       work branch only). The row is open.
      - ``make check-clock`` on the final extraction
    * - F5
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and
