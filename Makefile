@@ -95,9 +95,9 @@ CHECK_MODES := func shift
 define clock_checks
 	@mkdir -p $(2)
 	@status=0; for mode in $(CHECK_MODES); do for corner in $(CHECK_CORNERS); do \
-	  $(1) CHECK_MODE=$$$$mode CHECK_CORNER=$$$$corner $(PNR) flow/check_clock.tcl > $(2)/check_clock_$$$${mode}_$$$${corner}.log 2>&1 || status=1; \
-	  grep '^flow: ' $(2)/check_clock_$$$${mode}_$$$${corner}.log | grep -v 'flow: found\|flow: hook'; \
-	done; done; exit $$$$status
+	  $(1) CHECK_MODE=$$mode CHECK_CORNER=$$corner $(PNR) flow/check_clock.tcl > $(2)/check_clock_$${mode}_$${corner}.log 2>&1 || status=1; \
+	  grep '^flow: ' $(2)/check_clock_$${mode}_$${corner}.log | grep -v 'flow: found\|flow: hook'; \
+	done; done; exit $$status
 endef
 check-clock: $(BUILD)/cts.odb
 	$(call clock_checks,,$(LOGS))
