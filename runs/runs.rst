@@ -88,5 +88,6 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``32_kit_update_eco...`` (2)       ECO final    +0.3      0          +9.8 FF   14 edges     0             57,508 (69%)
 ``32_kit_update_eco...`` (3)       ECO final    +0.9      0          +8.1 FF   16 edges     0             57,508 (69%)
 ``33_kit_update_eco_on_run_c``     ECO final    +1.0      0          +11.4 FF  1 edge       0             57,253 (69%)
+``34_release_signoff`` (C)         sign-off     +24.7     0          +10.2 FF  none         0             57,064 (68%)
 ``35_clock_cells...`` (2 passes)   clock trim   not timed not timed  not timed 8 edges      0             not recorded
 ================================== ============ ========= ========== ========= ============ ============= ==================
