@@ -125,3 +125,6 @@ Also found
 names make runs under ``-n``. Commit ff8a024 moves the steps into
 ``flow/signoff.sh``. The three script faults were found by this run and were
 fixed after it, so ``make signoff`` has not yet run to its end as committed.
+The script's order and exit status were tried with stand-in commands for
+make and signoff: it exits 0 when all pass, and 1 when a check or the ECO's
+build fails, with the frozen sign-off still run and waited for.
