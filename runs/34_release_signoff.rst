@@ -103,7 +103,7 @@ designs.
 The ECO
 -------
 
-The ECO's sign-off did not finish in this run. Three things went wrong.
+The ECO's sign-off did not finish in this run. Three things went wrong:
 
 * make signoff built the ECO's views but not the ECO's synthesized netlist,
   which its sign-off reads, so ``size`` and ``equiv`` stopped with "there is
@@ -116,7 +116,31 @@ The ECO's sign-off did not finish in this run. Three things went wrong.
   exit status are lost.
 
 The ECO's sign-off was then started again alone, with the same command and
-``-j 8``.
+``-j 8``. When this record was written, one hour and ten minutes in, 22 of its
+checks had passed and none had failed:
+
+.. code-block:: text
+
+   PASS  size         2 of 2 items passed, 105 s
+   PASS  bench        16 of 16 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 725 s
+   PASS  mutants      2 of 2 items passed, 727 s
+   PASS  frozen       6 of 6 items passed, 1018 s
+   PASS  gatesim      24 of 24 items passed, 1544 s
+   PASS  lvs          7 of 7 items passed, 1739 s
+   PASS  power        4 of 4 items passed, 1987 s
+   PASS  ir           2 of 2 items passed, 3097 s
+   PASS  electrical   13 of 13 items passed, 3447 s
+   PASS  slack        42 of 42 items passed, 3466 s
+   PASS  drc          3 of 3 items passed, 3491 s
+
+The lines above are an excerpt. The IR check's logs read 2.40% on VDD and
+1.89% on VSS. Design, structure, placement, coverage, rtl,
+grid, crossings, macros, parasitics and corners passed as well. Exceptions,
+clocks, constrained, sdc, routing, goals and faults had not ended, and the
+ECO has no verdict yet. Its goals will read the same
+``bench_grant_latency_cycles`` as the frozen design's, since the ECO keeps the
+frozen RTL.
 
 Also found
 ----------
