@@ -195,7 +195,9 @@ What was run
 ``runs/30_hold_fixed_after_routing`` and on its late kit update ECO
 (``runs/33_kit_update_eco_on_run_c``), and every check of both sets of views
 passed; on run B they had run first (``runs/28_hand_off_views``). On run B
-the netlist read and linked in OpenSTA with the SS libraries. No SoC-level
-timing has read the models, sign-off has not run on the views, and the GDS
-has had no LVS against the netlist. The README lists what is closed and what
-is open.
+the netlist read and linked in OpenSTA with the SS libraries. Both checks
+passed again on the views that ``make signoff`` rebuilt from a clean checkout
+(``runs/34_release_signoff``). There, sign-off's DRC and LVS passed on the
+frozen design's GDS, which the views copy, and on the ECO's. No SoC-level
+timing has read the models, and sign-off has not run on the abstract or the
+timing models. The README lists what is closed and what is open.
