@@ -30,7 +30,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) constraints/shift.sdc \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: equivalence model-cases four-state all synth synth-units floorplan place cts check-clock route fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
+.PHONY: equivalence model-cases four-state all synth synth-units floorplan place cts check-clock route trim fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -39,6 +39,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+trim: $(BUILD)/trimmed.odb
 fix: $(BUILD)/fixed.odb
 final: $(BUILD)/final.odb
 
@@ -111,8 +112,14 @@ $(BUILD)/routed.odb: $(SUMS)/route.sum
 
 # Mend the last hold and slew misses on the routed database, on an extraction
 # made as sign-off makes it
-$(SUMS)/fix.sum: FORCE $(BUILD)/routed.odb
-	$(call content_sum,$(BUILD)/routed.odb flow/fix.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+$(SUMS)/trim.sum: FORCE $(BUILD)/routed.odb
+	$(call content_sum,$(BUILD)/routed.odb flow/trim.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+
+$(BUILD)/trimmed.odb: $(SUMS)/trim.sum
+	$(PNR) flow/trim.tcl 2>&1 | tee $(LOGS)/trim.log
+
+$(SUMS)/fix.sum: FORCE $(BUILD)/trimmed.odb
+	$(call content_sum,$(BUILD)/trimmed.odb flow/fix.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
 
 $(BUILD)/fixed.odb: $(SUMS)/fix.sum
 	$(PNR) flow/fix.tcl 2>&1 | tee $(LOGS)/fix.log

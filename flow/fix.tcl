@@ -7,8 +7,8 @@ source flow/[flow_env DESIGN_NAME]/setup.tcl
 # of extraction of the routed layout.
 set ::timing_corners {slow typical fast}
 set ::clock_tree_built 1
-read_stage routed
-set spef [extract_stage routed]
+read_stage trimmed
+set spef [extract_stage trimmed]
 read_parasitics $spef
 read_constraints
 read_parasitics $spef
