@@ -110,16 +110,18 @@ $(SUMS)/route.sum: FORCE $(BUILD)/cts.odb
 $(BUILD)/routed.odb: $(SUMS)/route.sum
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
-# Mend the last hold and slew misses on the routed database, on an extraction
-# made as sign-off makes it
+# Trim the routed clock tree: SLVT clock cells, delay buffers taken out and
+# cells sized on the routed extraction
 $(SUMS)/trim.sum: FORCE $(BUILD)/routed.odb
-	$(call content_sum,$(BUILD)/routed.odb flow/trim.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+	$(call content_sum,$(BUILD)/routed.odb flow/trim.tcl flow/incremental.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
 
 $(BUILD)/trimmed.odb: $(SUMS)/trim.sum
 	$(PNR) flow/trim.tcl 2>&1 | tee $(LOGS)/trim.log
 
+# Mend the last hold and slew misses on the routed database, on an extraction
+# made as sign-off makes it
 $(SUMS)/fix.sum: FORCE $(BUILD)/trimmed.odb
-	$(call content_sum,$(BUILD)/trimmed.odb flow/fix.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+	$(call content_sum,$(BUILD)/trimmed.odb flow/fix.tcl flow/incremental.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
 
 $(BUILD)/fixed.odb: $(SUMS)/fix.sum
 	$(PNR) flow/fix.tcl 2>&1 | tee $(LOGS)/fix.log
@@ -347,7 +349,7 @@ check-kit: build/kit/banned.txt
 # (tools/README.rst).
 ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
 	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
-ECO_COMMON := build/kit/banned.txt eco/lib.tcl eco/cells.tcl $(FLOW_COMMON)
+ECO_COMMON := build/kit/banned.txt eco/lib.tcl flow/incremental.tcl eco/cells.tcl $(FLOW_COMMON)
 .PHONY: eco
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/eco_final.rpt
 

@@ -3,6 +3,7 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 source eco/cells.tcl
+source flow/incremental.tcl
 source eco/lib.tcl
 set start_dir [flow_env ECO_START_DIR]
 set cells [eco_read_kit]

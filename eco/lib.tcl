@@ -266,15 +266,7 @@ proc eco_route {names label} {
     return [list 0 {}]
   }
   flow_log "destroyed the wires of [eco_destroy_wires $names] nets"
-  set congestion_report [file normalize $::reports_dir/eco_${label}_congestion.rpt]
-  file delete -force $congestion_report
-  global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
-  set overflow 0
-  if {[file exists $congestion_report]} {
-    set in [open $congestion_report]
-    set overflow [regexp -all -line {^violation type:} [read $in]]
-    close $in
-  }
+  set overflow [end_incremental_route eco_$label]
   eco_step "routed globally with $overflow gcell edges over capacity"
   lassign [split $::signal_layers -] bottom_layer top_layer
   set drc_report [file normalize $::reports_dir/eco_${label}_drc.rpt]

@@ -3,6 +3,7 @@
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
 source eco/cells.tcl
+source flow/incremental.tcl
 source eco/lib.tcl
 set cells [eco_read_kit]
 source $results_dir/start_record.tcl
