@@ -366,8 +366,15 @@ $(ECO_BUILD)/routed.def: $(ECO_BUILD)/routed.odb ;
 $(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.def flow/extract.tcl
 	$(ECO_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_$*.log
 
-# a round of repair on the routed extraction, fill and the checks
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef eco/repair.tcl $(ECO_COMMON)
+# the frozen flow's clock trim on the routed ECO, whose wires are heavier on
+# the updated kit, with its extraction
+$(ECO_BUILD)/trimmed.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.def flow/trim.tcl flow/extract.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) flow/trim.tcl 2>&1 | tee $(ECO_BUILD)/logs/trim.log
+
+$(ECO_BUILD)/trimmed.spef: $(ECO_BUILD)/trimmed.odb ;
+
+# a round of repair on the trimmed extraction, fill and the checks
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/trimmed.odb $(ECO_BUILD)/trimmed.spef eco/repair.tcl $(ECO_COMMON)
 	$(ECO_ENV) $(PNR) eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/repair.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;

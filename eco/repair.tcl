@@ -1,4 +1,4 @@
-# ECO repair on the routed extraction
+# ECO repair on the extraction of the routed and trimmed ECO
 
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
@@ -13,8 +13,8 @@ source $results_dir/start_record.tcl
 set eco_hold_margin 2
 set eco_hold_setup_margin 27
 
-# Read the routed ECO with its own extraction
-eco_read_design $results_dir/routed.odb $results_dir/routed.spef
+# Read the routed ECO, its clock tree trimmed, with its own extraction
+eco_read_design $results_dir/trimmed.odb $results_dir/trimmed.spef
 eco_timing routed
 eco_step "timed the routed ECO"
 
