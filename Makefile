@@ -30,7 +30,7 @@ UNITS := tbm_prioritization tbm_ingress tbm_descriptor_queues tbm_segment_store 
 FLOW_COMMON := flow/lib.tcl flow/scan.tcl flow/$(DESIGN_NAME)/setup.tcl $(SDC_FILE) constraints/shift.sdc \
 	$(wildcard $(FLOW_HOOKS)/*.tcl)
 
-.PHONY: equivalence model-cases four-state all synth synth-units floorplan place cts check-clock route fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
+.PHONY: equivalence model-cases four-state all synth synth-units floorplan place cts check-clock route trim fix final gds views signoff early check-floorplan pin-order scan-shift images ci clean FORCE
 all: place
 
 synth: $(BUILD)/synth.v
@@ -39,6 +39,7 @@ floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/routed.odb
+trim: $(BUILD)/trimmed.odb
 fix: $(BUILD)/fixed.odb
 final: $(BUILD)/final.odb
 
@@ -109,10 +110,18 @@ $(SUMS)/route.sum: FORCE $(BUILD)/cts.odb
 $(BUILD)/routed.odb: $(SUMS)/route.sum
 	$(PNR) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
 
+# Trim the routed clock tree: SLVT clock cells, delay buffers taken out and
+# cells sized on the routed extraction
+$(SUMS)/trim.sum: FORCE $(BUILD)/routed.odb
+	$(call content_sum,$(BUILD)/routed.odb flow/trim.tcl flow/incremental.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+
+$(BUILD)/trimmed.odb: $(SUMS)/trim.sum
+	$(PNR) flow/trim.tcl 2>&1 | tee $(LOGS)/trim.log
+
 # Mend the last hold and slew misses on the routed database, on an extraction
 # made as sign-off makes it
-$(SUMS)/fix.sum: FORCE $(BUILD)/routed.odb
-	$(call content_sum,$(BUILD)/routed.odb flow/fix.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
+$(SUMS)/fix.sum: FORCE $(BUILD)/trimmed.odb
+	$(call content_sum,$(BUILD)/trimmed.odb flow/fix.tcl flow/incremental.tcl flow/extract.tcl $(FLOW_COMMON),$(PNR) $(EXTRACT))
 
 $(BUILD)/fixed.odb: $(SUMS)/fix.sum
 	$(PNR) flow/fix.tcl 2>&1 | tee $(LOGS)/fix.log
@@ -325,7 +334,7 @@ check-kit: build/kit/banned.txt
 # (tools/README.rst).
 ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
 	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
-ECO_COMMON := build/kit/banned.txt eco/lib.tcl eco/cells.tcl $(FLOW_COMMON)
+ECO_COMMON := build/kit/banned.txt eco/lib.tcl flow/incremental.tcl eco/cells.tcl $(FLOW_COMMON)
 .PHONY: eco
 eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/eco_final.rpt
 
@@ -342,8 +351,15 @@ $(ECO_BUILD)/routed.def: $(ECO_BUILD)/routed.odb ;
 $(ECO_BUILD)/%.spef: $(ECO_BUILD)/%.def flow/extract.tcl
 	$(ECO_ENV) EXTRACT_DEF=$< EXTRACT_SPEF=$@ $(EXTRACT) flow/extract.tcl 2>&1 | tee $(ECO_BUILD)/logs/extract_$*.log
 
-# a round of repair on the routed extraction, fill and the checks
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.spef eco/repair.tcl $(ECO_COMMON)
+# the frozen flow's clock trim on the routed ECO, whose wires are heavier on
+# the updated kit, with its extraction
+$(ECO_BUILD)/trimmed.odb: $(ECO_BUILD)/routed.odb $(ECO_BUILD)/routed.def flow/trim.tcl flow/extract.tcl $(ECO_COMMON)
+	$(ECO_ENV) $(PNR) flow/trim.tcl 2>&1 | tee $(ECO_BUILD)/logs/trim.log
+
+$(ECO_BUILD)/trimmed.spef: $(ECO_BUILD)/trimmed.odb ;
+
+# a round of repair on the trimmed extraction, fill and the checks
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/trimmed.odb $(ECO_BUILD)/trimmed.spef eco/repair.tcl $(ECO_COMMON)
 	$(ECO_ENV) $(PNR) eco/repair.tcl 2>&1 | tee $(ECO_BUILD)/logs/repair.log
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
