@@ -402,20 +402,48 @@ placement's wire estimate. It reports the SRAMs' lead on the registers' mean
 arrival beside them, and fails where a register clock pin has no arrival or a
 limit is passed. Insertion is the latest late arrival and skew the spread of
 late arrivals, with the constraints' derates. ``CHECK_DB`` and ``CHECK_SPEF``
-take it to the final extraction. There, in
-``runs/30_hold_fixed_after_routing.rst``, the core clock reaches its registers
-at 420.6 to 485.0 ps with 64.4 ps of skew at SS, and passes both limits at TT
-and FF; the register clock, no longer delayed, reaches its registers at 88.0
-to 93.2 ps at SS and meets both limits everywhere. The core clock misses both
-limits at SS. The tree is balanced on the placement's wire estimate, which put
-the registers' mean arrival at 418.3 ps, and routing spreads the far taps.
+take it to the final extraction. The tree is balanced on the placement's wire
+estimate, which put the registers' mean arrival at 418.3 ps, and routing
+spreads the far taps: untrimmed, run C's final layout reached its registers at
+420.6 to 485.0 ps with 64.4 ps of skew at SS
+(``runs/30_hold_fixed_after_routing.rst``).
 
-After routing, the fix stage (``flow/fix.tcl``) extracts the routed layout with
-OpenRCX as sign-off does (``flow/extract.tcl``: the kit's rules and each cut
-layer's resistance from the kit's wire figures), repairs slew with ``scan_en``
-free and hold at every corner and mode to 4 ps on that extraction, keeping
-27 ps of setup and the clock tree, and routes the changed nets again. The
-final stage extracts the same way, so that its report agrees with sign-off.
+After routing, the trim stage (``flow/trim.tcl``) extracts the routed layout
+with OpenRCX as sign-off does (``flow/extract.tcl``: the kit's rules and each
+cut layer's resistance from the kit's wire figures) and corrects the tree on
+that extraction, in three steps:
+
+* Every clock cell goes to its SLVT twin, which shares its footprint and pins,
+  so that the routed wires stay.
+* Delay buffers are taken out above the latest register, the one nearest to
+  the register first, while the latest register is over 368 ps and the
+  arrivals keep within 56 ps. Each buffer's loads join its input net, which is
+  routed again. The stage extracts again and repeats, up to three passes.
+* Then, in rounds, the nearest clock gate, leaf driver and delay buffer above
+  every register still over 368 ps go one size up (``ICGx1`` to ``ICGx2`` to
+  ``ICGx3``, ``BUFx12`` to ``BUFx16f``, ``BUFx2`` to ``BUFx3`` to
+  ``BUFx4``). A round stands only if the latest register comes earlier within
+  the skew target. The sized cells are legalized with every other cell locked
+  and their nets routed again.
+
+The targets stand 12 ps under the insertion limit and 4 ps under the skew
+limit, for the wires routed again, the hold repair behind the stage and the
+late kit update's heavier wires. The stage ends with an extraction of its
+database. On run C's routed database it took out 202 of 591 delay buffers and
+sized 356 cells, and the final layout reaches the core registers at 334.3 to
+373.1 ps with 38.8 ps of skew at SS, 266.6 to 300.4 ps at TT and 230.9 to
+263.4 ps at FF, in both modes (``runs/36_clock_cells_sized_after_trim.rst``).
+The register clock, no longer delayed, reaches its registers at 76.7 to
+80.9 ps at SS.
+
+The fix stage (``flow/fix.tcl``) then reads that extraction, repairs slew with
+``scan_en`` free and hold at every corner and mode to 4 ps, keeping 27 ps of
+setup and the clock tree, and routes the changed nets again. The trim's
+rerouted clock nets, with their double width and spacing, can stand a track
+over their gcell edges' adjusted capacity in the global route, which detailed
+routing resolves; the fix stage fails on such an edge only on a net that it
+routes itself. The final stage extracts as sign-off does, so that its report
+agrees with sign-off.
 
 Power grid
 ----------

@@ -10,7 +10,8 @@ violations. Area is standard-cell area with the utilization of the core,
 macros included. The ECO rows are timed on the raised wire capacitance of the
 late kit update, those of ``32_kit_update_eco_four_banks`` on OpenRCX
 extractions, and their overflow is that of the incremental global route,
-which detailed routing resolved.
+which detailed routing resolved. So is the overflow of the rows of the clock
+trim stage, ``35`` and ``36``, on the clock nets that it routes again.
 
 ================================== ============ ========= ========== ========= ============ ============= ==================
 Run                                Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow     DRC count     Area (um2)
@@ -90,4 +91,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``33_kit_update_eco_on_run_c``     ECO final    +1.0      0          +11.4 FF  1 edge       0             57,253 (69%)
 ``34_release_signoff`` (C)         sign-off     +24.7     0          +10.2 FF  none         0             57,064 (68%)
 ``35_clock_cells...`` (2 passes)   clock trim   not timed not timed  not timed 8 edges      0             not recorded
+``36_clock_cells_sized...``        final        +11.9     0          +10.0 FF  21 edges     0             57,081 (68%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
