@@ -35,7 +35,10 @@ Reset of the core domain alone
    ``grant_ready`` stays low until the clear has ended. ``rlc_tready``,
    ``rlc_sts_valid`` and every ``encN_tvalid`` are low from the first
    ``clk_core`` edge after ``rst_core_n`` is asserted until the reset ends,
-   because the reset acts on the clock. A block that the reset cuts short
+   because the reset acts on the clock. The reset ends inside the block on the
+   third ``clk_core`` edge after ``rst_core_n`` rises, once it has passed the
+   two synchronizer stages: ``rlc_tready`` is low after the first and second
+   of those edges and high after the third. A block that the reset cuts short
    ends without ``encN_tlast``.
    A register request that is pending on the register port is held (no
    ``reg_ack``) until the core domain is out of reset; a request to the bucket or
@@ -177,7 +180,12 @@ BLOCK      one per block, last: ``count`` MAC SDU subPDUs in the block (saturati
 At the close of a block the lane sends its ``SERVED`` records in channel order 0 to
 7, then its ``RETURNED`` records in channel order, then ``BLOCK``. Records of one
 lane keep this order. Records of different lanes and ``DROPPED`` records
-interleave in any order.
+interleave, and no source waits behind another for long: the drop reports and
+each lane have a buffer of one record, and while the status queue (four
+records) has room it takes one record a cycle from these buffers in turn
+(round robin over the drop reports, lane 0 and lane 1). A record that is
+waiting in its buffer therefore enters the queue behind at most one record of
+each other source, even under a steady stream of dropped PDUs.
 
 Encoder streams
 ---------------
