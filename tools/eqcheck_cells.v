@@ -30,7 +30,8 @@ module DLLx1_ASAP7_75t_L (input CLK, input D, output Q);
 endmodule
 
 // The gate's latch holds the enable of the low phase before the edge, so on a
-// tick the gate passes the clock exactly when the enable is high.
+// tick the gate passes the clock exactly when the enable is high. The script
+// copies this gate to the other drive strengths and Vt flavours.
 module ICGx1_ASAP7_75t_R (input CLK, input ENA, input SE, output GCLK);
   assign GCLK = CLK & (ENA | SE);
 endmodule

@@ -89,6 +89,13 @@ for design in placed netlist; do
     for size in x2 x3 x4; do
       echo "copy SDFHx1_ASAP7_75t_L SDFH${size}_ASAP7_75t_L"
     done
+    # The clock trim takes the clock gates to SLVT and to more drive, with the
+    # same pins and function
+    for size in x1 x2 x3 x4 x5; do
+      for vt in L R SL; do
+        [[ ${size}_$vt == x1_R ]] || echo "copy ICGx1_ASAP7_75t_R ICG${size}_ASAP7_75t_$vt"
+      done
+    done
     for library in "${libraries[@]}"; do
       echo "read_liberty -nooverwrite -ignore_miss_func $library"
     done
