@@ -335,8 +335,21 @@ check-kit: build/kit/banned.txt
 ECO_ENV = PLATFORM_DIR=$(CURDIR)/build/kit/asap7 RESULTS_DIR=$(ECO_BUILD) REPORTS_DIR=$(ECO_BUILD)/reports \
 	ECO_START_DIR=$(BUILD) ECO_BANNED_LIST=$(CURDIR)/build/kit/banned.txt
 ECO_COMMON := build/kit/banned.txt eco/lib.tcl flow/incremental.tcl eco/cells.tcl $(FLOW_COMMON)
-.PHONY: eco
-eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/eco_final.rpt
+# The ECO to GDS, then another round of repair on the final extraction while
+# the final report misses setup or hold, up to three rounds in all. On run D
+# the first round left setup at -1.0 ps at SS on two ends, and the second met
+# it (runs/37_signoff_of_run_d).
+.PHONY: eco eco-round
+eco:
+	$(MAKE) eco-round
+	@for round in 2 3; do \
+	  if awk '/^worst slack (max|min)/ { if ($$4 < 0) missed = 1 } END { exit !missed }' $(ECO_BUILD)/reports/eco_final.rpt; then \
+	    echo "make: the ECO's final report misses, repair round $$round"; \
+	    $(MAKE) eco-again && $(MAKE) eco-round || exit 1; \
+	  fi; \
+	done
+
+eco-round: $(ECO_BUILD)/final.gds $(ECO_BUILD)/synth.v $(ECO_BUILD)/reports/eco_final.rpt
 
 $(ECO_BUILD)/start.spef: $(BUILD)/final.def build/kit/banned.txt flow/extract.tcl
 	@mkdir -p $(ECO_BUILD)/logs
@@ -365,8 +378,8 @@ $(ECO_BUILD)/final.odb: $(ECO_BUILD)/trimmed.odb $(ECO_BUILD)/trimmed.spef eco/r
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb ;
 
 # Take the final ECO as the routed one, for another round of repair on its
-# extraction where the final report still misses. make eco, with the same -o
-# words, then runs that round and what follows.
+# extraction where the final report still misses. make eco-round then runs
+# that round and what follows; make eco does both while the report misses.
 .PHONY: eco-again
 eco-again: $(ECO_BUILD)/final.spef
 	cp $(ECO_BUILD)/final.odb $(ECO_BUILD)/routed.odb
