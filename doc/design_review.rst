@@ -248,13 +248,19 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        of more drive, met both limits at every corner on the earlier 26-SRAM
        build (280.6 to 318.8 ps, 38.3 ps at SS, ``25_budgeted_clock_tree``),
        but left four router violations and 32.6% SLVT, and is not in the
-       landed flow. A sixth attempt works on run C's routed database: every
-       clock cell goes to its SLVT twin, and the delay buffers that the tree
-       stage counted on its estimate are taken out above the latest registers
-       and their nets routed again. After two passes it reads 339.1 to
-       380.8 ps and 41.7 ps of skew at SS, 0.8 ps over the insertion limit,
-       with no hold repair after it (``35_clock_cells_and_delays_after_routing``,
-       work branch only). The row is open.
+       landed flow. A sixth attempt worked on run C's routed database: every
+       clock cell went to its SLVT twin, and the delay buffers that the tree
+       stage counted on its estimate were taken out above the latest registers
+       and their nets routed again, which read 339.1 to 380.8 ps and 41.7 ps
+       of skew at SS (``35_clock_cells_and_delays_after_routing``). The
+       seventh, in the flow since commit cd7c247, is that trim stage with
+       the clock gates, leaf drivers and delay buffers above the latest
+       registers sized up in rounds on the routed extraction. Run D's final
+       layout reaches the core registers at 334.3 to 373.1 ps with 38.8 ps of
+       skew at SS, and ``make check-clock`` passes at every corner and mode
+       (``36_clock_cells_sized_after_trim``). The ECO runs the same stage on
+       its own routed database and reads 338.5 to 379.2 ps with 40.7 ps of
+       skew at SS on the raised capacitance, which passes by 0.8 ps.
      - ``make check-clock`` on the final extraction
    * - F5
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and
@@ -319,5 +325,8 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        that CI reproduces their figures. A fresh clone of commit 4c48fb2
        passed all 14 steps in 2,110 s, 1,846 s of them the layout stages in
        line (``29_ci_beside_the_layout``). The layout stages (48 minutes on 8
-       threads) and the final proof's second link (4 to 6) stay in line.
+       threads) and the final proof's second link (4 to 6) stay in line. The
+       clock trim stage of commit cd7c247 adds about 13 minutes to the layout
+       and takes about 2 out of the fix stage (run D's stage logs), so CI is
+       expected near 46 minutes; that has not been measured.
      - ``make ci``
