@@ -43,18 +43,20 @@ corner. ``clk_reg`` is the 125 MHz register clock, on the north edge beside
 the register port, and may have any phase relation to ``clk_core``.
 
 The block's tree is built for at most 380 ps of insertion at SS with 60 ps of
-skew, and it does not meet that at SS yet. Balance the scheduler and encoder
+skew, and meets both at every corner. Balance the scheduler and encoder
 clocks to the arrivals at the block's registers, which ``make check-clock``
 measures on the final layout with the extraction that sign-off makes (ps, both
-modes alike, run C of ``runs/30_hold_fixed_after_routing``):
+modes alike; the frozen design is run D of
+``runs/36_clock_cells_sized_after_trim``, the ECO that of run D on the
+updated kit's raised wire capacitance):
 
-======== ============================= =========================
-Corner   ``clk_core``                  ``clk_reg``
-======== ============================= =========================
-SS       420.6 to 485.0, skew 64.4     88.0 to 93.2, skew 5.1
-TT       321.9 to 367.1, skew 45.2     65.4 to 69.3, skew 3.9
-FF       266.3 to 300.2, skew 33.9     53.1 to 56.4, skew 3.3
-======== ============================= =========================
+======== ============================= ============================= =========================
+Corner   ``clk_core``, frozen          ``clk_core``, ECO             ``clk_reg``, frozen
+======== ============================= ============================= =========================
+SS       334.3 to 373.1, skew 38.8     338.5 to 379.2, skew 40.7     76.7 to 80.9, skew 4.2
+TT       266.6 to 300.4, skew 33.8     272.0 to 307.3, skew 35.3     58.8 to 62.2, skew 3.3
+FF       230.9 to 263.4, skew 32.5     235.9 to 270.1, skew 34.2     49.7 to 52.6, skew 3.0
+======== ============================= ============================= =========================
 
 The register clock is no longer delayed to the core clock's arrival, since
 shift mode does not time hold into the scan flops' D pins. The timing models
@@ -106,12 +108,12 @@ Power
 VDD and VSS are M9 straps 1.6 um wide that run the height of the block, each
 net every 21.6 um, where the SoC grid lands. The static IR-drop limit of 3% per rail is
 shared between the block and the SoC grid, because their drops add. Fed at its
-M9 straps, the block itself drops 2.40% on VDD and 1.88% on VSS at the
-workload's 163.74 mW (sign-off on run C, ``runs/30_hold_fixed_after_routing``;
-an estimate, since the SRAMs' power comes from their typical-only Liberty).
-The SoC grid must therefore hold its own drop at the block's straps to 0.60%
-on VDD (4.2 mV at 0.70 V) and 1.12% on VSS (7.8 mV). The ECO design's drop
-has not been measured.
+M9 straps, the block itself drops 2.41% on VDD and 1.89% on VSS at the
+workload's 166.18 mW (sign-off on run D, ``runs/37_signoff_of_run_d``; an
+estimate, since the SRAMs' power comes from their typical-only Liberty). The
+SoC grid must therefore hold its own drop at the block's straps to 0.59% on
+VDD (4.1 mV at 0.70 V) and 1.11% on VSS (7.8 mV). The ECO design drops 2.41% on VDD and 1.89% on VSS at its
+166.61 mW (its sign-off, same record).
 
 Registers
 ---------
@@ -191,13 +193,13 @@ design's die and pin order, since the ECO must keep both.
 What was run
 ------------
 
-``make views`` and ``make check-views`` have run on run C of
-``runs/30_hold_fixed_after_routing`` and on its late kit update ECO
-(``runs/33_kit_update_eco_on_run_c``), and every check of both sets of views
-passed; on run B they had run first (``runs/28_hand_off_views``). On run B
-the netlist read and linked in OpenSTA with the SS libraries. Both checks
-passed again on the views that ``make signoff`` rebuilt from a clean checkout
-(``runs/34_release_signoff``). There, sign-off's DRC and LVS passed on the
-frozen design's GDS, which the views copy, and on the ECO's. No SoC-level
+The views of both designs were built and checked on run D and on its late
+kit update ECO (``make views-frozen``, ``make views-eco`` and their checks,
+``runs/37_signoff_of_run_d``), and every check passed. Before that they had
+run on run C and its ECO (``runs/33_kit_update_eco_on_run_c``, and again from
+a clean checkout in ``runs/34_release_signoff``), and first on run B
+(``runs/28_hand_off_views``), where the netlist read and linked in OpenSTA
+with the SS libraries. Sign-off's DRC and LVS passed on run D's GDS, which the
+views copy, and on its ECO's. No SoC-level
 timing has read the models, and sign-off has not run on the abstract or the
 timing models. The README lists what is closed and what is open.

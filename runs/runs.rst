@@ -92,4 +92,6 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``34_release_signoff`` (C)         sign-off     +24.7     0          +10.2 FF  none         0             57,064 (68%)
 ``35_clock_cells...`` (2 passes)   clock trim   not timed not timed  not timed 8 edges      0             not recorded
 ``36_clock_cells_sized...``        final        +11.9     0          +10.0 FF  21 edges     0             57,081 (68%)
+``37_signoff_of_run_d`` (D)        sign-off     +11.4     0          +10.0 FF  21 edges     0             57,081 (68%)
+``37_signoff_of_run_d`` (ECO)      sign-off     +1.1      0          +10.8 FF  21 edges     0             57,271 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
