@@ -136,3 +136,27 @@ run and this ECO's build were running beside it. By then 25 of its checks had
 passed, ir had passed in the earlier stopped run, and routing, goals and
 faults had not run. That ECO is no longer the current one, and it was not run
 again.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 2b08372, with an empty ``HOME``, on 15
+cores, for its first 13 minutes beside the ECO's sign-off run, passed all 14
+steps in 2,688 s (``14 passed, 0 open and listed in signoff/pending, 0
+failed``). Its final DEF was run D's byte for byte.
+
+=================== ========== ================== ==========
+Step                Seconds    Step               Seconds
+=================== ========== ================== ==========
+model-cases         38         cts                528
+four-state          0          early              368
+place               285        route              446
+bench               636        final              1,181
+check-floorplan     47         final-slack        0
+scan-shift          7          equivalence-final  248
+equivalence-placed  48         placed-slack       0
+=================== ========== ================== ==========
+
+The final step holds the trim, fix and final stages. In the project's build
+of run D they took 13.4, 3.1 and 4.1 minutes (the times of their logs), so the
+trim is most of the step. CI is 45 minutes against the 30 it aims at.
