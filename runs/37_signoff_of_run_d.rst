@@ -6,7 +6,9 @@ Run D is run C's placement with the trimmed clock tree of
 project's checkout with the flow of commit cd7c247. Its ECO is ``make eco``
 on run D's final database with the same commit's ECO scripts, which now run
 the trim stage between the ECO's routing and its repair, then one more round
-of repair (``make eco-again``, then ``make eco``). The builds and both sign-off
+of repair (``make eco-again``, then ``make eco``). Commit 2b08372 then made
+``make eco`` run that second round by itself while the final report misses;
+the loop as committed has not yet run, though it runs the same two commands. The builds and both sign-off
 runs were made in the project's checkout, not from a clean checkout.
 
 The ECO
