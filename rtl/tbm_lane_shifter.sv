@@ -11,7 +11,7 @@ module tbm_lane_shifter (
   input  logic [7:0]   step_si,
   input  logic [4:0]   step_shift_a,
   input  logic [4:0]   step_shift_b,
-  input  logic [63:0]  step_mask_a,
+  input  logic [65:0]  step_mask_a,
   input  logic [63:0]  step_mask_b,
   input  logic [31:0]  step_start_a,
   input  logic [2:0]   step_enable_a,
@@ -40,9 +40,9 @@ module tbm_lane_shifter (
   logic [255:0] upper;
   logic [255:0] rotated_a;
   logic [255:0] rotated_b;
-  logic [511:0] data_window;
+  logic [527:0] data_window;
   logic [511:0] header_window;
-  logic [255:0] current;
+  logic [271:0] current;
   logic [255:0] word_low;
   logic [255:0] word_high;
 
@@ -76,13 +76,17 @@ module tbm_lane_shifter (
   assign rotated_a = rotate_up(source, step_shift_a);
   assign rotated_b = rotate_up(upper, step_shift_b);
 
-  // place data and subheaders in the two-word window
+  // Place data and subheaders in the window of two words and two bytes. A
+  // segment's data can end two bytes into a third word, after a 3-byte
+  // subheader in the last byte of the first.
   always_comb begin
     data_window = '0;
     header_window = '0;
+    for (int i = 0; i < 66; i++) begin
+      data_window[8*i +: 8] = rotated_a[8*(i%32) +: 8] & {8{step_mask_a[i]}};
+    end
     for (int i = 0; i < 64; i++) begin
-      data_window[8*i +: 8] = (rotated_a[8*(i%32) +: 8] & {8{step_mask_a[i]}})
-                            | (rotated_b[8*(i%32) +: 8] & {8{step_mask_b[i]}});
+      data_window[8*i +: 8] = data_window[8*i +: 8] | (rotated_b[8*(i%32) +: 8] & {8{step_mask_b[i]}});
       if (i < 32) begin
         if (step_start_a[i] && step_enable_a[0]) begin
           header_window[8*i +: 8] = header_window[8*i +: 8] | step_header_a[7:0];
@@ -111,18 +115,19 @@ module tbm_lane_shifter (
     end
   end
 
-  assign word_low = current | data_window[255:0] | header_window[255:0];
-  assign word_high = data_window[511:256] | header_window[511:256];
+  assign word_low = current[255:0] | data_window[255:0] | header_window[255:0];
+  assign word_high = data_window[511:256] | header_window[511:256] | {240'd0, current[271:256]};
 
-  // keep the partial word
+  // Keep the partial word. It can hold a whole word and two bytes, which the
+  // lane then sends with a step that adds nothing.
   always_ff @(posedge clk) begin
     if (clear) begin
       current <= '0;
     end else if (step_valid) begin
       if (step_emit) begin
-        current <= step_last ? '0 : word_high;
+        current <= step_last ? '0 : {data_window[527:512], word_high};
       end else begin
-        current <= word_low;
+        current <= {16'd0, word_low};
       end
     end
   end

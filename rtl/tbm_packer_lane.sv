@@ -256,7 +256,7 @@ module tbm_packer_lane
   logic [23:0] seg_header;
   logic [5:0]  seg_first_bytes;
   logic [5:0]  seg_at_data;
-  logic        seg_header_alone;
+  logic        seg_ends_full;
   logic        seg_short;
   logic [5:0]  pair_at_data;
   logic [5:0]  pair_at_b;
@@ -274,7 +274,7 @@ module tbm_packer_lane
   logic        cont_valid_q;
   logic [9:0]  cont_addr_q;
   logic [12:0] cont_rest_q;
-  logic [4:0]  cont_align_q;
+  logic [5:0]  cont_align_q;
   logic [7:0]  cont_si_q;
   logic [8:0]  cont_free_q;
   logic [2:0]  cont_channel_q;
@@ -287,6 +287,9 @@ module tbm_packer_lane
   logic        pad_header_q;
   logic        loop_over;
   logic        pad_active;
+  logic        full_q;
+  logic        push_full;
+  step_t       flush_op;
   logic        pad_push;
   step_t       pad_op;
   step_t       ce_op;
@@ -320,7 +323,7 @@ module tbm_packer_lane
   logic [7:0]  d3_si_q;
   logic [4:0]  d3_shift_a_q;
   logic [4:0]  d3_shift_b_q;
-  logic [63:0] d3_mask_a_q;
+  logic [65:0] d3_mask_a_q;
   logic [63:0] d3_mask_b_q;
   logic [31:0] d3_start_a_q;
   logic [2:0]  d3_enable_a_q;
@@ -673,7 +676,7 @@ module tbm_packer_lane
   assign s_ended = |(ended_q & s_select_q);
   assign queue_room = (queue_count_q != 2'd2);
   assign loop_step = s_valid_q && run && !ce_pending_q && !report_busy_q && !loop_done_q && !remaining_short && !s_ended
-                  && !cont_valid_q && queue_room;
+                  && !cont_valid_q && !full_q && queue_room;
   assign loop_discard = s_valid_q && run && !ce_pending_q && !report_busy_q
                      && (loop_done_q || remaining_short || s_ended);
   assign s_consume = loop_step || loop_discard;
@@ -874,7 +877,7 @@ module tbm_packer_lane
     // grant, which takes the piece's subtraction off the freed-words path.
     seg_short = take_split ? (remaining_q <= 18'd34) : (s_len_a_q <= 13'd32);
     seg_at_data = {1'b0, align_q} + {4'd0, seg_head};
-    seg_header_alone = (7'(seg_at_data) + 7'(seg_first_bytes)) >= 7'd64;
+    seg_ends_full = (7'(seg_at_data) + 7'(seg_first_bytes)) >= 7'd64;
     pair_at_data = {1'b0, align_q} + 6'd2;
     pair_at_b = pair_at_data + s_len_a_q[5:0];
     pair_header_a = {8'd0, 3'd0, s_len_a_q[4:0], 2'b00, lcid};
@@ -897,18 +900,14 @@ module tbm_packer_lane
     loop_op.free_channel = s_channel_q;
     loop_op.at_a = align_q;
     if (s_mode_q == MODE_SINGLE) begin
+      loop_op.read = 1'b1;
       loop_op.head_a = seg_head;
       loop_op.header_a = seg_header;
-      if (seg_header_alone) begin
-        loop_op.emit = 1'b1;
-      end else begin
-        loop_op.read = 1'b1;
-        loop_op.si = seg_si;
-        loop_op.data_a = seg_at_data;
-        loop_op.bytes_a = seg_first_bytes;
-        loop_op.emit = (7'(seg_at_data) + 7'(seg_first_bytes)) >= 7'd32;
-        loop_op.free_words = seg_short ? {2'd0, s_words_q} : 11'd0;
-      end
+      loop_op.si = seg_si;
+      loop_op.data_a = seg_at_data;
+      loop_op.bytes_a = seg_first_bytes;
+      loop_op.emit = (7'(seg_at_data) + 7'(seg_first_bytes)) >= 7'd32;
+      loop_op.free_words = seg_short ? {2'd0, s_words_q} : 11'd0;
     end else if (s_mode_q == MODE_B_ONLY) begin
       loop_op.read = 1'b1;
       loop_op.head_b = 1'b1;
@@ -947,9 +946,9 @@ module tbm_packer_lane
     cont_op.read = 1'b1;
     cont_op.addr = cont_addr_q;
     cont_op.si = cont_si_q;
-    cont_op.data_a = {1'b0, cont_align_q};
+    cont_op.data_a = cont_align_q;
     cont_op.bytes_a = cont_bytes;
-    cont_op.emit = (6'(cont_align_q) + cont_bytes) >= 6'd32;
+    cont_op.emit = (7'(cont_align_q) + 7'(cont_bytes)) >= 7'd32;
     cont_op.free_words = cont_final ? {2'd0, cont_free_q} : 11'd0;
     cont_op.free_channel = cont_channel_q;
   end
@@ -969,19 +968,11 @@ module tbm_packer_lane
     end else if (loop_step && s_mode_q == MODE_SINGLE && !take_reject) begin
       cont_channel_q <= s_channel_q;
       cont_free_q <= s_words_q;
-      if (seg_header_alone) begin
-        cont_valid_q <= 1'b1;
-        cont_addr_q <= s_word_q;
-        cont_rest_q <= seg_len;
-        cont_align_q <= 5'(seg_at_data - 6'd32);
-        cont_si_q <= seg_si;
-      end else begin
-        cont_valid_q <= (seg_len > 13'd32);
-        cont_addr_q <= s_next_word;
-        cont_rest_q <= seg_len - 13'd32;
-        cont_align_q <= seg_at_data[4:0];
-        cont_si_q <= '0;
-      end
+      cont_valid_q <= (seg_len > 13'd32);
+      cont_addr_q <= s_next_word;
+      cont_rest_q <= seg_len - 13'd32;
+      cont_align_q <= seg_at_data;
+      cont_si_q <= '0;
     end
   end
 
@@ -995,6 +986,8 @@ module tbm_packer_lane
     pad_op.head_a = (pad_header_q && remaining_q != 18'd0) ? 2'd1 : 2'd0;
     pad_op.header_a = {16'd0, 2'b00, LCID_PADDING};
     pad_op.emit = 1'b1;
+    flush_op = '0;
+    flush_op.emit = 1'b1;
   end
 
   // Start the padding in the cycle after the loop's last step, which the
@@ -1008,15 +1001,21 @@ module tbm_packer_lane
     queue_push = 1'b0;
     pad_push = 1'b0;
     push_op = loop_op;
+    push_full = 1'b0;
     if (cont_valid_q) begin
       queue_push = queue_room;
       push_op = cont_op;
+      push_full = (7'(cont_align_q) + 7'(cont_bytes)) >= 7'd64;
     end else if (ce_pending_q) begin
       queue_push = queue_room && (ce_length != 4'd0);
       push_op = ce_op;
+    end else if (full_q) begin
+      queue_push = queue_room;
+      push_op = flush_op;
     end else if (loop_step && !take_reject) begin
       queue_push = 1'b1;
       push_op = loop_op;
+      push_full = (s_mode_q == MODE_SINGLE) && seg_ends_full;
     end else if (pad_active) begin
       queue_push = queue_room;
       pad_push = queue_room;
@@ -1024,6 +1023,20 @@ module tbm_packer_lane
     end
     push_op.last = push_op.emit && (emit_count_q == last_index_q);
     push_op.first = push_op.emit && (emit_count_q == 14'd0);
+  end
+
+  // A step that reaches past the second output word leaves a whole word and up
+  // to two bytes in the shifter. The next step that starts a subPDU or the
+  // padding first sends that word alone, so that every step fits the
+  // shifter's window.
+  always_ff @(posedge gclk) begin
+    if (!rst_n) begin
+      full_q <= 1'b0;
+    end else if (plan_take) begin
+      full_q <= 1'b0;
+    end else if (queue_push) begin
+      full_q <= push_full;
+    end
   end
 
   always_ff @(posedge gclk) begin
@@ -1056,7 +1069,7 @@ module tbm_packer_lane
   // loop step is requested before the loop decides and is left unused if no
   // read follows. Control element and padding steps need no grant.
   assign direct_open = run && (queue_count_q == 2'd0) && issue_open;
-  assign direct_request = direct_open && (cont_valid_q || (s_valid_q && !ce_pending_q && !report_busy_q && !loop_done_q));
+  assign direct_request = direct_open && (cont_valid_q || (s_valid_q && !ce_pending_q && !report_busy_q && !loop_done_q && !full_q));
   assign direct_take = direct_open && queue_push && (!direct_request || rd_gnt);
   assign step_issue = queue_pop || direct_take;
   assign issue_op = (queue_count_q != 2'd0) ? head_op : push_op;
@@ -1122,9 +1135,11 @@ module tbm_packer_lane
     d3_si_q <= read_op.si;
     d3_shift_a_q <= read_op.data_a[4:0];
     d3_shift_b_q <= read_op.data_b[4:0];
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < 66; i++) begin
       d3_mask_a_q[i] <= (7'(i) >= 7'(read_op.data_a))
                      && (7'(i) < 7'(read_op.data_a) + 7'(read_op.bytes_a));
+    end
+    for (int i = 0; i < 64; i++) begin
       d3_mask_b_q[i] <= (7'(i) >= 7'(read_op.data_b))
                      && (7'(i) < 7'(read_op.data_b) + 7'(read_op.bytes_b));
     end
