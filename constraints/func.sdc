@@ -78,7 +78,7 @@ set_false_path -to [get_ports {scan_out[*]}]
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 
-# Bound each reset input at its synchronizer instead of timing it to a clock. Assertion is asynchronous and release is retimed by the synchronizer, so the bound is one period of the synchronizer's clock and hold does not apply.
+# Bound each reset input at its synchronizers instead of timing it to a clock. Assertion is asynchronous and release is retimed by the synchronizer, so hold does not apply. rst_core_n gets one core period, also at its second synchronizer on clk_reg, and rst_reg_n one clk_reg period.
 set_max_delay -ignore_clock_latency 904.2245 -from [get_ports rst_core_n] -to [all_registers -async_pins]
 set_max_delay -ignore_clock_latency 8000 -from [get_ports rst_reg_n] -to [all_registers -async_pins]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
@@ -87,6 +87,6 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 set_max_delay -ignore_clock_latency 904.2245 -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 
-# Bound the acknowledge and read data from the core into clk_reg. They are held until the acknowledge has passed the synchronizer on clk_reg, and one core period keeps their skew below a core cycle.
+# Bound the acknowledge and read data from the core into clk_reg. The core loads the read word before it raises the acknowledge and holds both until the request falls. clk_reg takes the word only in the cycle in which its synchronizer shows the acknowledge to a request that it raised after any core reset, and drops the request in that cycle. One core period keeps their skew below a core cycle.
 set_max_delay -ignore_clock_latency 904.2245 -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

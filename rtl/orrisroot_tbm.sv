@@ -60,6 +60,7 @@ module orrisroot_tbm
 
   logic rst_n;
   logic rst_reg_sync_n;
+  logic core_running;
 
   logic [LANES-1:0][255:0] enc_tdata;
   logic [LANES-1:0][31:0]  enc_tkeep;
@@ -150,11 +151,22 @@ module orrisroot_tbm
     .rst_out_n (rst_reg_sync_n)
   );
 
+  // Take the core reset into clk_reg as well. The register port drops its
+  // request as soon as the core reset is asserted, and raises it again two
+  // clk_reg edges after the reset ends, once the core domain runs.
+  tbm_reset_sync u_rst_core_seen (
+    .clk       (clk_reg),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_running)
+  );
+
   tbm_register_port #(.LANES(LANES)) u_register_port (
     .clk_reg           (clk_reg),
     .rst_reg_n         (rst_reg_sync_n),
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .core_running      (core_running),
     .scan_en           (scan_en),
     .reg_req           (reg_req),
     .reg_we            (reg_we),

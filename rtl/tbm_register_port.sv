@@ -8,6 +8,7 @@ module tbm_register_port
   input  logic        rst_reg_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_running,
   input  logic        scan_en,
 
   // register port, clk_reg domain
@@ -77,6 +78,7 @@ module tbm_register_port
   logic        acknowledge_seen;
   logic        request_dropped;
   logic [8:0]  request_addr_decode;
+  logic        complete;
 
   // core side
   core_state_t core_state;
@@ -114,6 +116,14 @@ module tbm_register_port
   // A new request starts only after the previous acknowledge has fallen and
   // the requester has dropped its request once, so that neither a held
   // request nor a stale acknowledge after a reset starts a second access.
+  //
+  // A core reset drops the request and holds it low until the core domain is
+  // running again and any acknowledge from before the reset has fallen, so
+  // that such an acknowledge never completes an access. core_running falls
+  // asynchronously, so only reg_ack and request_level take it, and the port
+  // state follows reg_ack.
+  assign complete = (port_state == PORT_WAIT) && request_level && acknowledge_seen && core_running;
+
   always_ff @(posedge clk_reg) begin
     if (!rst_reg_n) begin
       port_state <= PORT_IDLE;
@@ -121,7 +131,7 @@ module tbm_register_port
       request_dropped <= 1'b0;
       reg_ack <= 1'b0;
     end else begin
-      reg_ack <= 1'b0;
+      reg_ack <= complete;
       if (port_state != PORT_DONE) begin
         request_dropped <= 1'b0;
       end else if (!reg_req) begin
@@ -130,14 +140,13 @@ module tbm_register_port
       case (port_state)
         PORT_IDLE: begin
           if (reg_req && !acknowledge_seen) begin
-            request_level <= 1'b1;
+            request_level <= core_running;
             port_state <= PORT_WAIT;
           end
         end
         PORT_WAIT: begin
-          if (acknowledge_seen) begin
-            request_level <= 1'b0;
-            reg_ack <= 1'b1;
+          request_level <= !reg_ack && !complete && core_running && (request_level || !acknowledge_seen);
+          if (reg_ack) begin
             port_state <= PORT_DONE;
           end
         end
@@ -169,9 +178,10 @@ module tbm_register_port
     end
   end
 
-  // The core holds its response stable while the acknowledge is high.
+  // The core holds its response stable from before its acknowledge rises
+  // until the request falls, and the request falls in this cycle.
   always_ff @(posedge clk_reg) begin
-    if ((port_state == PORT_WAIT) && acknowledge_seen) begin
+    if ((port_state == PORT_WAIT) && request_level && acknowledge_seen) begin
       reg_rdata <= response_data;
     end
   end
@@ -192,7 +202,8 @@ module tbm_register_port
   );
 
   // A request that falls before its acknowledge was abandoned by a reset of
-  // the register side, so the core ends it without an acknowledge. A memory
+  // the register side or cut by a core reset, so the core ends it without an
+  // acknowledge. A memory
   // access already sent still waits for its response first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

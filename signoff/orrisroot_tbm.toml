@@ -115,7 +115,7 @@ fails = "bench"
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
-reason = "each reset reaches only its two-stage synchronizer in functional mode, where test_mode holds the bypass off"
+reason = "each reset reaches only two-stage synchronizers in functional mode, where test_mode holds the bypass off, and rst_core_n has a second one on clk_reg for the register port"
 
 [[crossing]]
 scheme = "other"
@@ -147,7 +147,7 @@ reason = "request word held from the request until its acknowledge, taken into t
 scheme = "qualified"
 from = ["u_register_port/response_data*"]
 gated_by = ["u_register_port/u_sync_acknowledge/stage2*"]
-reason = "response word held while the acknowledge is high, taken on clk_reg when the synchronized acknowledge is seen"
+reason = "response word loaded before the acknowledge rises and held until the request falls, taken on clk_reg only while its own request, raised after any core reset, is high and the synchronized acknowledge is seen"
 
 # lockup latches that scan stitching puts where a chain passes between clocks
 [[allow]]

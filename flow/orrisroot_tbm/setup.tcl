@@ -143,7 +143,7 @@ set scan_flops {
 }
 set scan_clock_order {clk_core clk_reg}
 set scan_master_pattern SDFH*
-set scan_excluded {^u_rst_(core|reg)[./]}
+set scan_excluded {^u_rst_(core|reg|core_seen)[./]}
 set sync_first_stage {[./]stage1(_reg)?(\[[0-9]+\])?(\$|$)}
 set lockup_latch DLLx1_ASAP7_75t_L
 
