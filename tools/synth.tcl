@@ -63,11 +63,11 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-# Keep the reset synchronizers' bypass cells as instantiated.
+# Keep the three reset synchronizers' bypass cells as instantiated.
 set bypass [get_cells -hierarchical -filter "full_name =~ */u_bypass_*"]
 puts "synth: [llength $bypass] reset bypass cells kept"
-if {[llength $bypass] != 4} {
-  error "synth: expected 4 reset bypass cells, found [llength $bypass]"
+if {[llength $bypass] != 6} {
+  error "synth: expected 6 reset bypass cells, found [llength $bypass]"
 }
 set_dont_touch $bypass
 
