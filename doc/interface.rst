@@ -31,23 +31,26 @@ Reset of the core domain alone
    Every lane, ring, queue, output buffer and the status queue is emptied, the
    control and ring registers return to their reset values, and staged PDUs
    are lost. The memories keep their contents, but the bucket state is cleared
-   row by row after the reset ends, one row per core cycle (256 cycles).
-   ``grant_ready`` stays low until the clear has ended. ``rlc_tready``,
+   row by row after the reset ends, one row every second core cycle (512
+   cycles). ``grant_ready`` stays low until the clear has ended. ``rlc_tready``,
    ``rlc_sts_valid`` and every ``encN_tvalid`` are low from the first
    ``clk_core`` edge after ``rst_core_n`` is asserted until the reset ends,
    because the reset acts on the clock. The reset ends inside the block on the
    third ``clk_core`` edge after ``rst_core_n`` rises, once it has passed the
    two synchronizer stages: ``rlc_tready`` is low after the first and second
    of those edges and high after the third. A block that the reset cuts short
-   ends without ``encN_tlast``.
+   ends without ``encN_tlast``. The block takes the first beat after the reset
+   as the first beat of a PDU, so the RLC must drop a PDU that the reset cut
+   and start again at the first beat of a PDU.
    A register request that is pending on the register port is held (no
    ``reg_ack``) until the core domain is out of reset; a request to the bucket or
    channel configuration memories is held until the clear has ended.
 
 Reset of the register domain alone
    The register port returns to idle and ``reg_ack`` goes low. The core domain
-   keeps running. A request that was in flight when ``rst_reg_n`` was asserted
-   may or may not have been carried out.
+   keeps running, and every register keeps its value, because only the core
+   reset returns the registers to their reset values. A request that was in
+   flight when ``rst_reg_n`` was asserted may or may not have been carried out.
 
 Minimum reset length
    ``rst_core_n`` must be low for at least 8 ``clk_core`` cycles and
@@ -88,10 +91,13 @@ reserved     95:93    ignored
 ============ ======== ==========================================================
 
 A grant whose ``lane`` is 2 or more, or names a lane disabled in ``CONTROL``, is
-accepted and discarded, and ``GRANT_ERRORS`` counts it. Grants for one lane are
-built in the order they are accepted. The next grant for a lane starts only
-after that lane has closed its previous block, including the sweep described
-below. Grants for different lanes are built at the same time.
+accepted and discarded, and ``GRANT_ERRORS`` counts it. The lane enable is
+checked when a grant is accepted and at the first beat of a PDU, so blocks
+accepted before ``CONTROL`` clears it are built in full and PDUs begun before
+it are kept. Grants for one lane are built in the order they are accepted. The
+next grant for a lane starts only after that lane has closed its previous
+block, including the sweep described below. Grants for different lanes are
+built at the same time.
 
 RLC PDU ingress
 ---------------
@@ -125,8 +131,9 @@ of its descriptor ring. A PDU is dropped, and reported as ``DROPPED`` on the
 status port, if its lane is 2 or more or disabled, if its ring has no free word
 for one of its beats, if its descriptor ring is full at its last beat, or if it
 is longer than 8,191 bytes. A dropped PDU never stalls the stream: ``rlc_tready``
-stays high. ``rlc_tready`` goes low only in reset and while a drop report waits
-for room in the status queue.
+stays high. ``rlc_tready`` goes low only in reset and while drop reports wait
+to enter the status queue. It stays high until at least four reports wait, and
+the exact number is free.
 
 A PDU occupies ceil(length / 32) consecutive words of its ring, from byte 0 of a
 word. Two consecutive PDUs on the stream that go to the same ring, belong to the
@@ -137,7 +144,12 @@ find its partner and then writes it alone. Pairing therefore needs the RLC to
 stage the PDUs of one UE and channel back to back.
 
 The RLC must keep its own count of free space in each ring from the status
-reports, so that it rarely sends a PDU that is dropped.
+reports, so that it rarely sends a PDU that is dropped. The space of the PDUs
+that a ``RETURNED`` record reports is free when the record is sent. That of the
+PDUs that a block's ``SERVED`` records report, the split PDU included, is free
+only once the block's ``BLOCK`` record is sent, because the lane reads those
+PDUs after the ``SERVED`` records leave and reads nothing while its encoder
+stream is stalled.
 
 Consumption status
 ------------------
@@ -167,14 +179,16 @@ reserved        63:59   0
 Kind       Meaning
 ========== ===================================================================================
 SERVED     one per channel that sent any bytes in the block: ``count`` PDUs were sent whole
-           (a pair counts as two), with ``bytes`` bytes of RLC PDU in total; if
-           ``split_bytes`` is not 0, the next PDU of the ring was split and its first
-           ``split_bytes`` bytes were sent. The RLC must stage the rest again.
+           (a pair counts as two), with ``bytes`` bytes of RLC PDU in total, the split
+           piece not included; if ``split_bytes`` is not 0, the next PDU of the ring
+           was split and its first ``split_bytes`` bytes were sent. The RLC must stage
+           the rest again.
 RETURNED   one per channel from which the closing sweep removed PDUs: the next ``count``
            PDUs of the ring, ``bytes`` bytes in total, were removed unsent
 DROPPED    one per dropped PDU, ``count`` = 1 and ``bytes`` its length as received
 BLOCK      one per block, last: ``count`` MAC SDU subPDUs in the block (saturating at
-           1,023), ``bytes`` = ``tb_bytes``, ``split_bytes`` [3:0] = HARQ process
+           1,023), ``bytes`` = ``tb_bytes``, ``split_bytes`` [3:0] = HARQ process and
+           [13:4] = 0
 ========== ===================================================================================
 
 At the close of a block the lane sends its ``SERVED`` records in channel order 0 to
@@ -205,8 +219,9 @@ Port                Dir    Description
 =================== ====== ===============================================================
 
 A block of ``tb_bytes`` bytes is exactly ceil(tb_bytes / 32) words. The encoder may
-hold ``encN_tready`` low for any time. The output buffer of the lane absorbs up
-to 128 words, or 32 blocks, before the lane stops.
+hold ``encN_tready`` low for any time. The output buffer of the lane absorbs at
+least 120 words, or 23 blocks and the start of the 24th, whichever comes first,
+before the lane stops.
 
 MAC PDU content
 ---------------
@@ -214,7 +229,8 @@ MAC PDU content
 The lane fills the transport block in this order.
 
 1. MAC CEs that are due, each as a 1-byte subheader (R, R, LCID) and its body, in
-   this order and only while each fits whole into the bytes left:
+   this order. Each CE that fits whole into the bytes left is placed, and one
+   that does not fit is left out:
 
    ============================== ====== ===========================================
    CE                             LCID   Body
@@ -237,11 +253,15 @@ Logical-channel prioritization
 ------------------------------
 
 Each UE has per channel a configuration (rate in bytes per slot, bucket depth in
-bytes, priority 0 to 15, 0 first) and a signed 32-bit bucket. At grant time the
-block sorts the UE's channels by priority, ties by channel number, and gives each
-channel a round-1 quota of its bucket where that is positive and 0 otherwise. It
-debits every bucket by its quota at once, so that a second grant for the same UE
-sees the debit.
+bytes, priority 0 to 15, 0 first) and a signed 32-bit bucket. The block reads
+the UE's buckets when the grant enters the bucket pipeline. That is at or
+shortly after acceptance or, while an earlier grant for the same lane still
+waits for that lane, once the lane starts the earlier grant's block. The
+correction of an earlier block of the UE may or may not be applied by then.
+The block sorts the UE's channels by priority, ties by channel number, and
+gives each channel a round-1 quota of its bucket where that is positive and 0
+otherwise, at most 262,143 bytes. It debits every bucket by its quota at once,
+so that a second grant for the same UE sees the debit.
 
 The lane then serves the channels.
 
@@ -251,8 +271,9 @@ The lane then serves the channels.
 * Round 2 visits every channel again in priority order and sends PDUs without a
   quota, until the block is full or no channel has more to send.
 * A channel takes part only while the head PDU of its ring belongs to the
-  granted UE. An empty ring, or a head PDU of another UE, ends the channel for
-  the block.
+  granted UE. A head PDU of another UE ends the channel for the block. An empty
+  ring only passes the channel over, and a PDU that reaches it later in the
+  block may still be sent.
 * A PDU that fits the bytes left (subheader included) is sent whole. One that
   does not fit is split if it is a UM PDU whose SI field is not 00 or an AM data
   PDU, and if the piece after its subheader holds at least 8 bytes. The piece
@@ -269,9 +290,12 @@ The lane then serves the channels.
 
 When a block closes, each channel's bucket is corrected by its quota minus the
 RLC PDU bytes that it sent (subheaders not counted), so that the bucket is
-debited by exactly what was sent. Buckets may go negative. Once per slot
-(``SLOT_PERIOD`` core cycles) every bucket of every UE gains its rate and is then
-limited to its depth.
+debited by exactly what was sent. Buckets may go negative, and bucket
+arithmetic saturates at -2^31 and 2^31 - 1. Once per slot (``SLOT_PERIOD`` core
+cycles) every bucket of every UE gains its rate and is then limited to its
+depth. A refill pass over the 256 UEs takes 512 to 2,048 core cycles, and at
+most one cycle more for each grant that is discarded or waits for its lane. A
+slot that ends during a pass is merged into one more pass after it.
 
 Closing sweep
 -------------
@@ -302,8 +326,8 @@ With PDUs of 32 bytes or more, the block packs one 32-byte ingress word per
 cycle. With PDUs of 1 to 30 bytes staged before the grants in the default ring
 layout, each lane closes one MAC SDU subPDU per cycle, and a pair of short PDUs
 counts as two. A lane loses the cycles in which ingress writes its descriptor
-bank or its store banks. A 31-byte PDU gives a 33-byte subPDU, which takes two
-cycles.
+bank or its store banks. A 31-byte PDU gives a 33-byte subPDU, and a lane
+closes 32 such subPDUs in 33 cycles.
 
 Register port
 -------------
@@ -322,22 +346,23 @@ Port           Dir    Description
 All register-port signals are synchronous to ``clk_reg``. After ``reg_ack`` the
 requester drops ``reg_req`` for at least one ``clk_reg`` cycle before the next
 request. An access takes about 8 ``clk_reg`` cycles. Unmapped addresses read as 0,
-ignore writes and are acknowledged.
+ignore writes and are acknowledged. Bits outside a register's fields read as 0
+and ignore writes.
 
-================= ========================= ==== ============ ==================================================
+================= ========================= ==== ============ ====================================================================================
 Address           Name                      Acc  Reset        Fields
-================= ========================= ==== ============ ==================================================
+================= ========================= ==== ============ ====================================================================================
 0x0000            ``ID``                    RO   0x54424D01   block identifier
 0x0001            ``CONTROL``               RW   0x00000003   [1:0] lane enable
 0x0002            ``STATUS``                RO   0            [0] bucket clear done
-0x0003            ``SLOT_PERIOD``           RW   552,960      [19:0] core cycles per slot, 0 stops refill
-0x0004            ``DROPS``                 RO   0            dropped PDUs, wraps
+0x0003            ``SLOT_PERIOD``           RW   552,960      [19:0] core cycles per slot, 0 stops refill, 1 to 2,047 not allowed
+0x0004            ``DROPS``                 RO   0            dropped PDUs, wraps, counted as each report leaves ingress (up to five behind)
 0x0005            ``GRANT_ERRORS``          RO   0            discarded grants, wraps
 0x0100 + r        ``RING_WORDS[r]``         RW   see below    [9:0] first store word, [26:16] size in words
 0x0200 + r        ``RING_DESC[r]``          RW   see below    [7:0] first entry in its bank, [24:16] size
 0x1000 + 8u + c   ``CHANNEL_CONFIG[u][c]``  RW   none         [13:0] rate, [27:14] depth, [31:28] priority
 0x2000 + 8u + c   ``BUCKET[u][c]``          RW   cleared      signed 32-bit bucket in bytes
-================= ========================= ==== ============ ==================================================
+================= ========================= ==== ============ ====================================================================================
 
 Ring r (0 to 15) is lane r / 8, channel r mod 8. Store word w lies in bank
 4 (w / 256) + (w mod 4), at row (w mod 256) / 4. The descriptors of ring r lie

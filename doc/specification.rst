@@ -229,8 +229,8 @@ costs a lane one cycle in four at most, and only while it reads the bank being
 written. The workload run measures 951 permille for one lane while ingress
 writes to every lane (``small_lane_with_ingress_permille``, sign-off bench run
 on commit 99170ab), against 783 with one descriptor bank per lane (commit
-2780594). A 31-byte PDU makes a 33-byte subPDU, which a 256-bit lane cannot close in
-one cycle.
+2780594). A 31-byte PDU makes a 33-byte subPDU, and a lane closes 32 such subPDUs
+in 33 cycles.
 
 Sizing
 ------
