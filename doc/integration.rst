@@ -58,8 +58,8 @@ TT       266.6 to 300.4, skew 33.8     272.0 to 307.3, skew 35.3     58.8 to 62.
 FF       230.9 to 263.4, skew 32.5     235.9 to 270.1, skew 34.2     49.7 to 52.6, skew 3.0
 ======== ============================= ============================= =========================
 
-The register clock is no longer delayed to the core clock's arrival, since
-shift mode does not time hold into the scan flops' D pins. The timing models
+The register clock is not delayed to the core clock's arrival, since shift
+mode does not time hold into the scan flops' D pins. The timing models
 carry the tree as their clock tree path arcs, so an SoC timer that reads them
 sees it.
 
@@ -135,6 +135,14 @@ which the test program takes from the chain listing of the hand-off. Stitching
 writes that listing as ``scan_chains.txt``, one line for each flop and lockup
 latch in shift order with its clock, and a chain of n flops inverts when n is
 odd.
+
+Shift mode times the crossings from ``clk_reg`` into ``clk_core`` for setup
+only, and the register clock reaches its registers about 0.2 to 0.3 ns before
+the core clock. A capture cycle must therefore pulse one clock only, or the
+test program must mask the core flops that take data from the register clock,
+because they would capture values from the same cycle. These are the request
+synchronizer's first stage and the registers that take the request's write
+enable, address, write data and address decode.
 
 Hand-off views
 --------------
