@@ -43,8 +43,10 @@ Reset of the core domain alone
    as the first beat of a PDU, so the RLC must drop a PDU that the reset cut
    and start again at the first beat of a PDU.
    A register request that is pending on the register port is held (no
-   ``reg_ack``) until the core domain is out of reset; a request to the bucket or
-   channel configuration memories is held until the clear has ended.
+   ``reg_ack``) until the core domain is out of reset and has then carried it
+   out, so a write that the reset cuts can be carried out both before and after
+   the reset. A request to the bucket or channel configuration memories is held
+   until the clear has ended.
 
 Reset of the register domain alone
    The register port returns to idle and ``reg_ack`` goes low. The core domain
@@ -220,8 +222,8 @@ Port                Dir    Description
 
 A block of ``tb_bytes`` bytes is exactly ceil(tb_bytes / 32) words. The encoder may
 hold ``encN_tready`` low for any time. The output buffer of the lane absorbs at
-least 120 words, or 23 blocks and the start of the 24th, whichever comes first,
-before the lane stops.
+least 120 words or 23 whole blocks, whichever comes first, before the lane
+stops.
 
 MAC PDU content
 ---------------

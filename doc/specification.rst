@@ -217,7 +217,14 @@ Throughput
 
 With PDUs of 32 bytes or more the block packs one 32-byte ingress word per cycle
 (``large_ingress_permille``, goal 1000). Ingress writes one store word per cycle,
-and each lane streams one word per cycle from its own bank group.
+and each lane streams one word per cycle from its own bank group. The first step
+of a segment reads its first store word and places the subheader and up to 32
+data bytes behind the partial output word, so it can end two bytes into a third
+word. The lane's shifter therefore holds up to 34 bytes, and when it holds a
+whole word the next step that starts a subPDU or the padding sends that word
+alone. That step reads nothing, and it only comes where the subheaders make the
+output longer than the store reads, so a lane takes one cycle per store word or
+per output word, whichever is more.
 
 With PDUs of 1 to 30 bytes each lane closes one MAC SDU subPDU per cycle
 (``small_lane_permille``, goal 1000), on data staged before the grants. Four lanes
