@@ -25,7 +25,7 @@ Port           Dir    Description
 ============== ====== ==============================================================
 
 Both clocks must run while their reset is asserted, because every register
-outside the two reset synchronizers has a synchronous reset.
+outside the reset synchronizers has a synchronous reset.
 
 Reset of the core domain alone
    Every lane, ring, queue, output buffer and the status queue is emptied, the

@@ -35,11 +35,15 @@ Mode         Case analysis            Clocks
 ``shift``    scan_en 1, test_mode 1   both clocks at 10 ns from one tester edge
 ============ ======================== ===================================================
 
-Every flip-flop outside the two reset synchronizers has a synchronous reset or
+Every flip-flop outside the three reset synchronizers has a synchronous reset or
 none, so that every one maps to an ASAP7 scan flop (the kit has no scan flop
 with an asynchronous reset). Only control state is reset. The memories are not
-cleared by reset. In shift mode ``test_mode`` takes the reset synchronizers out of
-the path and every clock gate passes the clock through its test enable.
+cleared by reset. ``rst_core_n`` has a second synchronizer on ``clk_reg``, which
+drops the register port's request as soon as the core reset is asserted and
+lets it rise again only once the core domain runs, so that an acknowledge from
+before a core reset never completes an access. In shift mode ``test_mode``
+takes the reset synchronizers out of the path and every clock gate passes the
+clock through its test enable.
 
 Units
 -----
