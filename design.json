@@ -69,7 +69,7 @@
       "+test=lcp",
       "+test=split",
       "+test=layout",
-      "+test=descriptors",
+      "+test=descriptors,lane_rate",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

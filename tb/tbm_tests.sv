@@ -1254,6 +1254,86 @@ class tbm_tests;
     fill_rings(whole, 256, 62);
   endtask
 
+  // Time one block on one lane, from its first to its last encoder word with
+  // both counted. A lane reads one store word and writes one output word a
+  // cycle, so the block is due in the larger of the two counts, and one cycle
+  // more is allowed.
+  task time_block(string name, int ue, int lane, int tb_bytes, int store_words);
+    int words = 0;
+    int expected = (tb_bytes + 31) / 32;
+    int due = store_words > expected ? store_words : expected;
+    int waited = 0;
+    longint cycle = 0;
+    longint first = -1;
+    longint last = -1;
+    longint span;
+    bit ended = 0;
+    env.settle_ingress();
+    env.wait_ue_settled(ue);
+    env.grant(ue, lane, tb_bytes);
+    while (!ended && waited < 20000) begin
+      ctx.core_cycle();
+      cycle++;
+      waited++;
+      if (ctx.vif.enc_tvalid[lane] === 1'b1 && ctx.vif.enc_tready[lane] === 1'b1) begin
+        if (first < 0) begin
+          first = cycle;
+        end
+        last = cycle;
+        words++;
+        ended = ctx.vif.enc_tlast[lane] === 1'b1;
+      end
+    end
+    span = first < 0 ? 0 : last - first + 1;
+    env.wait_quiet();
+    ctx.note($sformatf("lane_rate %s: %0d words on enc%0d in %0d cycles, %0d store words, at most %0d cycles allowed",
+                       name, words, lane, span, store_words, due + 1));
+    ctx.check(ended && words == expected, $sformatf("lane_rate %s: block ended after %0d words, expected %0d", name, words, expected));
+    ctx.check(first >= 0 && span <= due + 1,
+              $sformatf("lane_rate %s: %0d cycles from the first to the last word, for %0d store words and %0d output words, above %0d",
+                        name, span, store_words, expected, due + 1));
+  endtask
+
+  // Stage full rings on lane 0 for one UE whose buckets are all 0, so that
+  // round 2 serves the channels in order, then time the block. In case A the
+  // 28-byte PDU leaves the alignment at 30, and every 64-byte subPDU after it
+  // keeps it there. In case B the 35-byte subPDUs move it by 3 each.
+  task lane_rate_test();
+    int prio[8];
+    int store_words;
+    env.power_on_reset();
+    env.wait_clear_done();
+    env.regs.write(16'h0003, 0);
+    for (int c = 0; c < 8; c++) begin
+      prio[c] = c;
+    end
+    env.configure_ue(1, prio);
+    for (int c = 0; c < 8; c++) begin
+      env.set_bucket(1, c, 0);
+    end
+
+    ctx.note("lane_rate: case A, one 28-byte PDU, then 32 of 62 bytes on each of channels 1 to 7");
+    void'(env.stage(1, 0, 0, tbm_pdu_factory::FORMAT_TM, 28));
+    store_words = 1 + fill_channels(1, 0, 1, 62);
+    time_block("case A", 1, 0, 30 + 224 * 64, store_words);
+
+    ctx.note("lane_rate: case B, 32 PDUs of 33 bytes on each channel");
+    store_words = fill_channels(1, 0, 0, 33);
+    time_block("case B", 1, 0, 256 * 35, store_words);
+  endtask
+
+  // 32 TM PDUs of one length on each channel from the first on, and the store words they take
+  function int fill_channels(int ue, int lane, int first_channel, int length);
+    int store_words = 0;
+    for (int c = first_channel; c < 8; c++) begin
+      repeat (32) begin
+        void'(env.stage(ue, lane, c, tbm_pdu_factory::FORMAT_TM, length));
+        store_words += (length + 31) / 32;
+      end
+    end
+    return store_words;
+  endfunction
+
   // everything at random
   task random_test();
     bring_up(60, 10);
@@ -1277,8 +1357,20 @@ class tbm_tests;
     traffic.drain();
   endtask
 
+  // one test, or several separated by commas, each from its own power-on reset
   task run(string test);
+    int start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        run_one(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endtask
+
+  task run_one(string test);
     ctx.test = test;
+    ctx.note($sformatf("test %s", test));
     case (test)
       "workload":    workload();
       "core_reset":  core_reset_test();
@@ -1291,6 +1383,7 @@ class tbm_tests;
       "layout":      layout_test();
       "descriptors": descriptors_test();
       "random":      random_test();
+      "lane_rate":   lane_rate_test();
       default:       ctx.fail($sformatf("no test named %s", test));
     endcase
     env.wait_quiet();
