@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,reg_across_reset",
       "+test=reset_length +seed=3",
       "+test=backpressure +seed=5",
       "+test=drops",

@@ -1334,6 +1334,168 @@ class tbm_tests;
     return store_words;
   endfunction
 
+  // register acknowledges seen on the port, by the clk_reg edge that set each
+  bit       ack_watch;
+  realtime  ack_edges[$];
+  logic [31:0] ack_words[$];
+
+  task watch_acks();
+    realtime rose;
+    ack_watch = 1;
+    while (ack_watch) begin
+      @(posedge ctx.vif.clk_reg);
+      rose = $realtime;
+
+      // sample just after the edge
+      #0.05;
+      if (ctx.reg_in_reset) begin
+        continue;
+      end
+      ctx.check(ctx.vif.reg_ack === 1'b0 || ctx.vif.reg_ack === 1'b1, "reg_ack is unknown");
+      if (ctx.vif.reg_ack === 1'b1) begin
+        ack_edges.push_back(rose);
+        ack_words.push_back(ctx.vif.reg_rdata);
+      end
+    end
+  endtask
+
+  // Hold one access to SLOT_PERIOD across a core reset of the minimum length,
+  // asserted offset to offset + 2 core cycles after the clk_reg edge R0 that
+  // first samples the request. The reset lasts from the assertion to the
+  // third clk_core edge after the release, and no clk_reg edge inside it may
+  // set reg_ack.
+  task access_across_reset(bit write, int offset, output realtime phase);
+    int earlier = 32'h0007_8FFF ^ offset;
+    int wdata = 32'h000A_5A50 + offset;
+    int reset_value = tbm_model_pkg::SLOT_PERIOD_RESET;
+    int rdata;
+    int value;
+    bit acked;
+    int first_ack;
+    int acks = 0;
+    realtime start;
+    realtime asserted;
+    realtime ended;
+    realtime acked_at = -1;
+    string what = write ? "write" : "read";
+    string when;
+
+    // start from a value far from the reset value
+    env.regs.write(16'h0003, earlier);
+    start = $realtime;
+    first_ack = ack_edges.size();
+    fork
+      env.regs.access(write, 16'h0003, wdata, rdata, acked);
+      begin
+        wait (ctx.vif.reg_req === 1'b1);
+        @(posedge ctx.vif.clk_reg);
+        repeat (offset) begin
+          @(posedge ctx.vif.clk_core);
+        end
+        env.assert_core_reset();
+        asserted = $realtime;
+        env.release_core_reset(8);
+        repeat (3) begin
+          @(posedge ctx.vif.clk_core);
+        end
+        ended = $realtime;
+      end
+      begin
+        wait (ctx.vif.reg_req === 1'b1);
+        @(posedge ctx.vif.clk_reg);
+        phase = $realtime;
+        @(posedge ctx.vif.clk_core);
+        phase = $realtime - phase;
+      end
+    join
+    repeat (4) begin
+      @(posedge ctx.vif.clk_reg);
+    end
+
+    // one acknowledge, outside the reset
+    for (int i = first_ack; i < ack_edges.size(); i++) begin
+      if (ack_edges[i] > start) begin
+        acks++;
+        acked_at = acks == 1 ? ack_edges[i] : acked_at;
+        ctx.check(!(ack_edges[i] >= asserted && ack_edges[i] <= ended),
+                  $sformatf("offset %0d: %s acknowledged %0.3f ns after rst_core_n fell, %0.3f ns before the core domain left reset (0x%08h)",
+                            offset, what, ack_edges[i] - asserted, ended - ack_edges[i], ack_words[i]));
+      end
+    end
+    ctx.check(acks == 1, $sformatf("offset %0d: %s acknowledged %0d times", offset, what, acks));
+
+    // A read gives a whole word, from before the reset or the reset value,
+    // and the value from before when it is acknowledged ahead of the reset.
+    // A write acknowledged ahead of the reset is undone by it, and one
+    // acknowledged after the reset has been carried out after it.
+    if (acked_at < 0) begin
+      when = "never";
+    end else if (acked_at < asserted) begin
+      when = $sformatf("%0.1f ns before the reset", asserted - acked_at);
+    end else if (acked_at > ended) begin
+      when = $sformatf("%0.1f ns after the reset ended", acked_at - ended);
+    end else begin
+      when = "inside the reset";
+    end
+    if (!write) begin
+      ctx.check(acked && (rdata == earlier || rdata == reset_value),
+                $sformatf("offset %0d: read gave 0x%08h, neither 0x%08h from before the reset nor the reset value 0x%08h",
+                          offset, rdata, earlier, reset_value));
+      if (acked_at >= 0 && acked_at < asserted) begin
+        ctx.check(rdata == earlier, $sformatf("offset %0d: read acknowledged before the reset gave 0x%08h, expected 0x%08h",
+                                             offset, rdata, earlier));
+      end
+      ctx.note($sformatf("reg_across_reset: offset %2d, core edge %0.3f ns after R0, read acknowledged %s, 0x%08h",
+                         offset, phase, when, rdata));
+    end else begin
+      env.regs.read_expect_any(16'h0003, value);
+      if (acked_at >= 0 && acked_at < asserted) begin
+        ctx.check(value == reset_value, $sformatf("offset %0d: write acknowledged before the reset left 0x%08h, expected the reset value 0x%08h",
+                                                  offset, value, reset_value));
+      end else if (acked_at > ended) begin
+        ctx.check(value == wdata, $sformatf("offset %0d: write acknowledged after the reset left 0x%08h, expected 0x%08h",
+                                            offset, value, wdata));
+      end
+      env.model.register_written(16'h0003, value);
+      ctx.note($sformatf("reg_across_reset: offset %2d, core edge %0.3f ns after R0, write acknowledged %s, SLOT_PERIOD 0x%08h",
+                         offset, phase, when, value));
+    end
+  endtask
+
+  // Sweep a read, and a write at every other offset, over 60 offsets of a
+  // core reset around the acknowledge. The two clocks are incommensurate, so
+  // each offset meets another phase of clk_core against R0.
+  task reg_across_reset_test();
+    int tenths[10];
+    int covered = 0;
+    realtime phase;
+    bring_up(60, 1);
+    fork
+      watch_acks();
+    join_none
+    for (int offset = 0; offset < 60; offset++) begin
+      access_across_reset(0, offset, phase);
+      tenths[int'($floor(10.0 * phase / ctx.core_period)) % 10]++;
+      if (offset % 2 == 0) begin
+        access_across_reset(1, offset, phase);
+      end
+    end
+    ack_watch = 0;
+    foreach (tenths[i]) begin
+      covered += tenths[i] > 0;
+    end
+    ctx.note($sformatf("reg_across_reset: clk_core phase against R0 in %0d of 10 tenths of its period", covered));
+
+    // the block still works after the last reset
+    env.wait_clear_done();
+    env.regs.write(16'h0003, 0);
+    env.configure_ue_random(60);
+    void'(env.stage(60, 0, 2, tbm_pdu_factory::FORMAT_AMD12, 70));
+    env.settle_ingress();
+    env.grant(60, 0, 100);
+    env.wait_quiet();
+  endtask
+
   // everything at random
   task random_test();
     bring_up(60, 10);
@@ -1384,6 +1546,7 @@ class tbm_tests;
       "descriptors": descriptors_test();
       "random":      random_test();
       "lane_rate":   lane_rate_test();
+      "reg_across_reset": reg_across_reset_test();
       default:       ctx.fail($sformatf("no test named %s", test));
     endcase
     env.wait_quiet();
