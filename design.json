@@ -62,14 +62,14 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=reg_reset",
+      "+test=reg_reset,reg_across_reset",
       "+test=reset_length +seed=3",
       "+test=backpressure +seed=5",
       "+test=drops",
       "+test=lcp",
       "+test=split",
       "+test=layout",
-      "+test=descriptors",
+      "+test=descriptors,lane_rate",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
