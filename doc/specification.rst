@@ -274,7 +274,9 @@ At two lanes the 28 macros take M = 39,549 um2 (20 x 1,556 + 4 x 1,404 +
 4 x 702). The outline was fixed at RTL freeze from the synthesis of commit
 7704807, whose cells take A = 12,268 um2 with scan flops, so the core is
 204.12 x 408.24 um (62.18% utilization) and the die 206.28 x 412.56 um, or
-85,103 um2 against the 87,000 um2 that the outline goal allows. The scripts
+85,103 um2 against the 87,000 um2 that the outline goal allows. The frozen RTL
+of commit 4651929 synthesizes to 12,311 um2, which gives the same core at
+62.23%. The scripts
 derive it from the netlist, so that the late kit update's ECO keeps it by
 keeping the netlist's area.
 
@@ -488,8 +490,11 @@ RTL freeze
 The RTL was first frozen at commit 8fd54c3, after the first full pass to GDS.
 Four descriptor banks (F1 of ``doc/design_review.rst``), the grant latency
 (F2), the grant's path into the prioritization SRAMs (F7) and the review rows
-S6, S7 and S9 changed it again, and it is frozen at commit 7704807. A later RTL
-change needs a reason from a report, a review finding or a failing test.
+S6, S7 and S9 changed it again, up to commit 7704807. Two failing tests, the
+lane's rate on segments whose subheader ends in the last bytes of an output
+word and a register access across a core reset, changed it last, and it is
+frozen at commit 4651929. A later RTL change needs a reason from a report, a
+review finding or a failing test.
 
 Late kit update
 ---------------
