@@ -1,4 +1,4 @@
-# Fix stage: the last hold and slew misses, mended on the routed database
+# Fix stage: the last slew, setup and hold misses, mended on the routed database
 
 source flow/lib.tcl
 source flow/[flow_env DESIGN_NAME]/setup.tcl
@@ -28,10 +28,13 @@ foreach inst [$block getInsts] {
 # Keep the clock tree as built: its nets and the cells that drive them
 set held [hold_clock_tree]
 
-# Open an incremental route, then repair slew with the scan enable free, and
-# hold at every scene with setup kept in hand, without moving the routed cells.
+# Open an incremental route, then repair slew with the scan enable free,
+# setup, and hold at every scene with setup kept in hand, without moving the
+# routed cells. Setup repair only sizes and adds buffers, because the nets of a
+# removed buffer or of swapped pins would keep their old wires.
 global_route -start_incremental
 repair_design_scan_free
+repair_timing -setup -setup_margin $fix_setup_margin -sequence {size buffer vt_swap}
 repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
 release_held $held
 

@@ -160,10 +160,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   # and none that would spread the arrivals over the skew target. The estimate
   # that set them at the tree stage gave the far taps too little wire. The
   # targets stand 12 ps under the insertion limit and 4 ps under the skew
-  # limit, for the wires routed again and the hold repair that follows.
+  # limit, for the wires routed again and the hold repair that follows. Where
+  # routing already spread the arrivals over the skew target, a buffer may
+  # go as long as the spread does not grow.
   set removed [dict create]
   lassign [arrival_span $sinks $removed] low high latest
   flow_log [format "trim: pass %d: registers reached from %.1f to %.1f ps" $pass $low $high]
+  set spread_allowed [expr {max($clock_trim_skew, $high - $low)}]
   set barred [dict create]
   while {$high > $clock_trim_insertion} {
     set choice ""
@@ -177,7 +180,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$choice eq ""} break
     dict set removed $choice [dict get $delay_of $choice]
     lassign [arrival_span $sinks $removed] new_low new_high new_latest
-    if {$new_high - $new_low > $clock_trim_skew} {
+    if {$new_high - $new_low > $spread_allowed} {
       dict unset removed $choice
       dict set barred $choice 1
       continue
@@ -249,8 +252,9 @@ if {!$timed || ![file exists $results_dir/trimmed.spef]} {
 # round takes, above every register over the target, the nearest clock gate,
 # leaf buffer and delay buffer one size up, times the whole tree on the routed
 # wires, and keeps the round only while the latest register comes earlier and
-# the arrivals keep within the skew target. A gate of more drive also loads
-# its leaf more, so a later round can lose what an earlier one won.
+# the arrivals keep within the skew target, or do not spread further where
+# they start over it. A gate of more drive also loads its leaf more, so a
+# later round can lose what an earlier one won.
 set clock_size_next [dict create \
   ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL \
   BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
@@ -270,6 +274,7 @@ proc sizing_kind {inst} {
 set sinks [clock_sinks $block]
 lassign [sink_span $sinks] low high latest
 flow_log [format "trim: sizing from %.1f to %.1f ps" $low $high]
+set spread_allowed [expr {max($clock_trim_skew, $high - $low)}]
 set sized [dict create]
 for {set round 1} {$round <= 4 && $high > $clock_trim_insertion} {incr round} {
   set chosen [dict create]
@@ -298,7 +303,7 @@ for {set round 1} {$round <= 4 && $high > $clock_trim_insertion} {incr round} {
   lassign [sink_span $sinks] new_low new_high new_latest
   flow_log [format "trim: round %d: %d registers over %.1f ps, %d cells one size up, registers then from %.1f to %.1f ps" \
     $round $late $clock_trim_insertion [expr {[llength $undo] / 2}] $new_low $new_high]
-  if {[llength $undo] == 0 || $new_high > $high - 0.2 || $new_high - $new_low > $clock_trim_skew} {
+  if {[llength $undo] == 0 || $new_high > $high - 0.2 || $new_high - $new_low > $spread_allowed} {
     foreach {inst master} $undo {
       swap_cell $inst [$db findMaster $master]
     }

@@ -167,4 +167,7 @@ set hold_setup_margin 27
 # the flow's timing on that extraction agreed with sign-off within 3.8 ps
 # (runs/23_flow_timing_against_signoff).
 set fix_hold_margin 4
+# Setup is repaired there too, to the same 4 ps, where the trim's tree leaves
+# a miss.
+set fix_setup_margin 4
 set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
