@@ -46,29 +46,32 @@ The block's tree is built for at most 380 ps of insertion at SS with 60 ps of
 skew, and meets both at every corner. Balance the scheduler and encoder
 clocks to the arrivals at the block's registers, which ``make check-clock``
 measures on the final layout with the extraction that sign-off makes (ps, both
-modes alike; the frozen design is run D of
-``runs/36_clock_cells_sized_after_trim``, the ECO that of run D on the
+modes alike; the frozen design is run 38 of
+``runs/38_lane_window_and_core_reset``, the ECO that of run 38 on the
 updated kit's raised wire capacitance):
 
 ======== ============================= ============================= =========================
 Corner   ``clk_core``, frozen          ``clk_core``, ECO             ``clk_reg``, frozen
 ======== ============================= ============================= =========================
-SS       334.3 to 373.1, skew 38.8     338.5 to 379.2, skew 40.7     76.7 to 80.9, skew 4.2
-TT       266.6 to 300.4, skew 33.8     272.0 to 307.3, skew 35.3     58.8 to 62.2, skew 3.3
-FF       230.9 to 263.4, skew 32.5     235.9 to 270.1, skew 34.2     49.7 to 52.6, skew 3.0
+SS       324.8 to 369.1, skew 44.3     331.5 to 377.2, skew 45.7     222.6 to 250.8, skew 28.1
+TT       260.8 to 296.1, skew 35.2     266.6 to 305.7, skew 39.1     176.3 to 201.5, skew 25.2
+FF       227.4 to 259.8, skew 32.4     232.6 to 268.8, skew 36.2     151.8 to 175.1, skew 23.3
 ======== ============================= ============================= =========================
 
-The register clock is not delayed to the core clock's arrival, since shift
-mode does not time hold into the scan flops' D pins. The timing models
-carry the tree as their clock tree path arcs, so an SoC timer that reads them
-sees it.
+The register clock's tree reaches from its pin on the north edge to the core
+reset's synchronizer on ``clk_reg``, which is placed beside ``rst_core_n`` on
+the south edge, and is balanced over that length. It is not delayed further to
+the core clock's arrival, since shift mode does not time hold into the scan
+flops' D pins. The timing models carry the tree as their clock tree path arcs,
+so an SoC timer that reads them sees it.
 
 Resets
 ------
 
 Both resets are active low and may be asserted asynchronously. Each is
-synchronized inside the block to its own clock. Keep both clocks running while
-a reset is asserted, because every register outside the two synchronizers has a
+synchronized inside the block to its own clock, and ``rst_core_n`` to
+``clk_reg`` as well, for the register port. Keep both clocks running while a
+reset is asserted, because every register outside the synchronizers has a
 synchronous reset. Hold ``rst_core_n`` low for at least 8 ``clk_core`` cycles
 and ``rst_reg_n`` for at least 4 ``clk_reg`` cycles. The resets may be asserted
 and released in any order. What each reset does alone is given in
@@ -137,8 +140,8 @@ latch in shift order with its clock, and a chain of n flops inverts when n is
 odd.
 
 Shift mode times the crossings from ``clk_reg`` into ``clk_core`` for setup
-only, and the register clock reaches its registers about 0.2 to 0.3 ns before
-the core clock. A capture cycle must therefore pulse one clock only, or the
+only, and the register clock reaches its registers about 0.05 to 0.15 ns
+before the core clock. A capture cycle must therefore pulse one clock only, or the
 test program must mask the core flops that take data from the register clock,
 because they would capture values from the same cycle. These are the request
 synchronizer's first stage and the registers that take the request's write

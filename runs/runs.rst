@@ -11,7 +11,7 @@ macros included. The ECO rows are timed on the raised wire capacitance of the
 late kit update, those of ``32_kit_update_eco_four_banks`` on OpenRCX
 extractions, and their overflow is that of the incremental global route,
 which detailed routing resolved. So is the overflow of the rows of the clock
-trim stage, ``35`` and ``36``, on the clock nets that it routes again.
+trim stage, ``35``, ``36`` and ``38``, on the clock nets that it routes again.
 
 ================================== ============ ========= ========== ========= ============ ============= ==================
 Run                                Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow     DRC count     Area (um2)
@@ -94,4 +94,11 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``36_clock_cells_sized...``        final        +11.9     0          +10.0 FF  21 edges     0             57,081 (68%)
 ``37_signoff_of_run_d`` (D)        sign-off     +11.4     0          +10.0 FF  21 edges     0             57,081 (68%)
 ``37_signoff_of_run_d`` (ECO)      sign-off     +1.1      0          +10.8 FF  21 edges     0             57,271 (69%)
+``38_lane_window...`` (38)         placement    +16.2     0          +21.2     not recorded not recorded  55,388 (66%)
+``38_lane_window...`` (38)         clock tree   -18.7     -20.9      +5.9 FF   not routed   not routed    56,618 (68%)
+``38_lane_window...`` (38)         global route -17.4     -191.3     +5.5 FF   none         not routed    57,272 (69%)
+``38_lane_window...`` (1st trim)   final        +16.7     0          +9.9 FF   none         0             not recorded
+``38_lane_window...`` (2nd trim)   final        -0.9      -0.9       +7.7 FF   21 edges     0             not recorded
+``38_lane_window...`` (38)         final        +4.1      0          +7.6 FF   21 edges     0             57,326 (69%)
+``38_lane_window...`` (ECO)        ECO final    +0.9      0          +10.6 FF  3 edges      0             57,509 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================

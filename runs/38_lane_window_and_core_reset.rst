@@ -1,0 +1,120 @@
+Lane window, register access across a core reset, and run 38
+=============================================================
+
+Two faults of the RTL frozen at 7704807 were mended, the RTL was frozen again
+at 4651929, and the block was laid out again from synthesis as run 38, with
+its late kit update ECO made again on the new database. The builds and both
+sign-off runs were made in the project's checkout, with ``flow/signoff.sh``
+started by hand on the views that ``make views-frozen`` built there, not by
+``make signoff`` from a clean checkout.
+
+The two faults
+--------------
+
+A lane placed a subheader that ended in the last two bytes of an output word
+(three for a 3-byte subheader) by a step of its own, with no store read, since
+the subheader and the first 32 data bytes would not fit the shifter's window of
+two words. Each such subPDU cost the lane a cycle. The testbench's new
+``lane_rate`` test times one lane from its first to its last output word:
+
+=================================================== ========= ===========
+Case                                                2d66cfe   4651929
+=================================================== ========= ===========
+A: 224 PDUs of 62 bytes behind one of 28 bytes,     673       449
+449 store words, 449 output words
+B: 256 PDUs of 33 bytes, 512 store words,           528       512
+280 output words
+=================================================== ========= ===========
+
+The test allows the larger of the store and output word counts plus one
+cycle. The shifter's window now reaches two bytes into a third word and its
+partial word holds up to 34 bytes. Where a step leaves a whole word in the
+shifter, the next step that starts a subPDU or the padding first sends that
+word alone, which only happens where the subheaders make the output longer
+than the store reads.
+
+A core reset cleared the core side of the register port's handshake, but not
+the ``clk_reg`` side, so an acknowledge already in the ``clk_reg``
+synchronizer completed the access inside the reset, and the core, once out of
+reset, served the still-raised request again and loaded the read word while
+``clk_reg`` could be sampling it. ``rst_core_n`` now also has a synchronizer
+on ``clk_reg``, which drops the port's request from the reset's assertion
+until the core domain runs again and any earlier acknowledge has fallen. The
+new ``reg_across_reset`` test sweeps a read of ``SLOT_PERIOD`` and a write over
+an 8-cycle core reset at 60 offsets around the acknowledge:
+
+=============================== ============================ =================
+Check                           2d66cfe                      4651929
+=============================== ============================ =================
+``reg_ack`` inside the reset    reads at offsets 16 to 25,   none
+                                writes at 16 to 26 (16
+                                errors)
+one acknowledge per access,     pass                         pass
+whole word, written value kept
+=============================== ============================ =================
+
+The RTL testbench cannot show a word sampled while it changes. The mend holds
+the word from before the acknowledge until the request falls, and ``clk_reg``
+takes it only in the cycle in which it sees the acknowledge to a request that
+it raised after the last core reset. Both tests run inside two of the twelve
+bench runs (``reg_reset,reg_across_reset`` and ``descriptors,lane_rate``),
+since the bench allows twelve runs. The other bench figures did not move:
+``bench_cycles`` stayed 27,572, the small-PDU rate 1,138 permille and 945 with
+ingress beside it.
+
+Run 38
+------
+
+The new RTL synthesized to 12,311 um2 of cells, which gives the same core
+(204.12 x 408.24 um, 62.23%). The pin placer ordered 335 of the 1,222 pins
+differently within their edge ranges, by 3.5 um in the median and 22.0 um at
+most, so the floorplan and views checks failed on the committed pin order
+file. No pin changed edge or layer, and ``flow/orrisroot_tbm/pin_order.txt``
+was written again from the placed design (commit 5722c7b), after which both
+checks passed.
+
+The first pass ended with the clock tree over both limits. The routed tree
+reached its registers at 351.2 to 419.6 ps at SS, with the prioritization taps
+the latest, since the delay buffers that the tree stage had set on its wire
+estimate held them back. The trim stage barred every delay buffer whose
+removal left the arrivals over its 56 ps skew target, and they already started
+68.4 ps apart, so it took none out. It now bars only a removal that spreads the
+arrivals beyond the target or beyond the spread at the start of the pass:
+
+========================== ================================ ==================================
+Trim step                  First pass                       With the change (552c3f3)
+========================== ================================ ==================================
+delay buffers taken out    0 of 649                         431, 17 and 12 in three passes
+registers reached at SS    351.2 to 419.6 ps                324.8 to 372.6 ps
+sizing                     round undone (61.6 ps spread)    63 cells in three rounds
+after sizing and routing   351.2 to 419.6 ps                324.8 to 369.1 ps
+final setup at SS          +16.7 ps                         -0.9 ps (one end)
+========================== ================================ ==================================
+
+With the prioritization registers earlier, the input path from
+``grant_data[7]`` into ``u_prioritization/bucket_forward[0]`` missed setup by
+0.9 ps, through hold buffers set for the later clock. The fix stage now
+repairs setup to 4 ps by sizing and buffering only, ahead of its hold repair.
+It sized 4 cells and then met setup, and the final report read +4.1 ps at SS
+and hold +7.6 ps at FF, +16.9 at TT and +31.7 at SS, with 0 router violations
+and no unrouted net.
+
+``make check-clock`` on the final extraction passes at every corner and mode.
+The core clock reaches its registers at 324.8 to 369.1 ps with 44.3 ps of skew
+at SS. The register clock now reaches its 98 registers at 222.6 to 250.8 ps at
+SS, against 76.7 to 80.9 ps on run D, because the core reset's synchronizer on
+``clk_reg`` was placed beside the ``rst_core_n`` pin on the south edge and the
+register clock's tree is balanced down to it. Both limits hold.
+
+The ECO
+-------
+
+``make eco``, started by ``flow/signoff.sh`` on run 38's final database,
+swapped the banned cells and repaired on the updated kit, which left setup at
++0.5 ps at SS. Its trim took out 14, 12 and 2 delay buffers in three passes,
+and its sizing round was undone, since it made the latest register later. The
+tree reaches the registers at 331.5 to 377.2 ps with 45.7 ps of skew at SS.
+The repair round behind the trim left the final report at setup +0.9 ps at SS
+and hold +10.6 ps at FF, +17.7 at TT and +32.5 at SS, so ``make eco`` ran no
+second round. The ECO changed 7,680 instances (3,729 added, 1,237 removed,
+2,714 resized) and moved 18, and left no banned one.
