@@ -259,8 +259,13 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        layout reaches the core registers at 334.3 to 373.1 ps with 38.8 ps of
        skew at SS, and ``make check-clock`` passes at every corner and mode
        (``36_clock_cells_sized_after_trim``). The ECO runs the same stage on
-       its own routed database and reads 338.5 to 379.2 ps with 40.7 ps of
-       skew at SS on the raised capacitance, which passes by 0.8 ps.
+       its own routed database. Since commit 552c3f3 the trim also takes
+       delay buffers out of a tree that routing spread over its skew target,
+       which the repaired RTL's first layout needed (351.2 to 419.6 ps). Run
+       38 reaches the core registers at 324.8 to 369.1 ps with 44.3 ps of
+       skew at SS, and its ECO 331.5 to 377.2 ps with 45.7 ps on the raised
+       capacitance, which passes by 2.8 ps
+       (``38_lane_window_and_core_reset``).
      - ``make check-clock`` on the final extraction
    * - F5
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and

@@ -33,7 +33,16 @@ set held [hold_clock_tree]
 # routed cells. Setup repair only sizes and adds buffers, because the nets of a
 # removed buffer or of swapped pins would keep their old wires.
 global_route -start_incremental
-repair_design_scan_free
+
+# Free test_mode as well as scan_en for the slew repair. Both modes hold
+# test_mode constant, which hides its nets from the repair, but sign-off
+# limits their slew too, and the test_mode net runs to the three reset
+# synchronizers' bypass gates across the die.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_scene [lindex [timing_corners] 0]
 repair_timing -setup -setup_margin $fix_setup_margin -sequence {size buffer vt_swap}
 repair_timing -hold -hold_margin $fix_hold_margin -setup_margin $hold_setup_margin -skip_cell_moves
 release_held $held
