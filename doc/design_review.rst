@@ -263,8 +263,8 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        delay buffers out of a tree that routing spread over its skew target,
        which the repaired RTL's first layout needed (351.2 to 419.6 ps). Run
        38 reaches the core registers at 324.8 to 369.1 ps with 44.3 ps of
-       skew at SS, and its ECO 331.5 to 377.2 ps with 45.7 ps on the raised
-       capacitance, which passes by 2.8 ps
+       skew at SS, and its ECO 331.6 to 376.4 ps with 44.8 ps on the raised
+       capacitance, which passes by 3.6 ps
        (``38_lane_window_and_core_reset``).
      - ``make check-clock`` on the final extraction
    * - F5

@@ -53,9 +53,9 @@ updated kit's raised wire capacitance):
 ======== ============================= ============================= =========================
 Corner   ``clk_core``, frozen          ``clk_core``, ECO             ``clk_reg``, frozen
 ======== ============================= ============================= =========================
-SS       324.8 to 369.1, skew 44.3     331.5 to 377.2, skew 45.7     222.6 to 250.8, skew 28.1
-TT       260.8 to 296.1, skew 35.2     266.6 to 305.7, skew 39.1     176.3 to 201.5, skew 25.2
-FF       227.4 to 259.8, skew 32.4     232.6 to 268.8, skew 36.2     151.8 to 175.1, skew 23.3
+SS       324.8 to 369.1, skew 44.3     331.6 to 376.4, skew 44.8     222.6 to 250.9, skew 28.3
+TT       260.8 to 296.1, skew 35.2     266.6 to 302.6, skew 36.0     176.3 to 201.6, skew 25.3
+FF       227.4 to 259.8, skew 32.4     232.6 to 265.4, skew 32.8     151.8 to 175.3, skew 23.4
 ======== ============================= ============================= =========================
 
 The register clock's tree reaches from its pin on the north edge to the core

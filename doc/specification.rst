@@ -430,28 +430,35 @@ that extraction, in three steps:
   so that the routed wires stay.
 * Delay buffers are taken out above the latest register, the one nearest to
   the register first, while the latest register is over 368 ps and the
-  arrivals keep within 56 ps. Each buffer's loads join its input net, which is
-  routed again. The stage extracts again and repeats, up to three passes.
+  arrivals keep within 56 ps, or within their spread at the start of the pass
+  where routing spread them further. Each buffer's loads join its input net,
+  which is routed again. The stage extracts again and repeats, up to three
+  passes.
 * Then, in rounds, the nearest clock gate, leaf driver and delay buffer above
   every register still over 368 ps go one size up (``ICGx1`` to ``ICGx2`` to
   ``ICGx3``, ``BUFx12`` to ``BUFx16f``, ``BUFx2`` to ``BUFx3`` to
-  ``BUFx4``). A round stands only if the latest register comes earlier within
-  the skew target. The sized cells are legalized with every other cell locked
-  and their nets routed again.
+  ``BUFx4``). A round stands only if the latest register comes earlier and
+  the arrivals keep within the skew target, or within their spread at the
+  start where that is larger. The sized cells are legalized with every other
+  cell locked and their nets routed again.
 
 The targets stand 12 ps under the insertion limit and 4 ps under the skew
 limit, for the wires routed again, the hold repair behind the stage and the
 late kit update's heavier wires. The stage ends with an extraction of its
-database. On run C's routed database it took out 202 of 591 delay buffers and
-sized 356 cells, and the final layout reaches the core registers at 334.3 to
-373.1 ps with 38.8 ps of skew at SS, 266.6 to 300.4 ps at TT and 230.9 to
-263.4 ps at FF, in both modes (``runs/36_clock_cells_sized_after_trim.rst``).
-The register clock, no longer delayed, reaches its registers at 76.7 to
-80.9 ps at SS.
+database. Run 38's routed tree reached its registers at 351.2 to 419.6 ps at
+SS. The stage took out 460 of its 649 delay buffers in three passes and sized
+63 cells, and the final layout reaches the core registers at 324.8 to 369.1 ps
+with 44.3 ps of skew at SS, 260.8 to 296.1 ps at TT and 227.4 to 259.8 ps at
+FF, in both modes, with the SRAMs from 5.5 ps behind to 47.2 ps ahead of the
+registers' mean arrival at SS (``runs/38_lane_window_and_core_reset.rst``).
+The register clock reaches its registers at 222.6 to 250.9 ps at SS, because
+its tree runs to the core reset's synchronizer on ``clk_reg``, which is placed
+beside ``rst_core_n`` on the south edge.
 
-The fix stage (``flow/fix.tcl``) then reads that extraction, repairs slew with
-``scan_en`` free and hold at every corner and mode to 4 ps, keeping 27 ps of
-setup and the clock tree, and routes the changed nets again. The trim's
+The fix stage (``flow/fix.tcl``) then reads that extraction and repairs slew
+with ``scan_en`` and ``test_mode`` free, setup to 4 ps by sizing and
+buffering, and hold at every corner and mode to 4 ps, keeping 27 ps of setup
+and the clock tree. It routes the changed nets again. The trim's
 rerouted clock nets, with their double width and spacing, can stand a track
 over their gcell edges' adjusted capacity in the global route, which detailed
 routing resolves; the fix stage fails on such an edge only on a net that it

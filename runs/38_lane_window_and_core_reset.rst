@@ -99,9 +99,24 @@ It sized 4 cells and then met setup, and the final report read +4.1 ps at SS
 and hold +7.6 ps at FF, +16.9 at TT and +31.7 at SS, with 0 router violations
 and no unrouted net.
 
+The first sign-off run on this layout failed its electrical check on two pins
+of the ``test_mode`` net, an ``INVx1`` that drove 76 um of wire towards the
+bypass gate of the core reset's synchronizer on ``clk_reg``:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+     fail slew/func/SS: 2 pins over; worst rebuffer66518/A 0.3279 ns (at most 0.32), rebuffer28881/Y 0.3221 ns (at most 0.32)
+
+Both modes hold ``test_mode`` constant, so the flow's slew repair never saw the
+net. The fix stage now frees ``test_mode`` beside ``scan_en`` for that repair,
+as the ECO's repair already did (commit a675d6d). It found the two pins,
+resized the driver, and left the final report as it was. That run was stopped
+and both sign-off runs started again on the repaired layout.
+
 ``make check-clock`` on the final extraction passes at every corner and mode.
 The core clock reaches its registers at 324.8 to 369.1 ps with 44.3 ps of skew
-at SS. The register clock now reaches its 98 registers at 222.6 to 250.8 ps at
+at SS. The register clock now reaches its 98 registers at 222.6 to 250.9 ps at
 SS, against 76.7 to 80.9 ps on run D, because the core reset's synchronizer on
 ``clk_reg`` was placed beside the ``rst_core_n`` pin on the south edge and the
 register clock's tree is balanced down to it. Both limits hold.
@@ -111,10 +126,11 @@ The ECO
 
 ``make eco``, started by ``flow/signoff.sh`` on run 38's final database,
 swapped the banned cells and repaired on the updated kit, which left setup at
-+0.5 ps at SS. Its trim took out 14, 12 and 2 delay buffers in three passes,
++0.5 ps at SS. Its trim took out 15, 2 and 2 delay buffers in three passes,
 and its sizing round was undone, since it made the latest register later. The
-tree reaches the registers at 331.5 to 377.2 ps with 45.7 ps of skew at SS.
-The repair round behind the trim left the final report at setup +0.9 ps at SS
-and hold +10.6 ps at FF, +17.7 at TT and +32.5 at SS, so ``make eco`` ran no
-second round. The ECO changed 7,680 instances (3,729 added, 1,237 removed,
-2,714 resized) and moved 18, and left no banned one.
+tree reaches the registers at 331.6 to 376.4 ps with 44.8 ps of skew at SS,
+266.6 to 302.6 ps at TT and 232.6 to 265.4 ps at FF. The repair round behind
+the trim left the final report at setup +0.9 ps at SS and hold +10.6 ps at FF,
++17.7 at TT and +32.5 at SS, so ``make eco`` ran no second round. The ECO
+changed 7,661 instances (3,725 added, 1,228 removed, 2,708 resized) and moved
+17, and left no banned one.
