@@ -101,8 +101,9 @@ port meets logic. Each data input and scan input drives one
 driven by one. The placer puts these buffers near their logic, not at the pin:
 on run C the farthest input buffer (``rlc_tlast``) stands 110 um from its pin
 and the farthest output buffers about 80 um, so the SoC's wire to a pin sees
-that much more of the block's own wire. The resets are bounded by one period of their
-clock to the synchronizers and have no hold check. The scan ports are untimed in
+that much more of the block's own wire. ``rst_core_n`` is bounded by one core period to
+both of its synchronizers and ``rst_reg_n`` by one ``clk_reg`` period to its
+own, with no hold check. The scan ports are untimed in
 functional mode.
 
 Power

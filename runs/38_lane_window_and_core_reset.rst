@@ -134,3 +134,60 @@ the trim left the final report at setup +0.9 ps at SS and hold +10.6 ps at FF,
 +17.7 at TT and +32.5 at SS, so ``make eco`` ran no second round. The ECO
 changed 7,661 instances (3,725 added, 1,228 removed, 2,708 resized) and moved
 17, and left no banned one.
+
+Own checks
+----------
+
+Each ran in the checkout on run 38 and on its ECO, through
+``flow/signoff.sh`` beside the sign-off runs, and passed: the floorplan and
+scan check, the four-state check, the model cases, the kit check, the views of
+both designs, the clock check at every corner and mode, the scan shift
+simulation (24 chains of 849 to 850 flops) and the equivalence proofs of both
+final netlists. The floorplan and views checks first failed on the old pin
+order file and passed once it was written again. The ECO's proof was stopped
+for memory beside the two sign-off runs and passed when run again alone.
+
+Sign-off
+--------
+
+``signoff run signoff/orrisroot_tbm.toml -j 6 --record`` on run 38, started in the
+project's checkout at commit a675d6d, took 1 hour 30 minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+           note: survivor 13 (all): rtl/tbm_sram_64x256.sv:11: u_segment_store.write_pending[13] stuck at 1 at pin we_in of u_segment_store.g_bank[13].u_bank.u_macro
+           note: survivor 16 (all): rtl/tbm_sync.sv:15: u_register_port.u_sync_acknowledge.rst_n stuck at 1 ...
+           note: survivor 107 (control): rtl/tbm_packer_lane.sv:842: g_lane[1].u_packer_lane.acct_valid_q stuck at 1 ...
+   PASS  drc          3 of 3 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   OPEN  goals        3 of 4 items passed
+           fail bench_grant_latency_cycles: 32 (at most 16) [open: ...]
+   PASS  faults       1 of 1 items passed
+   SIGNOFF OPEN orrisroot_tbm (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+================================ ======================== ========================
+Figure                           Run D (runs/37)          Run 38
+================================ ======================== ========================
+setup at SS, functional          +11.4 ps                 +4.1 ps
+hold at FF / TT / SS             +10.0 / +17.0 / +32.1 ps +7.2 / +16.9 / +31.8 ps
+port-register skew               21.3 ps                  20.0 ps
+sign-off's own clock skew        50.6 ps                  59.0 ps
+power, workload at TT            166.2 mW                 165.5 mW
+IR drop, VDD / VSS               2.41% / 1.89%            2.42% / 1.91%
+cell area                        17,203.6 um2             17,449.4 um2
+coverage, lines / branches       99.4% / 98.2%            99.2% / 97.8%
+mutants, all / control           29 of 30, 19 of 20       28 of 30, 19 of 20
+================================ ======================== ========================
+
+``runs/signoff.csv`` holds the run's 18 figures. The goal's miss is the grant
+latency that ``signoff/pending`` lists, and every other check passes. The
+mutation check drew a new survivor, store bank 13's write enable held at 1 at
+its SRAM pin, which a single read of a word does not see.

@@ -4,19 +4,19 @@ orrisroot_tbm,bench_grant_latency_cycles,32
 orrisroot_tbm,bench_large_ingress_permille,1000
 orrisroot_tbm,bench_small_lane_permille,1138
 orrisroot_tbm,bench_small_lane_with_ingress_permille,945
-orrisroot_tbm,cell_area_um2,17203.6
+orrisroot_tbm,cell_area_um2,17449.4
 orrisroot_tbm,core_area_um2,83329.9
 orrisroot_tbm,die_area_um2,85102.9
-orrisroot_tbm,excepted_endpoints,28515
+orrisroot_tbm,excepted_endpoints,28543
 orrisroot_tbm,exceptions,16
-orrisroot_tbm,hold_slack_ns,0.009996
+orrisroot_tbm,hold_slack_ns,0.007173
 orrisroot_tbm,max_delays_ns,18.9042
 orrisroot_tbm,period_ns,0.904224
-orrisroot_tbm,power_mw,166.183
-orrisroot_tbm,setup_slack_ns,0.011373
-orrisroot_tbm,synth_cells,96857
-orrisroot_tbm,timed_endpoints,97058
-orrisroot_tbm,wire_length_um,2.0436e+06
+orrisroot_tbm,power_mw,165.499
+orrisroot_tbm,setup_slack_ns,0.004107
+orrisroot_tbm,synth_cells,97120
+orrisroot_tbm,timed_endpoints,97088
+orrisroot_tbm,wire_length_um,2.09472e+06
 orrisroot_tbm_eco,bench_cycles,27572
 orrisroot_tbm_eco,bench_grant_latency_cycles,32
 orrisroot_tbm_eco,bench_large_ingress_permille,1000
