@@ -67,7 +67,7 @@
       "+test=backpressure +seed=5",
       "+test=drops",
       "+test=lcp",
-      "+test=split",
+      "+test=split,pair_rounds",
       "+test=layout",
       "+test=descriptors,lane_rate",
       "+test=random +seed=1",

@@ -1084,6 +1084,59 @@ class tbm_tests;
     traffic.drain();
   endtask
 
+  // A pair whose first PDU uses up the quota leaves the second for round 2,
+  // so the lane reads the pair's word twice in one block. A PDU of a second UE
+  // behind each pair ends the channel and must be sent intact by that UE's
+  // own block. An empty ring restarts at its first word, so round k puts k
+  // single PDUs ahead of each pair, and in four rounds every store bank holds
+  // a pair that is read twice.
+  task pair_rounds_test();
+    int equal_prio[8] = '{5, 5, 5, 5, 5, 5, 5, 5};
+    int held;
+    int other;
+    bring_up(110, 2 * LANES);
+    for (int lane = 0; lane < LANES; lane++) begin
+      env.configure_ue(110 + lane, equal_prio);
+      env.configure_ue(110 + LANES + lane, equal_prio);
+    end
+
+    for (int round = 0; round < 4; round++) begin
+      ctx.note($sformatf("pair_rounds: pairs in word %0d of every ring", round));
+
+      // set quotas to end with the first PDU of each pair
+      for (int lane = 0; lane < LANES; lane++) begin
+        held = 110 + lane;
+        other = 110 + LANES + lane;
+        env.wait_ue_settled(held);
+        env.wait_ue_settled(other);
+        for (int c = 0; c < 8; c++) begin
+          env.set_bucket(held, c, 20 * round + 10);
+          env.set_bucket(other, c, 0);
+        end
+      end
+
+      // stage the single PDUs, a pair and a 40-byte PDU of the second UE on every ring
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int c = 0; c < 8; c++) begin
+          for (int k = 0; k < round; k++) begin
+            void'(env.stage(110 + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 20));
+          end
+          void'(env.stage(110 + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 10));
+          void'(env.stage(110 + lane, lane, c, tbm_pdu_factory::FORMAT_AMD12, 12));
+          void'(env.stage(110 + LANES + lane, lane, c, tbm_pdu_factory::FORMAT_TM, 40));
+        end
+      end
+      env.settle_ingress();
+
+      // send the pairs across both rounds, then the second UE's PDUs
+      for (int lane = 0; lane < LANES; lane++) begin
+        env.grant(110 + lane, lane, 8 * (22 * round + 12 + 14) + 4);
+        env.grant(110 + LANES + lane, lane, 8 * 42 + 4);
+      end
+      env.wait_quiet();
+    end
+  endtask
+
   // crossed bank groups, two lanes in one group, then wrapping rings
   task layout_test();
     int value;
@@ -1542,6 +1595,7 @@ class tbm_tests;
       "drops":       drops_test();
       "lcp":         lcp_test();
       "split":       split_test();
+      "pair_rounds": pair_rounds_test();
       "layout":      layout_test();
       "descriptors": descriptors_test();
       "random":      random_test();
