@@ -191,3 +191,41 @@ mutants, all / control           29 of 30, 19 of 20       28 of 30, 19 of 20
 latency that ``signoff/pending`` lists, and every other check passes. The
 mutation check drew a new survivor, store bank 13's write enable held at 1 at
 its SRAM pin, which a single read of a word does not see.
+
+``signoff run signoff/orrisroot_tbm_eco.toml -D results=build/orrisroot_tbm_eco
+-j 6 --record`` on the ECO took 1 hour 40 minutes. ``flow/signoff.sh`` had
+started it beside the frozen run, and the kernel stopped it for memory twice,
+once with the own checks beside it and once started by hand at 4 threads
+beside the frozen run's last checks, so it ran again alone once the frozen run had
+ended:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  goals        3 of 4 items passed
+           fail bench_grant_latency_cycles: 32 (at most 16) [open: ...]
+   PASS  faults       1 of 1 items passed
+   SIGNOFF OPEN orrisroot_tbm_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, record
+
+Setup at SS is +0.4 ps, hold +10.5 ps at FF, +17.7 at TT and +32.5 at SS,
+port-register skew 19.4 ps, IR drop 2.43% on VDD and 1.91% on VSS, power
+165.9 mW in the workload run at TT. The frozen check finds no change of ports,
+pins, pin order, outline or placement beyond the listed ones, and sign-off
+counts 7,661 instances changed, as the ECO does. ``runs/signoff.csv`` holds
+the run's 19 figures. Sign-off's own clock skew figure, over every clock pin
+with the SRAMs and gates, reads 60.1 ps on the ECO and 59.0 ps on run 38; no
+check judges it, and the registers' skew is 44.8 and 44.3 ps.
+
+What was not run
+----------------
+
+``make signoff`` from a clean checkout and CI from a fresh clone did not run
+on this layout. The ``pair_rounds`` test, which catches the new mutant
+survivor on a hand-made copy of the fault, came after both sign-off runs; it
+passes in ``signoff run --only design,bench``, and no sign-off mutation check
+has counted it yet.

@@ -102,4 +102,5 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``38_lane_window...`` (38)         final        +4.1      0          +7.6 FF   21 edges     0             57,326 (69%)
 ``38_lane_window...`` (ECO)        ECO final    +0.9      0          +10.6 FF  1 edge       0             57,509 (69%)
 ``38_lane_window...`` (38)         sign-off     +4.1      0          +7.2 FF   21 edges     0             57,326 (69%)
+``38_lane_window...`` (ECO)        sign-off     +0.4      0          +10.5 FF  1 edge       0             57,509 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================

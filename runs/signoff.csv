@@ -22,17 +22,17 @@ orrisroot_tbm_eco,bench_grant_latency_cycles,32
 orrisroot_tbm_eco,bench_large_ingress_permille,1000
 orrisroot_tbm_eco,bench_small_lane_permille,1138
 orrisroot_tbm_eco,bench_small_lane_with_ingress_permille,945
-orrisroot_tbm_eco,cell_area_um2,17394
+orrisroot_tbm_eco,cell_area_um2,17631.7
 orrisroot_tbm_eco,core_area_um2,83329.9
 orrisroot_tbm_eco,die_area_um2,85102.9
-orrisroot_tbm_eco,excepted_endpoints,28515
+orrisroot_tbm_eco,excepted_endpoints,28543
 orrisroot_tbm_eco,exceptions,16
-orrisroot_tbm_eco,hold_slack_ns,0.010809
-orrisroot_tbm_eco,instances_changed,7954
+orrisroot_tbm_eco,hold_slack_ns,0.010521
+orrisroot_tbm_eco,instances_changed,7661
 orrisroot_tbm_eco,max_delays_ns,18.9042
 orrisroot_tbm_eco,period_ns,0.904224
-orrisroot_tbm_eco,power_mw,166.608
-orrisroot_tbm_eco,setup_slack_ns,0.001071
-orrisroot_tbm_eco,synth_cells,99195
-orrisroot_tbm_eco,timed_endpoints,97058
-orrisroot_tbm_eco,wire_length_um,2.04857e+06
+orrisroot_tbm_eco,power_mw,165.893
+orrisroot_tbm_eco,setup_slack_ns,0.000419
+orrisroot_tbm_eco,synth_cells,99393
+orrisroot_tbm_eco,timed_endpoints,97088
+orrisroot_tbm_eco,wire_length_um,2.09872e+06
