@@ -228,7 +228,8 @@ word. The lane's shifter therefore holds up to 34 bytes, and when it holds a
 whole word the next step that starts a subPDU or the padding sends that word
 alone. That step reads nothing, and it only comes where the subheaders make the
 output longer than the store reads, so a lane takes one cycle per store word or
-per output word, whichever is more.
+per output word, whichever is more, and the padding that closes a block takes
+one more cycle for each word that the loop leaves unsent.
 
 With PDUs of 1 to 30 bytes each lane closes one MAC SDU subPDU per cycle
 (``small_lane_permille``, goal 1000), on data staged before the grants. Four lanes
