@@ -65,7 +65,7 @@
       "+test=reg_reset,reg_across_reset",
       "+test=reset_length +seed=3",
       "+test=backpressure +seed=5",
-      "+test=drops",
+      "+test=drops,room_free",
       "+test=lcp",
       "+test=split,pair_rounds",
       "+test=layout",

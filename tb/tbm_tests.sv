@@ -840,6 +840,113 @@ class tbm_tests;
     env.wait_quiet();
   endtask
 
+  // Stage a PDU of UE 1 and one of UE 2 on a ring, so that a PDU of UE 3
+  // fits only once UE 1's block frees its words. In one cycle t0, queue UE
+  // 1's grant, presented at t0 + 12, and UE 3's PDU, its first beat at t0 +
+  // g. A lead PDU of UE 3 just ahead of it, when given, makes the first beat
+  // follow a commit on the same ring. Each case ends with the ring emptied.
+  task room_free_sweep(int lane, int channel, int freed_bytes, int held_bytes, int lead_bytes, int long_bytes,
+                       int first_g, int last_g);
+    tbm_model_pkg::tbm_block blk;
+    int ring = lane * 8 + channel;
+    int drops;
+    int errors;
+    int granted;
+    int kept = 0;
+    int first_beat;
+    int block_record;
+    int earliest = 0;
+    int latest = 0;
+    string dropped_at = "";
+    bit failed;
+    string where = $sformatf("room_free: lane %0d channel %0d, %0d-byte PDU against the free of %0d bytes", lane,
+                             channel, long_bytes, freed_bytes);
+
+    if (lead_bytes > 0) begin
+      where = {where, $sformatf(" behind a %0d-byte PDU", lead_bytes)};
+    end
+    ctx.note($sformatf("%s, g from %0d to %0d", where, first_g, last_g));
+    for (int g = first_g; g <= last_g; g++) begin
+      void'(env.stage(1, lane, channel, tbm_pdu_factory::FORMAT_TM, freed_bytes));
+      void'(env.stage(2, lane, channel, tbm_pdu_factory::FORMAT_TM, held_bytes));
+      env.settle_ingress();
+      drops = env.sb.drops_seen;
+      errors = env.sb.word_errors[lane];
+      granted = env.sb.grants_seen;
+
+      // Send without waiting for ring credit, because the RLC counts UE 1's
+      // words as taken until its BLOCK record and would hold the PDU back.
+      if (lead_bytes > 0) begin
+        env.ingress.push(env.factory.make(3, lane, channel, tbm_pdu_factory::FORMAT_TM, lead_bytes), g - 1, 1);
+        env.ingress.push(env.factory.make(3, lane, channel, tbm_pdu_factory::FORMAT_TM, long_bytes), 0, 1);
+      end else begin
+        env.ingress.push(env.factory.make(3, lane, channel, tbm_pdu_factory::FORMAT_TM, long_bytes), g, 1);
+      end
+      ctx.core_cycles(12);
+      env.grant(1, lane, subpdu(freed_bytes) + 8);
+
+      // note when the grant is taken
+      while (env.sb.grants_seen == granted) begin
+        ctx.core_cycle();
+      end
+      blk = env.sb.closing[lane][env.sb.closing[lane].size() - 1];
+      env.settle_ingress();
+      env.wait_ue_settled(1);
+      first_beat = env.monitor.packet_first_cycle - blk.accept_cycle;
+      block_record = env.sb.settled_at[1] - blk.accept_cycle;
+      earliest = g == first_g ? first_beat : earliest;
+      latest = first_beat - block_record;
+
+      // send UE 2's PDU, then UE 3's
+      env.grant(2, lane, subpdu(held_bytes) + 4);
+      env.grant(3, lane, (lead_bytes > 0 ? subpdu(lead_bytes) : 0) + subpdu(long_bytes) + 4);
+      env.wait_quiet(2000);
+      ctx.check(env.sb.drops_seen == drops,
+                $sformatf("%s: dropped at g = %0d, first beat %0d cycles after the grant, %0d before its BLOCK record",
+                          where, g, first_beat, block_record - first_beat));
+      ctx.check(env.sb.word_errors[lane] == errors, $sformatf("%s: g = %0d, blocks differ from the model", where, g));
+      ctx.check(env.model.rings[ring].pdus.size() == 0, $sformatf("%s: g = %0d, ring %0d kept PDUs", where, g, ring));
+      failed = env.sb.drops_seen != drops || env.sb.word_errors[lane] != errors || !env.sb.quiet();
+      if (env.sb.drops_seen != drops) begin
+        dropped_at = {dropped_at, $sformatf(" %0d", g)};
+        ctx.note($sformatf("%s: dropped at g = %0d, first beat %0d cycles after the grant, %0d before its BLOCK record",
+                           where, g, first_beat, block_record - first_beat));
+      end else begin
+        kept++;
+      end
+
+      // Reset the core after a failed case, because the block and the model
+      // no longer agree on the ring, and the next case must start clean.
+      if (failed) begin
+        env.core_reset(8);
+        env.wait_clear_done();
+        env.regs.write(16'h0003, 0);
+      end
+    end
+
+    // The lane frees UE 1's words a few cycles after it takes the grant and
+    // before the BLOCK record, so a sweep from at most 2 cycles after the
+    // grant to past the BLOCK record moves the free across the first beat.
+    ctx.check(earliest <= 2 && latest > 0,
+              $sformatf("%s: first beat from %0d cycles after the grant to %0d after the BLOCK record", where, earliest, latest));
+    ctx.note($sformatf("%s: kept at %0d of %0d offsets, first beat from %0d cycles after the grant to %0d after the BLOCK record",
+                       where, kept, last_g - first_g + 1, earliest, latest));
+    if (dropped_at != "") begin
+      ctx.note($sformatf("%s: dropped at g =%s", where, dropped_at));
+    end
+  endtask
+
+  // A free that meets a PDU's first beat, on both lanes, with and without a
+  // commit to the ring just ahead, and for a block that frees five words.
+  // The 16-beat PDU starts no earlier than g = 14, so that its last beat
+  // comes after the BLOCK record and the bench can tell whether it must fit.
+  task room_free_test();
+    bring_up(1, 3);
+    room_free_sweep(0, 3, 30, 736, 0, 1312, 0, 44);
+    room_free_sweep(1, 6, 30, 736, 20, 1280, 1, 44);
+    room_free_sweep(1, 1, 147, 1536, 0, 496, 14, 40);
+  endtask
+
   // quotas, round 2, CEs, padding, subheaders, back-to-back grants and refill
   task lcp_test();
     int prio[8];
@@ -1593,6 +1700,7 @@ class tbm_tests;
       "reset_length": reset_length_test();
       "backpressure": backpressure_test();
       "drops":       drops_test();
+      "room_free":   room_free_test();
       "lcp":         lcp_test();
       "split":       split_test();
       "pair_rounds": pair_rounds_test();
