@@ -80,6 +80,7 @@ module tbm_ingress
   logic [9:0]   pick_base;
   logic [9:0]   pick_offset;
   logic [9:0]   pick_addr;
+  logic [10:0]  pick_free;
   logic [10:0]  look_used;
   logic [10:0]  look_size;
   logic [9:0]   look_base;
@@ -143,7 +144,8 @@ module tbm_ingress
   logic         desc_full;
   logic         lane_ok;
   logic         first;
-  logic [10:0]  room_start;
+  logic [12:0]  room_start;
+  logic         ring_freed;
   logic         no_room;
   logic         too_long;
   logic         beat_drop;
@@ -258,8 +260,9 @@ module tbm_ingress
 
   // The ring's word count, layout and tail are read here, a cycle ahead of
   // their use, so the first-beat checks start from registers. The commit
-  // still waiting for its ring write is forwarded here, a commit in this
-  // cycle is forwarded at the beat, and a free in this cycle is seen late.
+  // still waiting for its ring write is forwarded here, and a commit in this
+  // cycle is forwarded at the beat. A free in this cycle is taken off the
+  // count here, and a free in the beat's cycle at the beat.
   assign port_ring = {port_user.lane[1:0], port_user.channel};
   assign port_forward = last_commit && (last_ring == port_ring);
 
@@ -269,17 +272,19 @@ module tbm_ingress
     pick_base = '0;
     pick_offset = '0;
     pick_addr = '0;
+    pick_free = '0;
     for (int r = 0; r < RINGS; r++) begin
       pick_used = pick_used | ({11{port_select[r]}} & used[r]);
       pick_size = pick_size | ({11{port_select[r]}} & ring_cfg[r].word_size);
       pick_base = pick_base | ({10{port_select[r]}} & ring_cfg[r].word_base);
       pick_offset = pick_offset | ({10{port_select[r]}} & tail_offset[r]);
       pick_addr = pick_addr | ({10{port_select[r]}} & tail_addr[r]);
+      pick_free = pick_free | ({11{port_select[r] && free_hit[r]}} & freed_words[r / CHANNELS]);
     end
   end
 
   always_ff @(posedge clk) begin
-    look_used <= port_forward ? last_used_free : pick_used;
+    look_used <= port_forward ? last_used_free : pick_used - pick_free;
     look_size <= pick_size;
     look_base <= pick_base;
     look_offset <= port_forward ? last_offset : pick_offset;
@@ -353,9 +358,12 @@ module tbm_ingress
   assign forward = last_commit && beat_same;
   assign used_first = forward ? last_used : look_used;
 
-  // check room, length and descriptor space
-  assign room_start = look_size - used_first;
-  assign no_room = first ? (forward ? (last_used >= look_size) : (look_used >= look_size)) : out_of_room;
+  // Check room, length and descriptor space. A ring holds at most its size,
+  // so any word freed in this cycle leaves the first beat room.
+  assign room_start = {2'd0, look_size} - {2'd0, used_first} + {2'd0, ring_free};
+  assign ring_freed = ring_free != '0;
+  assign no_room = first ? (forward ? (last_used >= look_size) : (look_used >= look_size)) && !ring_freed
+                         : out_of_room;
   assign too_long = !first && (cur_beats == 13'd255) && (!beat_last || beat_keep[31]);
   // pick the late descriptor full flag with the decoded ring
   assign desc_full = |(dq_ring_full & beat_select);
@@ -418,7 +426,7 @@ module tbm_ingress
   // been dropped, and a drop holds to the last beat.
   always_comb begin
     if (beat_valid && first) begin
-      margin_next = {2'd0, room_start} - 13'd1;
+      margin_next = room_start - 13'd1;
     end else if (beat_valid) begin
       margin_next = room_margin + {2'd0, ring_free} - 13'd1;
     end else begin
@@ -428,12 +436,7 @@ module tbm_ingress
 
   always_ff @(posedge clk) begin
     room_margin <= margin_next;
-    if (beat_valid && first) begin
-      out_of_room <= forward ? ({1'b0, last_used} + 12'd1 >= {1'b0, look_size})
-                             : ({1'b0, look_used} + 12'd1 >= {1'b0, look_size});
-    end else begin
-      out_of_room <= margin_next[12] || (margin_next == '0);
-    end
+    out_of_room <= margin_next[12] || (margin_next == '0);
     if (beat_valid && first) begin
       cur_base <= look_base;
       cur_size <= look_size;
