@@ -100,6 +100,8 @@ proc eco_outline {} {
 # with allowed cells and without moving placed cells. Hold repair keeps the
 # flow's setup margin on the paths that it pads, so that its buffers take no
 # setup that sign-off needs, and setup comes once more for what sizing took.
+# Setup is aimed at the fix stage's margin, because aimed at zero the repair
+# left a miss of 0.02 ps that it priced as not worth a step.
 # Slew repair runs with the scan enable and test mode free, because under
 # their case analysis the layout tool gives their buffer trees no slew, while
 # sign-off reads up to 0.39 ns there.
@@ -107,9 +109,9 @@ proc eco_repair {hold_margin setup_margin} {
   unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   set_case_analysis 0 [get_ports {scan_en test_mode}]
-  repair_timing -setup -skip_cell_moves -skip_pin_swap
+  repair_timing -setup -setup_margin $::fix_setup_margin -skip_cell_moves -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -skip_cell_moves
-  repair_timing -setup -skip_cell_moves -skip_pin_swap
+  repair_timing -setup -setup_margin $::fix_setup_margin -skip_cell_moves -skip_pin_swap
 }
 
 # Put a buffer beside the pin of each input port whose net meets logic other
