@@ -262,10 +262,10 @@ it. The ``tbm_tb`` runs are those of ``design.json``.
        its own routed database. Since commit 552c3f3 the trim also takes
        delay buffers out of a tree that routing spread over its skew target,
        which the repaired RTL's first layout needed (351.2 to 419.6 ps). Run
-       38 reaches the core registers at 324.8 to 369.1 ps with 44.3 ps of
-       skew at SS, and its ECO 331.6 to 376.4 ps with 44.8 ps on the raised
-       capacitance, which passes by 3.6 ps
-       (``38_lane_window_and_core_reset``).
+       39 reaches the core registers at 324.4 to 371.2 ps with 46.8 ps of
+       skew at SS, and its ECO 331.4 to 378.8 ps with 47.4 ps on the raised
+       capacitance, which passes by 1.2 ps
+       (``39_ingress_room_at_a_free``).
      - ``make check-clock`` on the final extraction
    * - F5
      - Hold was repaired at SS only, sign-off failed 201 endpoints at FF, and

@@ -46,16 +46,16 @@ The block's tree is built for at most 380 ps of insertion at SS with 60 ps of
 skew, and meets both at every corner. Balance the scheduler and encoder
 clocks to the arrivals at the block's registers, which ``make check-clock``
 measures on the final layout with the extraction that sign-off makes (ps, both
-modes alike; the frozen design is run 38 of
-``runs/38_lane_window_and_core_reset``, the ECO that of run 38 on the
+modes alike; the frozen design is run 39 of
+``runs/39_ingress_room_at_a_free``, the ECO that of run 39 on the
 updated kit's raised wire capacitance):
 
 ======== ============================= ============================= =========================
 Corner   ``clk_core``, frozen          ``clk_core``, ECO             ``clk_reg``, frozen
 ======== ============================= ============================= =========================
-SS       324.8 to 369.1, skew 44.3     331.6 to 376.4, skew 44.8     222.6 to 250.9, skew 28.3
-TT       260.8 to 296.1, skew 35.2     266.6 to 302.6, skew 36.0     176.3 to 201.6, skew 25.3
-FF       227.4 to 259.8, skew 32.4     232.6 to 265.4, skew 32.8     151.8 to 175.3, skew 23.4
+SS       324.4 to 371.2, skew 46.8     331.4 to 378.8, skew 47.4     207.3 to 240.7, skew 33.4
+TT       260.1 to 302.9, skew 42.8     265.9 to 309.4, skew 43.5     163.2 to 191.6, skew 28.4
+FF       226.6 to 268.5, skew 41.9     231.8 to 274.3, skew 42.5     139.9 to 165.8, skew 25.8
 ======== ============================= ============================= =========================
 
 The register clock's tree reaches from its pin on the north edge to the core

@@ -276,8 +276,8 @@ At two lanes the 28 macros take M = 39,549 um2 (20 x 1,556 + 4 x 1,404 +
 7704807, whose cells take A = 12,268 um2 with scan flops, so the core is
 204.12 x 408.24 um (62.18% utilization) and the die 206.28 x 412.56 um, or
 85,103 um2 against the 87,000 um2 that the outline goal allows. The frozen RTL
-of commit 4651929 synthesizes to 12,311 um2, which gives the same core at
-62.23%. The scripts
+of commit 6f3af56 synthesizes to 12,338 um2, which gives the same core at
+62.27%. The scripts
 derive it from the netlist, so that the late kit update's ECO keeps it by
 keeping the netlist's area.
 
@@ -446,20 +446,21 @@ that extraction, in three steps:
 The targets stand 12 ps under the insertion limit and 4 ps under the skew
 limit, for the wires routed again, the hold repair behind the stage and the
 late kit update's heavier wires. The stage ends with an extraction of its
-database. Run 38's routed tree reached its registers at 351.2 to 419.6 ps at
-SS. The stage took out 460 of its 649 delay buffers in three passes and sized
-63 cells, and the final layout reaches the core registers at 324.8 to 369.1 ps
-with 44.3 ps of skew at SS, 260.8 to 296.1 ps at TT and 227.4 to 259.8 ps at
-FF, in both modes, with the SRAMs from 5.5 ps behind to 47.2 ps ahead of the
-registers' mean arrival at SS (``runs/38_lane_window_and_core_reset.rst``).
-The register clock reaches its registers at 222.6 to 250.9 ps at SS, because
+database. Run 39's routed tree reached its registers at 350.6 to 431.1 ps at
+SS. The stage took out 669 of its 922 delay buffers in three passes and sized
+517 cells, and the final layout reaches the core registers at 324.4 to 371.2 ps
+with 46.8 ps of skew at SS, 260.1 to 302.9 ps at TT and 226.6 to 268.5 ps at
+FF, in both modes, with the SRAMs from 14.7 ps behind to 38.4 ps ahead of the
+registers' mean arrival at SS (``runs/39_ingress_room_at_a_free.rst``).
+The register clock reaches its registers at 207.3 to 240.7 ps at SS, because
 its tree runs to the core reset's synchronizer on ``clk_reg``, which is placed
 beside ``rst_core_n`` on the south edge.
 
 The fix stage (``flow/fix.tcl``) then reads that extraction and repairs slew
 with ``scan_en`` and ``test_mode`` free, setup to 4 ps by sizing and
 buffering, and hold at every corner and mode to 4 ps, keeping 27 ps of setup
-and the clock tree. It routes the changed nets again. The trim's
+and the clock tree. It routes the changed nets again. The late kit update's
+ECO aims its setup repair at the same 4 ps. The trim's
 rerouted clock nets, with their double width and spacing, can stand a track
 over their gcell edges' adjusted capacity in the global route, which detailed
 routing resolves; the fix stage fails on such an edge only on a net that it
@@ -500,9 +501,11 @@ Four descriptor banks (F1 of ``doc/design_review.rst``), the grant latency
 (F2), the grant's path into the prioritization SRAMs (F7) and the review rows
 S6, S7 and S9 changed it again, up to commit 7704807. Two failing tests, the
 lane's rate on segments whose subheader ends in the last bytes of an output
-word and a register access across a core reset, changed it last, and it is
-frozen at commit 4651929. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+word and a register access across a core reset, changed it at commit 4651929.
+A third, a PDU dropped for room that its ring frees in the cycle of its first
+beat or the cycle before, changed it last, and it is frozen at commit 6f3af56.
+A later RTL change needs a reason from a report, a review finding or a failing
+test.
 
 Late kit update
 ---------------
