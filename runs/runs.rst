@@ -11,7 +11,7 @@ macros included. The ECO rows are timed on the raised wire capacitance of the
 late kit update, those of ``32_kit_update_eco_four_banks`` on OpenRCX
 extractions, and their overflow is that of the incremental global route,
 which detailed routing resolved. So is the overflow of the rows of the clock
-trim stage, ``35``, ``36`` and ``38``, on the clock nets that it routes again.
+trim stage, ``35``, ``36``, ``38`` and ``39``, on the clock nets that it routes again.
 
 ================================== ============ ========= ========== ========= ============ ============= ==================
 Run                                Stage        WNS (ps)  TNS (ps)   Hold (ps) Overflow     DRC count     Area (um2)
@@ -103,4 +103,12 @@ first placement, no repair         placement    -1,244    -1,549,857 -9.2      2
 ``38_lane_window...`` (ECO)        ECO final    +0.9      0          +10.6 FF  1 edge       0             57,509 (69%)
 ``38_lane_window...`` (38)         sign-off     +4.1      0          +7.2 FF   21 edges     0             57,326 (69%)
 ``38_lane_window...`` (ECO)        sign-off     +0.4      0          +10.5 FF  1 edge       0             57,509 (69%)
+``39_ingress_room...`` (39)        placement    +16.2     0          +21.5     not recorded not recorded  55,555 (67%)
+``39_ingress_room...`` (39)        clock tree   -22.2     -44.1      +5.9 FF   not routed   not routed    56,665 (68%)
+``39_ingress_room...`` (39)        global route -15.1     -15.1      +7.1 FF   none         not routed    56,960 (68%)
+``39_ingress_room...`` (39)        final        +3.1      0          +5.5 FF   33 edges     0             57,023 (68%)
+``39_ingress_room...`` (ECO 1st)   ECO final    -0.02     -0.02      +10.7 FF  4 edges      0             57,283 (69%)
+``39_ingress_room...`` (ECO)       ECO final    +3.1      0          +10.7 FF  4 edges      0             57,216 (69%)
+``39_ingress_room...`` (39)        sign-off     +4.4      0          +5.5 FF   33 edges     0             57,023 (68%)
+``39_ingress_room...`` (ECO)       sign-off     +3.1      0          +10.7 FF  4 edges      0             57,216 (69%)
 ================================== ============ ========= ========== ========= ============ ============= ==================
