@@ -199,6 +199,8 @@ unchanged.
 What was not run
 ----------------
 
-``make signoff`` from a clean checkout and CI from a fresh clone did not run
-on this layout. The two sign-off runs went one after the other by hand, since
-``flow/signoff.sh`` starts them side by side.
+``make signoff`` from a clean checkout did not run on this layout. The two
+sign-off runs went one after the other by hand, since ``flow/signoff.sh``
+starts them side by side. CI from a fresh clone of commit 3dc3ac2, with an
+empty HOME, passed its 14 steps in 2,659 s, and its final DEF was byte for
+byte run 39's.
